@@ -1,0 +1,134 @@
+Renderer plan
+=============
+
+The renderer is the always-on overlay and ambient tone block of the cluster display driver. It takes
+one 36-bit pixel per cycle, draws telltale sprites over it, maps its colour through a 9x9x9 lattice,
+dithers it to 30 bits and hands it on 12 cycles later. Between frames it rebuilds the lattice from a
+colour matrix, tone curves and an ambient gain that the frame's own power estimate caps. The block is
+one flat level on IHP SG13G2 at 140 MHz under the fab's approved cell list. Its ports and registers
+are in the Renderer interface.
+
+Arithmetic
+----------
+
+Every rule below is bit-exact: the reference model and the RTL compute the same integers. Shifts of
+signed values are arithmetic (floor). Channels are named R, G and B, in that order, and a 36-bit
+pixel holds R in [35:24], G in [23:12] and B in [11:0].
+
+Compositor
+~~~~~~~~~~
+
+Slot s hits the pixel at (x, y) when it is enabled and X <= x < X + W and Y <= y < Y + H, with the
+sums taken in 12 bits so they never wrap. For a hit, dx = x - X and dy = y - Y, and
+
+- word address = (BASE + (dy << STRIDE) + (dx >> 4)) mod 256, on the slot's glyph macro;
+- coverage c = bits [2p+1:2p] of that word, with p = dx & 15.
+
+On each macro the hitting slot with the lowest index wins. Without a winner the coverage is 0. The
+coverage selects alpha a = 0, 5, 11 or 16 for c = 0, 1, 2 or 3, and each channel is blended as
+
+    blend(p, k, a) = (p (16 - a) + k a + 8) >> 4
+
+where p is the pixel channel and k the slot colour's channel (both 12 bits). The G0 layer is blended
+first and the G1 layer over its result, so G1 is on top. Coverage 3 gives the slot colour exactly.
+
+Colour mapper
+~~~~~~~~~~~~~
+
+Each 12-bit channel v is scaled to u = 2v + (v >= 2048) + (v == 4095), which runs from 0 to 8192
+with 4095 at exactly 8192. The node index is i = u >> 10 and the fraction f = u & 1023, except that
+u = 8192 gives i = 7 and f = 1024. Node boundaries and full scale therefore land exactly on lattice
+nodes.
+
+Lattice node (i, j, k) for R, G and B indices 0 to 8 lives in macro L(p), with class
+p = 4 (i & 1) + 2 (j & 1) + (k & 1), at word
+
+    bank 128 + 25 (i >> 1) + 5 (j >> 1) + (k >> 1)
+
+so each class holds at most 125 words (5 x 5 x 5 for the all-even class) and the banks lie at words
+0 to 124 and 128 to 252. A node word holds R in [29:20], G in [19:10] and B in [9:0], each 10 bits,
+and bits [31:30] are 0. The eight corners of the cube at (i, j, k) are in eight different macros.
+
+The tetrahedron follows the order of the fractions fR, fG and fB. The path runs from corner 000
+along the axis of the largest fraction, then the middle one, to corner 111:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Axis order
+   * - fR >= fG and fG >= fB
+     - R, G, B
+   * - fR >= fG and fG < fB and fR >= fB
+     - R, B, G
+   * - fR >= fG and fR < fB
+     - B, R, G
+   * - fR < fG and fR >= fB
+     - G, R, B
+   * - fR < fG and fR < fB and fG >= fB
+     - G, B, R
+   * - fR < fG and fG < fB
+     - B, G, R
+
+With v0 = corner 000, v1 and v2 the next path corners, v3 = corner 111 and w1 >= w2 >= w3 the
+fractions in path order, each output channel is
+
+    s = 1024 v0 + w1 (v1 - v0) + w2 (v2 - v1) + w3 (v3 - v2)
+    out12 = (s + 128) >> 8
+
+which lies in 0 to 4092. Where fractions are equal, the tetrahedra that share the face give the same
+integer, so the tie rule does not change the result.
+
+Dither
+~~~~~~
+
+With dither on, the threshold is d = 0, 2, 3 or 1 for (x & 1, y & 1) = (0, 0), (1, 0), (0, 1) or
+(1, 1), and out10 = (out12 + d) >> 2. With dither off, d = 2. The result never exceeds 1023.
+
+Power estimator
+~~~~~~~~~~~~~~~
+
+Each 10-bit output channel v costs P(v) = K[s] + (((K[s+1] - K[s]) f) >> 7) with s = v >> 7 and
+f = v & 127, from that channel's nine 12-bit knots. A pixel costs P_R + P_G + P_B, and the frame
+estimate is the 40-bit sum over every pixel from one start of frame to the next. It clears when the
+next frame's first pixel is counted.
+
+Gain filter and cap
+~~~~~~~~~~~~~~~~~~~
+
+The filtered samples are 16-bit values in 12.4 fixed point, 0 after reset. Each sample s updates
+
+    a = a + (((s << 4) - a) >> ka)      (ambient; temperature alike with t and kt)
+
+computed with a signed difference, so ka = 0 takes the sample directly. The target gain is
+
+    ga = min(4096, offset + (((a >> 4) slope_a) >> 10))
+    over = max(0, (t >> 4) - knee)
+    gt = 4096 - min(4096, (over slope_t) >> 6)
+    target = (ga gt) >> 12
+
+Gains are 13-bit with 4096 for 1.0. With E the frame estimate, g the gain of the frame's lattice,
+H = LIMIT x 256 and L = LIMIT_LOW x 256, the next gain is
+
+- min(target, (g H) / E), rounded down, when E > H;
+- min(target, g + GAIN_STEP) when E < L;
+- min(target, g) otherwise.
+
+So the gain falls at once when the frame was over the limit, rises by at most one step while the
+frame was below the lower threshold, and holds in between. A threshold with one step of margin
+below the limit lets the gain settle without crossing the limit again.
+
+Regenerator
+~~~~~~~~~~~
+
+Node (i, j, k) has the input r = 512 i, g = 512 j, b = 512 k. For each output channel c, with the
+matrix row M[c] (signed, 2048 for 1.0), the tone curve T_c (nine 10-bit knots) and the gain G:
+
+    m = clamp((M[c][0] r + M[c][1] g + M[c][2] b + 1024) >> 11, 0, 4096)
+    n = min(m >> 9, 7)
+    e = m - 512 n
+    t = T_c[n] + (((T_c[n+1] - T_c[n]) e + 256) >> 9)
+    out = (t G + 2048) >> 12
+
+The node word holds the three outputs. With the reset configuration and G = 4096 the lattice maps
+each channel v to about v / 4.
