@@ -10,11 +10,15 @@
     "rtl/renderer_registers.sv",
     "rtl/renderer_pixel_input.sv",
     "rtl/renderer_compositor.sv",
+    "rtl/renderer_carry_save.sv",
+    "rtl/renderer_lattice_address.sv",
+    "rtl/renderer_interpolator.sv",
     "rtl/renderer_color_mapper.sv",
     "rtl/renderer_dither.sv",
     "rtl/renderer_output_fifo.sv",
     "rtl/renderer_power_estimator.sv",
     "rtl/renderer_gain_filter.sv",
+    "rtl/renderer_node_datapath.sv",
     "rtl/renderer_regenerator.sv",
     "rtl/renderer.sv"
   ],

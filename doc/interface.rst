@@ -228,6 +228,10 @@ a write is not specified.
    * - ``reg_req`` low to ``reg_ack`` low
      - at most 8
 
+The bounds hold for a request raised at least 3 ``reg_clk`` cycles after both resets are released.
+A request raised earlier first waits for the ``reg_clk`` side to see the release, which adds up to
+3 ``reg_clk`` cycles.
+
 Writes to read-only registers and to unmapped addresses are ignored. Reads of unmapped addresses
 return 0. A field wider than its register's bits reads back with the unused bits as 0.
 

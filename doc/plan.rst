@@ -35,10 +35,11 @@ first and the G1 layer over its result, so G1 is on top. Coverage 3 gives the sl
 Colour mapper
 ~~~~~~~~~~~~~
 
-Each 12-bit channel v is scaled to u = 2v + (v >= 2048) + (v == 4095), which runs from 0 to 8192
-with 4095 at exactly 8192. The node index is i = u >> 10 and the fraction f = u & 1023, except that
-u = 8192 gives i = 7 and f = 1024. Node boundaries and full scale therefore land exactly on lattice
-nodes.
+Each 12-bit channel v is scaled to u = 2v + 2 (v == 4095), which runs from 0 to 8192 with 4095 at
+exactly 8192. The node index is i = u >> 10 and the fraction f = u & 1023, except that u = 8192
+gives i = 7 and f = 1024. The node boundaries v = 512 n (n = 0 to 7) and full scale v = 4095
+therefore land exactly on lattice nodes. The last interval is one code shorter than the others, so
+the step from 4094 to 4095 is twice the usual one.
 
 Lattice node (i, j, k) for R, G and B indices 0 to 8 lives in macro L(p), with class
 p = 4 (i & 1) + 2 (j & 1) + (k & 1), at word
@@ -132,3 +133,85 @@ matrix row M[c] (signed, 2048 for 1.0), the tone curve T_c (nine 10-bit knots) a
 
 The node word holds the three outputs. With the reset configuration and G = 4096 the lattice maps
 each channel v to about v / 4.
+
+Pipeline
+--------
+
+Latency is counted from transfer to transfer. A pixel taken at edge t enters rank 0, the output
+register loads at t + 11, and the sink takes the pixel at t + 12 at the earliest, so the path holds
+exactly 12 register ranks and none is spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rank
+     - Unit
+     - Work
+   * - S0
+     - pixel input
+     - input register, x and y, learned line length and line count, frame-end events
+   * - S1
+     - compositor
+     - hit test of x and y against every slot, glyph offsets
+   * - S2
+     - compositor
+     - winning slot on each glyph macro, word address taken by G0 and G1
+   * - S3
+     - compositor
+     - glyph words captured at the macro pins, slot colour times alpha
+   * - S4
+     - compositor
+     - coverage select, blend of G0 then G1
+   * - S5
+     - colour mapper
+     - index and fraction, parity permutation, eight addresses taken by L0 to L7
+   * - S6
+     - colour mapper
+     - eight corner words captured at the macro pins
+   * - S7
+     - colour mapper
+     - four path vertices from eight, channel differences
+   * - S8
+     - colour mapper
+     - nine products of fraction and difference
+   * - S9
+     - colour mapper
+     - sums and rounding to 12 bits a channel
+   * - S10
+     - dither
+     - ordered dither to 10 bits a channel
+   * - 11
+     - output FIFO
+     - output register, head of the 16-entry FIFO
+
+Each SRAM takes its address at one edge and its data is captured by flops at its pins at the next,
+with no logic in between. The macro's clock-to-output at the slow corner is 5.13 to 5.30 ns for the
+loads seen here, so of the 7.14 ns period 6.94 ns remain after uncertainty, about 1.4 ns after the
+access, the 5% late derate and the capture flop's setup. The ten SRAM clock pins are scheduled 0.3 to
+0.5 ns ahead of the flops, which moves that much of the address path's slack to the read path.
+
+The pipeline never stalls. The output FIFO holds 16 pixels, and ``in_ready`` is a registered credit
+that counts every pixel between the input transfer and the output transfer. With ``out_ready`` high
+12 pixels are outstanding, so the credit never closes, and with ``out_ready`` low the 16 entries hold
+every outstanding pixel, so none can be lost.
+
+Sizes and margins
+-----------------
+
+- Frame estimate. A pixel costs at most 3 x 4095 = 12,285, and the 1920 x 720 panel has 1,382,400
+  pixels, so a frame sums to at most 1.70e10, below 2^34. The 40-bit accumulator leaves a factor of
+  64 for larger frames or knots.
+- Rebuild. The chain after a frame end is a 16-cycle wait for the final estimate, the gain
+  computation and 729 node writes, well inside the 4,096 cycles that the interface promises without
+  reads. The 1920 x 720 panel at 60 Hz has about 2.33 million cycles a frame and tens of thousands of
+  cycles of vertical blanking.
+- Idle end. ``IDLE_LIMIT`` must exceed the line blanking. The reset value of 1024 suits small
+  frames. At 1920 x 720 and 60 Hz a line takes about 3,100 cycles, of which about 1,200 are
+  blanking, so the driver sets ``IDLE_LIMIT`` to 4096 or more there.
+- Register port. A register access crosses four synchronizer stages (two into ``clk`` for the
+  request, two into ``reg_clk`` for the acknowledge) and one register stage on each side, which
+  gives the bounds of the Renderer interface with one ``reg_clk`` cycle to spare. A glyph access
+  adds at most 2 x ``SPRITE_SLOTS`` + 2 core cycles, 130 ns at twelve slots.
+- Resets. The ``reg_clk`` side sees ``rst_n`` after at most 3 ``reg_clk`` edges (120 ns) and the
+  core sees ``reg_rst_n`` after at most 3 ``clk`` edges (21 ns). A minimum of 4 ``reg_clk``
+  periods (160 ns) covers both with margin.

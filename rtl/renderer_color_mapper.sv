@@ -1,0 +1,430 @@
+// Colour mapper: eight-class lattice read and tetrahedral interpolation over ranks S5 to S9.
+module renderer_color_mapper (
+    input  logic        clk,
+    input  logic        core_rst_n,
+    input  logic        scan_en,
+    input  logic        active_bank,
+    input  logic        s4_valid,
+    input  logic        s4_sof,
+    input  logic        s4_sol,
+    input  logic [1:0]  s4_phase,
+    input  logic [35:0] s4_data,
+    input  logic        lattice_write_valid,
+    input  logic [2:0]  lattice_write_class,
+    input  logic [7:0]  lattice_write_addr,
+    input  logic [29:0] lattice_write_data,
+    output logic        lattice_write_ready,
+    output logic        s9_valid,
+    output logic        s9_sof,
+    output logic        s9_sol,
+    output logic [1:0]  s9_phase,
+    output logic [35:0] s9_data
+);
+
+  // INDEX AND FRACTION SPLIT (S5)
+  // Channel c is 0 for R, 1 for G, 2 for B.
+  logic [2:0][2:0]  node_index;
+  logic [2:0][10:0] fraction;
+
+  for (genvar c = 0; c < 3; c++) begin : g_split
+    logic [11:0] value;
+    logic        full_scale;
+
+    assign value      = s4_data[(2-c)*12 +: 12];
+    assign full_scale = &value;
+    assign node_index[c] = value[11:9];
+
+    // u = 2v keeps the index in v[11:9]. Only 4095 steps to fraction 1024.
+    assign fraction[c] = full_scale ? 11'd1024 : {1'b0, value[8:0], 1'b0};
+  end
+
+  // TETRAHEDRON CODE
+  logic red_ge_green;
+  logic green_ge_blue;
+  logic red_ge_blue;
+
+  assign red_ge_green  = fraction[0] >= fraction[1];
+  assign green_ge_blue = fraction[1] >= fraction[2];
+  assign red_ge_blue   = fraction[0] >= fraction[2];
+
+  // CORNER ADDRESSES
+  logic [7:0][7:0] read_address;
+
+  renderer_lattice_address u_address (
+      .bank          (active_bank),
+      .red_index     (node_index[0]),
+      .green_index   (node_index[1]),
+      .blue_index    (node_index[2]),
+      .class_address (read_address)
+  );
+
+  // LATTICE PORT
+  // A pixel read takes every macro, so the held regenerator write goes in the next idle cycle.
+  logic [7:0]       write_select;
+  logic [7:0]       macro_enable;
+  logic [7:0]       macro_write;
+  logic [7:0][7:0]  macro_address;
+  logic [31:0]      macro_wdata;
+  logic [7:0][31:0] macro_rdata;
+
+  assign lattice_write_ready = ~s4_valid;
+  assign macro_wdata = {2'b00, lattice_write_data};
+
+  for (genvar p = 0; p < 8; p++) begin : g_port
+    assign write_select[p]  = lattice_write_valid & (lattice_write_class == 3'(p));
+    assign macro_enable[p]  = s4_valid | write_select[p];
+    assign macro_write[p]   = ~s4_valid & write_select[p];
+    assign macro_address[p] = s4_valid ? read_address[p] : lattice_write_addr;
+  end
+
+  // LATTICE MACROS
+  renderer_sram u_lattice0 (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (macro_enable[0]),
+      .write   (macro_write[0]),
+      .addr    (macro_address[0]),
+      .wdata   (macro_wdata),
+      .rdata   (macro_rdata[0])
+  );
+
+  renderer_sram u_lattice1 (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (macro_enable[1]),
+      .write   (macro_write[1]),
+      .addr    (macro_address[1]),
+      .wdata   (macro_wdata),
+      .rdata   (macro_rdata[1])
+  );
+
+  renderer_sram u_lattice2 (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (macro_enable[2]),
+      .write   (macro_write[2]),
+      .addr    (macro_address[2]),
+      .wdata   (macro_wdata),
+      .rdata   (macro_rdata[2])
+  );
+
+  renderer_sram u_lattice3 (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (macro_enable[3]),
+      .write   (macro_write[3]),
+      .addr    (macro_address[3]),
+      .wdata   (macro_wdata),
+      .rdata   (macro_rdata[3])
+  );
+
+  renderer_sram u_lattice4 (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (macro_enable[4]),
+      .write   (macro_write[4]),
+      .addr    (macro_address[4]),
+      .wdata   (macro_wdata),
+      .rdata   (macro_rdata[4])
+  );
+
+  renderer_sram u_lattice5 (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (macro_enable[5]),
+      .write   (macro_write[5]),
+      .addr    (macro_address[5]),
+      .wdata   (macro_wdata),
+      .rdata   (macro_rdata[5])
+  );
+
+  renderer_sram u_lattice6 (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (macro_enable[6]),
+      .write   (macro_write[6]),
+      .addr    (macro_address[6]),
+      .wdata   (macro_wdata),
+      .rdata   (macro_rdata[6])
+  );
+
+  renderer_sram u_lattice7 (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (macro_enable[7]),
+      .write   (macro_write[7]),
+      .addr    (macro_address[7]),
+      .wdata   (macro_wdata),
+      .rdata   (macro_rdata[7])
+  );
+
+  // S5 REGISTERS
+  logic        s5_valid;
+  logic        s5_sof;
+  logic        s5_sol;
+  logic [1:0]  s5_phase;
+  logic [10:0] s5_red_fraction;
+  logic [10:0] s5_green_fraction;
+  logic [10:0] s5_blue_fraction;
+  logic [2:0]  s5_parity;  // class of corner 000
+  logic        s5_red_ge_green;
+  logic        s5_green_ge_blue;
+  logic        s5_red_ge_blue;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      s5_valid          <= 1'b0;
+      s5_sof            <= 1'b0;
+      s5_sol            <= 1'b0;
+      s5_phase          <= '0;
+      s5_red_fraction   <= '0;
+      s5_green_fraction <= '0;
+      s5_blue_fraction  <= '0;
+      s5_parity         <= '0;
+      s5_red_ge_green   <= 1'b0;
+      s5_green_ge_blue  <= 1'b0;
+      s5_red_ge_blue    <= 1'b0;
+    end else begin
+      s5_valid          <= s4_valid;
+      s5_sof            <= s4_sof;
+      s5_sol            <= s4_sol;
+      s5_phase          <= s4_phase;
+      s5_red_fraction   <= fraction[0];
+      s5_green_fraction <= fraction[1];
+      s5_blue_fraction  <= fraction[2];
+      s5_parity         <= {node_index[0][0], node_index[1][0], node_index[2][0]};
+      s5_red_ge_green   <= red_ge_green;
+      s5_green_ge_blue  <= green_ge_blue;
+      s5_red_ge_blue    <= red_ge_blue;
+    end
+  end
+
+  // PATH ORDER (S6)
+  // Corner offsets carry R in bit 2, G in bit 1 and B in bit 0, like the class number.
+  logic [2:0]  first_corner;
+  logic [2:0]  second_corner;
+  logic [10:0] first_weight;
+  logic [10:0] second_weight;
+  logic [10:0] third_weight;
+
+  always_comb begin
+    if (s5_red_ge_green) begin
+      if (s5_green_ge_blue) begin
+        first_corner  = 3'b100;
+        second_corner = 3'b110;
+        first_weight  = s5_red_fraction;
+        second_weight = s5_green_fraction;
+        third_weight  = s5_blue_fraction;
+      end else if (s5_red_ge_blue) begin
+        first_corner  = 3'b100;
+        second_corner = 3'b101;
+        first_weight  = s5_red_fraction;
+        second_weight = s5_blue_fraction;
+        third_weight  = s5_green_fraction;
+      end else begin
+        first_corner  = 3'b001;
+        second_corner = 3'b101;
+        first_weight  = s5_blue_fraction;
+        second_weight = s5_red_fraction;
+        third_weight  = s5_green_fraction;
+      end
+    end else begin
+      if (s5_red_ge_blue) begin
+        first_corner  = 3'b010;
+        second_corner = 3'b110;
+        first_weight  = s5_green_fraction;
+        second_weight = s5_red_fraction;
+        third_weight  = s5_blue_fraction;
+      end else if (s5_green_ge_blue) begin
+        first_corner  = 3'b010;
+        second_corner = 3'b011;
+        first_weight  = s5_green_fraction;
+        second_weight = s5_blue_fraction;
+        third_weight  = s5_red_fraction;
+      end else begin
+        first_corner  = 3'b001;
+        second_corner = 3'b011;
+        first_weight  = s5_blue_fraction;
+        second_weight = s5_green_fraction;
+        third_weight  = s5_red_fraction;
+      end
+    end
+  end
+
+  // VERTEX SELECTS
+  // Corner offset o of the cube is held by macro o ^ parity. Selects are one-hot.
+  logic [3:0][7:0] vertex_select;
+
+  for (genvar p = 0; p < 8; p++) begin : g_select
+    assign vertex_select[0][p] = (3'(p) == s5_parity);
+    assign vertex_select[1][p] = (3'(p) == (first_corner ^ s5_parity));
+    assign vertex_select[2][p] = (3'(p) == (second_corner ^ s5_parity));
+    assign vertex_select[3][p] = (3'(p) == ~s5_parity);
+  end
+
+  // S6 REGISTERS
+  // The corner words go straight from the macro pins into these flops.
+  logic             s6_valid;
+  logic             s6_sof;
+  logic             s6_sol;
+  logic [1:0]       s6_phase;
+  logic [7:0][29:0] s6_corner;
+  logic [3:0][7:0]  s6_vertex_select;
+  logic [2:0][10:0] s6_weight;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      s6_valid         <= 1'b0;
+      s6_sof           <= 1'b0;
+      s6_sol           <= 1'b0;
+      s6_phase         <= '0;
+      s6_corner        <= '0;
+      s6_vertex_select <= '0;
+      s6_weight        <= '0;
+    end else begin
+      s6_valid         <= s5_valid;
+      s6_sof           <= s5_sof;
+      s6_sol           <= s5_sol;
+      s6_phase         <= s5_phase;
+      s6_corner[0]     <= macro_rdata[0][29:0];
+      s6_corner[1]     <= macro_rdata[1][29:0];
+      s6_corner[2]     <= macro_rdata[2][29:0];
+      s6_corner[3]     <= macro_rdata[3][29:0];
+      s6_corner[4]     <= macro_rdata[4][29:0];
+      s6_corner[5]     <= macro_rdata[5][29:0];
+      s6_corner[6]     <= macro_rdata[6][29:0];
+      s6_corner[7]     <= macro_rdata[7][29:0];
+      s6_vertex_select <= vertex_select;
+      s6_weight        <= {third_weight, second_weight, first_weight};
+    end
+  end
+
+  // VERTEX SELECT (S7)
+  logic [3:0][29:0] vertex;
+
+  for (genvar m = 0; m < 4; m++) begin : g_vertex
+    logic [7:0][29:0] masked;
+
+    for (genvar p = 0; p < 8; p++) begin : g_macro
+      assign masked[p] = {30{s6_vertex_select[m][p]}} & s6_corner[p];
+    end
+
+    assign vertex[m] = masked[0] | masked[1] | masked[2] | masked[3] | masked[4] | masked[5] | masked[6] | masked[7];
+  end
+
+  // CHANNEL DIFFERENCES
+  // Node words hold R in [29:20], G in [19:10] and B in [9:0].
+  logic [2:0][9:0]       channel_base;
+  logic [2:0][2:0][10:0] channel_difference;
+
+  for (genvar c = 0; c < 3; c++) begin : g_difference
+    assign channel_base[c] = vertex[0][(2-c)*10 +: 10];
+
+    for (genvar m = 0; m < 3; m++) begin : g_step
+      assign channel_difference[c][m] = {1'b0, vertex[m+1][(2-c)*10 +: 10]} - {1'b0, vertex[m][(2-c)*10 +: 10]};
+    end
+  end
+
+  // BOOTH DIGITS OF THE WEIGHTS
+  // Digit k of weight m is -2 w[2k+1] + w[2k] + w[2k-1], shared by the three channels.
+  logic [2:0][5:0] booth_one;
+  logic [2:0][5:0] booth_two;
+  logic [2:0][5:0] booth_negative;
+
+  for (genvar m = 0; m < 3; m++) begin : g_weight
+    logic [12:0] extended;
+
+    assign extended = {1'b0, s6_weight[m], 1'b0};
+
+    for (genvar k = 0; k < 6; k++) begin : g_digit
+      logic [2:0] triple;
+
+      assign triple = extended[2*k +: 3];
+      assign booth_one[m][k]      = triple[1] ^ triple[0];
+      assign booth_two[m][k]      = (triple == 3'b100) | (triple == 3'b011);
+      assign booth_negative[m][k] = triple[2] & ~(triple[1] & triple[0]);
+    end
+  end
+
+  // S7 REGISTERS
+  logic                  s7_valid;
+  logic                  s7_sof;
+  logic                  s7_sol;
+  logic [1:0]            s7_phase;
+  logic [2:0][9:0]       s7_base;
+  logic [2:0][2:0][10:0] s7_difference;
+  logic [2:0][5:0]       s7_booth_one;
+  logic [2:0][5:0]       s7_booth_two;
+  logic [2:0][5:0]       s7_booth_negative;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      s7_valid          <= 1'b0;
+      s7_sof            <= 1'b0;
+      s7_sol            <= 1'b0;
+      s7_phase          <= '0;
+      s7_base           <= '0;
+      s7_difference     <= '0;
+      s7_booth_one      <= '0;
+      s7_booth_two      <= '0;
+      s7_booth_negative <= '0;
+    end else begin
+      s7_valid          <= s6_valid;
+      s7_sof            <= s6_sof;
+      s7_sol            <= s6_sol;
+      s7_phase          <= s6_phase;
+      s7_base           <= channel_base;
+      s7_difference     <= channel_difference;
+      s7_booth_one      <= booth_one;
+      s7_booth_two      <= booth_two;
+      s7_booth_negative <= booth_negative;
+    end
+  end
+
+  // PRODUCTS AND SUMS (S8, S9)
+  logic [2:0][11:0] channel_result;
+
+  for (genvar c = 0; c < 3; c++) begin : g_channel
+    renderer_interpolator u_interpolator (
+        .clk            (clk),
+        .core_rst_n     (core_rst_n),
+        .booth_one      (s7_booth_one),
+        .booth_two      (s7_booth_two),
+        .booth_negative (s7_booth_negative),
+        .difference     (s7_difference[c]),
+        .base           (s7_base[c]),
+        .result         (channel_result[c])
+    );
+
+    assign s9_data[(2-c)*12 +: 12] = channel_result[c];
+  end
+
+  // SIDEBAND
+  logic       s8_valid;
+  logic       s8_sof;
+  logic       s8_sol;
+  logic [1:0] s8_phase;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      s8_valid <= 1'b0;
+      s8_sof   <= 1'b0;
+      s8_sol   <= 1'b0;
+      s8_phase <= '0;
+      s9_valid <= 1'b0;
+      s9_sof   <= 1'b0;
+      s9_sol   <= 1'b0;
+      s9_phase <= '0;
+    end else begin
+      s8_valid <= s7_valid;
+      s8_sof   <= s7_sof;
+      s8_sol   <= s7_sol;
+      s8_phase <= s7_phase;
+      s9_valid <= s8_valid;
+      s9_sof   <= s8_sof;
+      s9_sol   <= s8_sol;
+      s9_phase <= s8_phase;
+    end
+  end
+
+endmodule
