@@ -527,8 +527,8 @@ clear.
 ``rst_n`` low (core reset)
    Every pixel-path, configuration and regenerator register takes its reset value. The pipeline and
    the output FIFO are emptied, ``in_ready`` and ``out_valid`` are low, and pixels in flight are
-   lost. Glyph and lattice memory keep their contents. ``reg_ack`` is held low while ``rst_n`` is
-   low. The ``reg_clk`` side clears its handshake within 3 ``reg_clk`` cycles and starts no request
+   lost. Glyph and lattice memory keep their contents. ``reg_ack`` falls at the first ``reg_clk``
+   edge at which ``rst_n`` is low and stays low until the reset has ended. The ``reg_clk`` side clears its handshake within 3 ``reg_clk`` cycles and starts no request
    until it has seen the release. After the release the core builds bank 0 (section Frame end and
    rebuild) and then raises ``in_ready``.
 

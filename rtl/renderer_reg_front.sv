@@ -45,10 +45,12 @@ module renderer_reg_front (
   logic start;
   logic finish;
   logic ack_level;
+  logic ack_next;
 
-  assign clear  = ~core_running;
-  assign start  = reg_req & ~front_req & ~ack_level & ~ack_synced & ~clear;
-  assign finish = front_req & ack_synced & ~clear;
+  assign clear    = ~core_running;
+  assign start    = reg_req & ~front_req & ~ack_level & ~ack_synced & ~clear;
+  assign finish   = front_req & ack_synced & ~clear;
+  assign ack_next = finish | (ack_level & (reg_req | ack_synced) & ~clear);
 
   always_ff @(posedge reg_clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
@@ -56,12 +58,19 @@ module renderer_reg_front (
       ack_level <= 1'b0;
     end else begin
       front_req <= start | (front_req & ~ack_synced & ~clear);
-      ack_level <= finish | (ack_level & (reg_req | ack_synced) & ~clear);
+      ack_level <= ack_next;
     end
   end
 
-  // The raw core reset holds the acknowledge low before its synchronizer has seen it.
-  assign reg_ack = ack_level & rst_n;
+  // The output flop samples the raw core reset, so reg_ack falls at the first edge of a core
+  // reset and cannot rise in the cycles before the synchronizer has seen it.
+  always_ff @(posedge reg_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      reg_ack <= 1'b0;
+    end else begin
+      reg_ack <= ack_next & rst_n;
+    end
+  end
 
   // HELD WORDS
   always_ff @(posedge reg_clk) begin

@@ -387,11 +387,20 @@ module renderer_tb;
   end
 
   // REGISTER PORT CHECKS
+  // reg_ack is a reg_clk flop, so a core reset pulls it low at the first reg_clk edge it meets.
+  logic core_reset_at_edge = 1'b0;
+
   always @(posedge reg_clk) begin
     if (checks_on && $isunknown(reg_ack))
       fail("reg_ack unknown after reset");
-    if (reset_acted && (!rst_n || !reg_rst_n) && reg_ack)
-      fail("reg_ack high while a reset is asserted");
+    if (reset_acted && !reg_rst_n && reg_ack)
+      fail("reg_ack high while reg_rst_n is asserted");
+    core_reset_at_edge <= reset_acted && !rst_n;
+  end
+
+  always @(negedge reg_clk) begin
+    if (core_reset_at_edge && !rst_n && reg_ack)
+      fail("reg_ack high after a reg_clk edge in core reset");
   end
 
   // The short delay skips zero-width pulses of a netlist without delays
@@ -886,7 +895,8 @@ module renderer_tb;
         apply_reset(kind);
       end
     join
-    acked_before = ack_ns < reset_first_ns;
+    // An acknowledge sampled at the first reg_clk edge of a reset was raised before it
+    acked_before = ack_ns < reset_first_ns + reg_period;
     if (acked_before)
       sweep_acked_before++;
     if (write)
