@@ -31,6 +31,7 @@ module renderer_gain_filter (
 );
 
   // SENSOR SAMPLES
+  // A sample is used only in the cycle after its valid, so the registers load every cycle.
   logic        ambient_valid;
   logic [11:0] ambient_sample;
   logic        temp_valid;
@@ -43,14 +44,10 @@ module renderer_gain_filter (
       temp_valid     <= 1'b0;
       temp_sample    <= '0;
     end else begin
-      ambient_valid <= sensor_ambient_valid;
-      temp_valid    <= sensor_temp_valid;
-      if (sensor_ambient_valid) begin
-        ambient_sample <= sensor_ambient;
-      end
-      if (sensor_temp_valid) begin
-        temp_sample <= sensor_temp;
-      end
+      ambient_valid  <= sensor_ambient_valid;
+      ambient_sample <= sensor_ambient;
+      temp_valid     <= sensor_temp_valid;
+      temp_sample    <= sensor_temp;
     end
   end
 
@@ -187,7 +184,8 @@ module renderer_gain_filter (
   // POWER CAP
   // The quotient g H / E is needed only when E > H, so it is below g and takes 13 steps.
   // The product g LIMIT shifts LIMIT out of the low end, 32 steps with a 14-bit adder.
-  // A new gain_start restarts the computation.
+  // gain_estimate and gain_used hold from gain_start to gain_done. A new gain_start restarts
+  // the computation.
   typedef enum logic [1:0] {
     CAP_IDLE,
     CAP_MULTIPLY,
@@ -197,8 +195,6 @@ module renderer_gain_filter (
 
   cap_state_t  cap_state;
   logic [4:0]  cap_count;
-  logic [39:0] cap_estimate;
-  logic [12:0] cap_gain;
   logic [12:0] cap_rise;
   logic [12:0] cap_target;
   logic        cap_over;
@@ -213,28 +209,26 @@ module renderer_gain_filter (
   logic [13:0] gain_raised;
   logic [13:0] gain_candidate;
 
-  assign multiply_sum  = {1'b0, cap_work[44:32]} + (cap_work[0] ? {1'b0, cap_gain} : 14'd0);
+  assign multiply_sum  = {1'b0, cap_work[44:32]} + (cap_work[0] ? {1'b0, gain_used} : 14'd0);
   assign multiply_next = {multiply_sum, cap_work[31:1]};
 
   // Restoring division: remainder in [52:13], dividend bits leave at [12], quotient enters at [0]
   assign divide_shifted = {cap_work[52:13], cap_work[12]};
-  assign divide_trial   = {1'b0, divide_shifted} - {2'b00, cap_estimate};
+  assign divide_trial   = {1'b0, divide_shifted} - {2'b00, gain_estimate};
   assign divide_fits    = ~divide_trial[41];
   assign divide_next    = divide_fits ? {divide_trial[39:0], cap_work[11:0], 1'b1}
                                       : {divide_shifted[39:0], cap_work[11:0], 1'b0};
 
   // Next gain before the target bound
-  assign gain_raised    = {1'b0, cap_gain} + {1'b0, cap_rise};
+  assign gain_raised    = {1'b0, gain_used} + {1'b0, cap_rise};
   assign gain_candidate = cap_over  ? {1'b0, cap_work[12:0]} :
                           cap_under ? gain_raised :
-                                      {1'b0, cap_gain};
+                                      {1'b0, gain_used};
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cap_state    <= CAP_IDLE;
       cap_count    <= '0;
-      cap_estimate <= '0;
-      cap_gain     <= '0;
       cap_rise     <= '0;
       cap_target   <= '0;
       cap_over     <= 1'b0;
@@ -248,8 +242,6 @@ module renderer_gain_filter (
       if (gain_start) begin
         cap_state    <= CAP_MULTIPLY;
         cap_count    <= '0;
-        cap_estimate <= gain_estimate;
-        cap_gain     <= gain_used;
         cap_rise     <= gain_step;
         cap_target   <= gain_target;
         cap_over     <= gain_estimate > {limit, 8'd0};
