@@ -1,3 +1,5 @@
+import os
+import re
 import sys
 
 # TIMING BOUNDS
@@ -861,7 +863,19 @@ def read_words(path):
     return [int(line, 16) for line in lines]
 
 
-def replay(words, sprite_slots=8):
+def design_sprite_slots():
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'rtl', 'renderer.sv')
+    with open(path) as handle:
+        header = handle.read(2000)
+    match = re.search(r'parameter\s+int\s+SPRITE_SLOTS\s*=\s*(\d+)', header)
+    if not match:
+        raise ValueError('SPRITE_SLOTS not found in the header of rtl/renderer.sv')
+    return int(match.group(1))
+
+
+def replay(words, sprite_slots=None):
+    if sprite_slots is None:
+        sprite_slots = design_sprite_slots()
     model = RendererModel(sprite_slots)
     mismatches = []
     ops = decode(words)

@@ -1,6 +1,6 @@
 // Overlay and ambient tone renderer, one pixel per clk cycle.
 module renderer #(
-    parameter int SPRITE_SLOTS = 8
+    parameter int SPRITE_SLOTS = 4
 ) (
     input  logic        clk,
     input  logic        rst_n,

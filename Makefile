@@ -1,0 +1,116 @@
+TOP := renderer
+BUILD := build
+FLOW_DIR := $(BUILD)/flow
+CELLS_DIR := $(BUILD)/cells
+HASH_DIR := $(FLOW_DIR)/hash
+THREADS := 8
+PYTHON := python3
+
+# KIT VIEWS
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM_LEF := $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+SLOW_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FAST_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_SLOW_LIBERTY := $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+SRAM_FAST_LIBERTY := $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(SLOW_LIBERTY) $(FAST_LIBERTY) \
+	$(SRAM_SLOW_LIBERTY) $(SRAM_FAST_LIBERTY)
+
+# DESIGN
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+CLOCK_PERIOD_PS := 7143
+
+export TOP FLOW_DIR CELLS_DIR THREADS RTL_FILES FUNC_SDC SHIFT_SDC CLOCK_PERIOD_PS
+export TECH_LEF CELL_LEF SRAM_LEF SLOW_LIBERTY FAST_LIBERTY SRAM_SLOW_LIBERTY SRAM_FAST_LIBERTY
+export FLOW_SCRIPTS := flow
+
+.PHONY: cells synth floorplan place picture check_cells check_floorplan early FORCE
+
+cells: $(CELLS_DIR)/approved.txt
+synth: $(FLOW_DIR)/synth.v
+floorplan: $(FLOW_DIR)/floorplan.odb
+place: $(FLOW_DIR)/place.odb
+picture: $(FLOW_DIR)/place.png
+
+# CONTENT HASHES
+# A stage reruns when the content of one of its inputs changes. Each input has a hash file that
+# is rewritten only when the hash differs, so its date moves with its content alone.
+hashed = $(foreach file,$(1),$(HASH_DIR)$(abspath $(file)).sha256)
+
+$(HASH_DIR)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum /$* | cmp -s - $@ || sha256sum /$* > $@
+
+$(call hashed,$(CELLS_DIR)/dont_use.txt $(CELLS_DIR)/dont_use.tcl): $(CELLS_DIR)/approved.txt
+$(call hashed,$(FLOW_DIR)/synth.v): $(FLOW_DIR)/synth.v
+$(call hashed,$(FLOW_DIR)/floorplan.odb): $(FLOW_DIR)/floorplan.odb
+
+# CELL LIST
+$(CELLS_DIR)/approved.txt: $(call hashed,scripts/cell_list.py $(SLOW_LIBERTY))
+	$(PYTHON) scripts/cell_list.py $(SLOW_LIBERTY) --out $(CELLS_DIR)
+
+# SYNTHESIS
+$(FLOW_DIR)/synth.v: $(call hashed,design.json $(RTL_FILES) flow/synth.tcl $(CELLS_DIR)/dont_use.txt \
+		$(SLOW_LIBERTY) $(SRAM_SLOW_LIBERTY))
+	@mkdir -p $(FLOW_DIR)
+	yosys -c flow/synth.tcl > $(FLOW_DIR)/synth.log 2>&1 || (tail -20 $(FLOW_DIR)/synth.log; exit 1)
+	scripts/check_cells $@ --allow $(SRAM)
+
+# FLOORPLAN
+$(FLOW_DIR)/floorplan.odb: $(call hashed,$(FLOW_DIR)/synth.v flow/floorplan.tcl flow/corners.tcl \
+		$(FUNC_SDC) $(CELLS_DIR)/dont_use.tcl $(KIT_VIEWS))
+	openroad -no_init -no_splash -exit flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 \
+		|| (tail -20 $(FLOW_DIR)/floorplan.log; exit 1)
+
+# PLACEMENT
+$(FLOW_DIR)/place.odb: $(call hashed,$(FLOW_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl flow/corners.tcl \
+		$(FUNC_SDC) $(SHIFT_SDC) $(CELLS_DIR)/dont_use.tcl $(KIT_VIEWS))
+	openroad -no_init -no_splash -exit flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 \
+		|| (tail -20 $(FLOW_DIR)/place.log; exit 1)
+	scripts/check_cells $@ --allow $(SRAM)
+
+# Layout picture of the placement, drawn from the DEF in batch mode.
+$(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/place_picture.py
+	klayout -b -r flow/place_picture.py -rd def_file=$(FLOW_DIR)/place.def -rd png_file=$@ \
+		-rd lef_files="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)"
+
+# CHECKS
+check_cells: $(FLOW_DIR)/synth.v
+	scripts/check_cells $(FLOW_DIR)/synth.v --allow $(SRAM)
+
+check_floorplan: $(FLOW_DIR)/place.odb
+	scripts/check_floorplan $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/place.odb
+
+early: $(FLOW_DIR)/place.odb
+	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/place.odb --out $(FLOW_DIR)/early
+
+include flow/back.mk
+
+# CONTINUOUS INTEGRATION
+# Function checks with mutants, the flow through placement with its own checks, and the early
+# sign-off of the placed database.
+.PHONY: ci model-check function-check signoff own-checks
+
+model-check:
+	$(PYTHON) model/check_model.py tests/cases/*.stim
+
+function-check:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-function
+
+ci: model-check function-check place check_floorplan check-reset-x
+	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/place.odb -j $(THREADS) --out $(BUILD)/signoff/ci-early
+
+# SIGN-OFF
+# Every stage to GDS, the hand-off views, the whole sign-off run and the project's own checks.
+own-checks: check-cells-back check-scan check-reset-x check-clock-tree check-tm2
+
+# The sign-off run goes ahead when an own check fails, and make still fails at the end.
+signoff: finish views
+	status=0; $(MAKE) -k own-checks || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	exit $$status

@@ -1,0 +1,206 @@
+source flow/back_setup.tcl
+
+read_db $flow_dir/place.odb
+read_corners {slow fast}
+source $cells_dir/dont_use.tcl
+read_sdc $sdc_file
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+set_wire_parasitics
+set block [ord::get_db_block]
+
+# SCAN CHAINS
+source flow/scan.tcl
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# SRAM CLOCK PINS OFF THE TREE
+# The macros are clocked ahead of the registers, so their pins join the tree only once the
+# register tree is built and its arrivals are known.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set pin [$inst findITerm A_CLK]
+  lappend sram_clock_pins [list $pin [[$pin getNet] getName]]
+  $pin disconnect
+}
+
+# CLOCK TREE
+# Clusters of 8 sinks and one buffer every 100 um keep every level within the library's fanout of 8.
+set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ROOT POSITION
+set core [$block getCoreArea]
+foreach port {clk reg_clk} {
+  set net [[$block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    set root [$iterm getInst]
+    set xy [$root getLocation]
+    puts [format "cts: %s root %s at (%.1f, %.1f) um, core centre (%.1f, %.1f) um" $port [$root getName] \
+      [expr {[lindex $xy 0] / 1000.0}] [expr {[lindex $xy 1] / 1000.0}] \
+      [expr {([$core xMin] + [$core xMax]) / 2000.0}] [expr {([$core yMin] + [$core yMax]) / 2000.0}]]
+  }
+}
+
+# SRAM CLOCK BRANCHES
+# Each macro gets a buffer of its own, fed from the ungated tree net whose arrival puts the
+# macro pin sram_lead ahead of the mean register arrival at the slow corner. The buffer and wire
+# delay of each branch starts as an estimate and is then measured, and up to three rounds pick
+# the tap again until every macro lands in the window.
+set sram_lead 0.4
+set lead_window {0.3 0.5}
+set branch_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set wire_delay 0.0005
+
+proc mean_register_arrival {clock_name} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock_name -clock_pins -edge_triggered] {
+    if {[[[$pin instance] cell] name] eq $::sram_master} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+proc center_xy {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A net on the clk tree above every clock gate, driven by a buffer with room for one more load.
+proc ungated_tree_nets {block port} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match sram_clock_* [$net getName]]} continue
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+    }
+    if {$driver eq "" || $loads >= 8} continue
+    set inst [$driver getInst]
+    set ungated 1
+    while {$ungated} {
+      if {![string match sg13g2_buf* [[$inst getMaster] getName]]} { set ungated 0; break }
+      set upstream [[$inst findITerm A] getNet]
+      if {$upstream eq "NULL"} { set ungated 0; break }
+      if {[llength [$upstream getBTerms]]} {
+        set ungated [expr {[[lindex [$upstream getBTerms] 0] getName] eq $port}]
+        break
+      }
+      set inst ""
+      foreach iterm [$upstream getITerms] {
+        if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
+      }
+      if {$inst eq ""} { set ungated 0 }
+    }
+    if {$ungated} { lappend nets [list $net $driver] }
+  }
+  return $nets
+}
+
+proc tap_distance {driver pin_xy} {
+  set xy [center_xy [$driver getBBox]]
+  return [expr {(abs([lindex $xy 0] - [lindex $pin_xy 0]) + abs([lindex $xy 1] - [lindex $pin_xy 1])) / 1000.0}]
+}
+
+proc tap_arrival {driver} {
+  return [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+}
+
+# The tap whose predicted macro arrival is nearest the target, nearer taps winning ties.
+proc pick_tap {candidates pin_xy target branch_delay} {
+  set best ""
+  set best_error 1e9
+  foreach candidate $candidates {
+    lassign $candidate net driver
+    set distance [tap_distance $driver $pin_xy]
+    set predicted [expr {[tap_arrival $driver] + $branch_delay + $::wire_delay * $distance}]
+    set error [expr {abs($predicted - $target) + 0.0002 * $distance}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best $candidate
+    }
+  }
+  return $best
+}
+
+proc sram_arrival {sram} {
+  return [get_property [get_pins [$sram getName]/A_CLK] arrival_max_rise]
+}
+
+set register_mean [mean_register_arrival clk]
+set candidates [ungated_tree_nets $block clk]
+set branches {}
+set index 0
+foreach entry $sram_clock_pins {
+  lassign $entry pin old_net
+  set sram [$pin getInst]
+  set pin_xy [center_xy [$pin getBBox]]
+  set macro_box [$sram getBBox]
+  set below [expr {[lindex $pin_xy 1] < ([$macro_box yMin] + [$macro_box yMax]) / 2}]
+  set buffer_y [expr {$below ? [$macro_box yMin] - 25000 : [$macro_box yMax] + 25000}]
+
+  set buffer [odb::dbInst_create $block $branch_buffer "sram_clock_buffer_$index"]
+  $buffer setLocation [lindex $pin_xy 0] $buffer_y
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block "sram_clock_$index"]
+  $branch setSigType CLOCK
+  [$buffer findITerm X] connect $branch
+  $pin connect $branch
+  set tap [pick_tap $candidates $pin_xy [expr {$register_mean - $sram_lead}] 0.15]
+  if {$tap eq ""} { error "cts: no tree net can take the clock branch of [$sram getName]" }
+  [$buffer findITerm A] connect [lindex $tap 0]
+  lappend branches [list $sram $buffer $pin_xy [lindex $tap 1]]
+  incr index
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+  detailed_placement
+  estimate_parasitics -placement
+  set register_mean [mean_register_arrival clk]
+  set placed {}
+  set settled 1
+  foreach branch $branches {
+    lassign $branch sram buffer pin_xy driver
+    set lead [expr {$register_mean - [sram_arrival $sram]}]
+    puts [format "cts: round %d, %s clock %.3f ns ahead of the mean register arrival %.3f ns" \
+      $round [$sram getName] $lead $register_mean]
+    if {($lead >= [lindex $lead_window 0] && $lead <= [lindex $lead_window 1]) || $round == 4} {
+      lappend placed $branch
+      continue
+    }
+    set settled 0
+    set branch_delay [expr {[sram_arrival $sram] - [tap_arrival $driver] - $wire_delay * [tap_distance $driver $pin_xy]}]
+    set input [$buffer findITerm A]
+    $input disconnect
+    set tap [pick_tap [ungated_tree_nets $block clk] $pin_xy [expr {$register_mean - $sram_lead}] $branch_delay]
+    $input connect [lindex $tap 0]
+    lappend placed [list $sram $buffer $pin_xy [lindex $tap 1]]
+  }
+  set branches $placed
+  if {$settled || $round == 4} break
+}
+
+# TIMING REPAIR
+read_flow_constraints
+estimate_parasitics -placement
+report_clock_skew
+report_stage
+
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage
+write_db $flow_dir/cts.odb
