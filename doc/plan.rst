@@ -215,3 +215,117 @@ Sizes and margins
 - Resets. The ``reg_clk`` side sees ``rst_n`` after at most 3 ``reg_clk`` edges (120 ns) and the
   core sees ``reg_rst_n`` after at most 3 ``clk`` edges (21 ns). A minimum of 4 ``reg_clk``
   periods (160 ns) covers both with margin.
+
+Units
+-----
+
+Cell counts are logic cells of the synthesized netlist, buffers and ties aside, from the first
+synthesis (flow/synth.tcl, commit of the flow). That run gave 38,707 at eight slots and 35,758 at
+four, about 740 cells a slot. ``SPRITE_SLOTS`` is therefore 4, the setting nearest the planned
+32,000, and the block stays over the plan by about 12%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - pixel input
+     - ``renderer_pixel_input``
+     - input register, position, learned geometry, frame-end events, credit
+   * - compositor
+     - ``renderer_compositor``
+     - slots in flops, hit test, glyph fetches from G0 and G1, two blends
+   * - colour mapper
+     - ``renderer_color_mapper``, ``renderer_lattice_address``, ``renderer_interpolator``,
+       ``renderer_carry_save``
+     - eight corner addresses, 240-bit capture, path vertices, Booth products in carry-save form,
+       rounding
+   * - dither and output
+     - ``renderer_dither``, ``renderer_output_fifo``
+     - ordered dither, 16-entry FIFO
+   * - power estimator
+     - ``renderer_power_estimator``
+     - three piecewise-linear curves, 40-bit frame sum
+   * - gain filter
+     - ``renderer_gain_filter``
+     - sensor filters, target gain, cap with a sequential multiplier and divider (47 cycles)
+   * - regenerator
+     - ``renderer_regenerator``, ``renderer_node_datapath``
+     - bank state machine, one node channel a cycle, writes to the shadow bank
+   * - register port
+     - ``renderer_reg_front``, ``renderer_reg_bridge``, ``renderer_registers``
+     - four-phase crossing, register file with working and shadow copies
+   * - wrappers
+     - ``renderer_sram``, ``renderer_clock_gate``, ``renderer_sync``, ``renderer_reset_sync``
+     - SRAM, clock gate, synchronizer, reset synchronizer
+
+A rebuild without reads takes 2,257 cycles from the frame end to ``READY``: the 16-cycle wait, 47
+cycles of gain computation and 2,187 node-channel steps with the pipeline's fill. That leaves about
+1,800 cycles of the 4,096 for reads during a rebuild that runs into a frame.
+
+Memories
+--------
+
+All ten macros are ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (416.64 x 118.78 um, pins on Metal2 along
+the bottom edge, Metal1 to Metal4 blocked) behind ``renderer_sram``, which ties ``A_DLY`` high,
+ties the BIST and bit-mask inputs off and drops ``A_MEN`` while ``scan_en`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Instances
+     - Read by
+     - Written by
+   * - G0, G1
+     - ``u_compositor/u_glyph0``, ``u_glyph1``
+     - compositor, on a new word of the winning slot
+     - register port, in a cycle without a fetch
+   * - L0 to L7
+     - ``u_color_mapper/u_lattice0`` to ``u_lattice7``
+     - colour mapper, every valid pixel, active bank
+     - regenerator, shadow bank, in cycles without a read
+
+Clocks and resets
+-----------------
+
+``clk`` (7.1428 ns) runs the whole datapath. ``reg_clk`` (40 ns) runs only the register-port front
+end, 85 flops. The two are asynchronous, and every path between them ends in a two-flop
+synchronizer or in a held word that a synchronized request qualifies. Those paths are bounded to
+one core period (7.0 ns) without a hold check. Clock gates (``sg13g2_slgcp_1``, scan enable on
+``scan_en``) sit on each working register, on the shadow groups, on the regenerator's copies and
+datapath, on the glyph word registers and on each FIFO entry.
+
+Test
+----
+
+Every flop is replaced by ``sg13g2_sdfrbp_2`` or ``sg13g2_sdfrbpq_2`` at the floorplan, and the
+chains are stitched by location after global placement (flow/scan.tcl): chains 0 to 7 in the
+``clk`` domain, balanced to one flop, and chain 8 in the ``reg_clk`` domain. No chain crosses a
+domain, because the approved list has no lockup latch, and no chain ends on a synchronizer's first
+stage. ``test_mode`` takes each reset synchronizer's output from its reset port.
+
+Approved cell list
+------------------
+
+scripts/cell_list.py reads the kit's slow Liberty at build time and writes the list with the rule
+behind each exclusion. Cells are grouped by Liberty function and sequential behaviour, so the
+drive-1 delay cells fall with ``sg13g2_buf_1``. The kit gives 84 cells, of which 50 are approved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Excluded
+   * - lowest drive of a function that has a stronger one
+     - 29, among them ``sg13g2_buf_1``, ``sg13g2_inv_1``, the ``_1`` flops, the three
+       ``sg13g2_dlygate4sd*_1``, ``sg13g2_ebufn_2`` and ``sg13g2_einvn_2``
+   * - combinational cell of more than four inputs
+     - ``sg13g2_a221oi_1``, ``sg13g2_mux4_1``
+   * - latch other than the clock gates
+     - ``sg13g2_dlhq_1``, ``sg13g2_dlhr_1``, ``sg13g2_dlhrq_1``, ``sg13g2_dllr_1``,
+       ``sg13g2_dllrq_1``, ``sg13g2_sighold``
+
+Synthesis, repair, the clock tree, hold repair, fill and the ECO stage read the same list, and
+scripts/check_cells counts instances off it in the synthesized, post-CTS and routed netlists.

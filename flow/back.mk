@@ -18,6 +18,11 @@ finish: $(FLOW_DIR)/final.gds
 views: $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) $(VIEWS_DIR)/$(TOP).lef
 eco: $(ECO_DIR)/final.gds
 
+# Each checkpoint's hash is taken only after the stage that writes it is up to date.
+$(call hashed,$(FLOW_DIR)/place.odb): $(FLOW_DIR)/place.odb
+$(call hashed,$(FLOW_DIR)/cts.odb): $(FLOW_DIR)/cts.odb
+$(call hashed,$(FLOW_DIR)/route.odb): $(FLOW_DIR)/route.odb
+
 # CLOCK TREE
 $(FLOW_DIR)/cts.odb: $(call hashed,$(FLOW_DIR)/place.odb flow/cts.tcl flow/scan.tcl $(BACK_SETUP))
 	$(OPENROAD) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || (tail -20 $(FLOW_DIR)/cts.log; exit 1)

@@ -407,6 +407,28 @@ def case_tear(slots):
     blank()
     case.frame(image, 2)
     blank()
+
+    # a new temperature knee alone
+    case.write(rm.TEMP_MAP, 2000 | 256 << 16)
+    case.temp(2600)
+    case.idle(400)
+    case.apply()
+    case.frame(image, 2)
+    blank()
+    case.write(rm.TEMP_MAP, 2200 | 256 << 16)
+    case.apply()
+    case.frame(image, 2)
+    blank()
+
+    # a new ambient slope alone, applied while the target follows a sample taken just before
+    case.write(rm.AMBIENT_MAP, 2048 | 512 << 16)
+    case.apply()
+    case.ambient(1500)
+    case.idle(16)
+    case.frame(image, 40)
+    blank()
+    case.frame(image, 2)
+    blank()
     return case
 
 
@@ -504,6 +526,10 @@ def case_short_blank(slots):
             c.idle(400)
         return hook
 
+    def restart_check(c):
+        c.read(rm.ESTIMATE_LO)
+        mid_frame_check(2000)(c)
+
     # frames 0 and 1 learn the geometry
     case.frame(image(0), 16)
     long_blank(first=True)
@@ -528,9 +554,11 @@ def case_short_blank(slots):
     # a frame end that meets a waiting bank after a long blanking
     case.frame(image(7), 16)
     long_blank()
+
+    # frame 8 has no frame end, so the next start of frame rebuilds from frame 8 alone
     case.frame(image(8, 8), 16)
     case.idle(200)
-    case.frame(image(9, 8), 800, between={7: mid_frame_check(2000)})
+    case.frame(image(9, 8), 800, between={7: restart_check})
     long_blank()
     case.frame(image(10, 8), 16)
     long_blank()
@@ -682,11 +710,12 @@ def case_registers(slots):
     for address in unmapped_addresses(slots)[:6]:
         case.read(address)
 
-    # sticky status bits from a late swap and a cancel
-    image = flat(16, 4, (2000, 2100, 2200), rng, 500)
-    case.frame(image, 4)
+    # sticky status bits from a late swap and a cancel, in frames of an odd pixel count, with the
+    # geometry read before the second line start and after the second start of frame
+    image = flat(17, 5, (2000, 2100, 2200), rng, 500)
+    case.frame(image, 4, between={1: lambda c: c.read(rm.GEOMETRY)})
     case.idle(1024 + 320)
-    case.frame(image, 4)
+    case.frame(image, 4, between={1: lambda c: c.read(rm.GEOMETRY)})
     case.idle(REBUILD_BLANK)
     case.status_checks()
     case.frame(image, 4)

@@ -551,8 +551,12 @@ class RendererModel:
             old_target = self.target()
             self.shadow = Config(self.working, self.sprite_slots)
             self.apply_pending = False
-            if self.last_sample_time is not None and span(self.last_sample_time, self.now)[0] < MARGIN:
-                raise TimingError('sensor sample within %d cycles of an applied start of frame' % MARGIN)
+            shifts_changed = ((old.ambient_shift, old.temp_shift)
+                              != (self.shadow.ambient_shift, self.shadow.temp_shift))
+            if (shifts_changed and self.last_sample_time is not None
+                    and span(self.last_sample_time, self.now)[0] < MARGIN):
+                raise TimingError('sensor sample within %d cycles of a start of frame that applies new filter shifts'
+                                  % MARGIN)
             if self.target() != old_target:
                 self.target_change_time = self.now
             lattice_changed = (old.matrix, old.tone) != (self.shadow.matrix, self.shadow.tone)
