@@ -249,7 +249,7 @@ four, about 740 cells a slot. ``SPRITE_SLOTS`` is therefore 4, the setting neare
      - three piecewise-linear curves, 40-bit frame sum
    * - gain filter
      - ``renderer_gain_filter``
-     - sensor filters, target gain, cap with a sequential multiplier and divider (47 cycles)
+     - sensor filters, target gain, cap with a sequential multiplier and divider (73 cycles)
    * - regenerator
      - ``renderer_regenerator``, ``renderer_node_datapath``
      - bank state machine, one node channel a cycle, writes to the shadow bank
@@ -260,7 +260,7 @@ four, about 740 cells a slot. ``SPRITE_SLOTS`` is therefore 4, the setting neare
      - ``renderer_sram``, ``renderer_clock_gate``, ``renderer_sync``, ``renderer_reset_sync``
      - SRAM, clock gate, synchronizer, reset synchronizer
 
-A rebuild without reads takes 2,257 cycles from the frame end to ``READY``: the 16-cycle wait, 47
+A rebuild without reads takes 2,283 cycles from the frame end to ``READY``: the 16-cycle wait, 73
 cycles of gain computation and 2,187 node-channel steps with the pipeline's fill. That leaves about
 1,800 cycles of the 4,096 for reads during a rebuild that runs into a frame.
 

@@ -394,32 +394,54 @@ module renderer_compositor #(
     end
   end
 
+  // Both coverages are decoded into one select line per result first. The encoded pair fed
+  // every result multiplexer and, with that fanout, sat on the worst path.
+  logic [3:0] lower_chosen;
+  logic [3:0] light_chosen;
+  logic [3:0] heavy_chosen;
+  logic       upper_chosen;
+
+  for (genvar k = 0; k < 4; k++) begin : g_chosen
+    assign lower_chosen[k] = (coverage[1] == 2'd0) & (coverage[0] == 2'(k));
+    assign light_chosen[k] = (coverage[1] == 2'd1) & (coverage[0] == 2'(k));
+    assign heavy_chosen[k] = (coverage[1] == 2'd2) & (coverage[0] == 2'(k));
+  end
+
+  assign upper_chosen = coverage[1] == 2'd3;
+
   logic [35:0] blended;
 
   for (genvar c = 0; c < 3; c++) begin : g_blend
-    logic [11:0] lower_result;
-    logic [15:0] light_sum;
-    logic [15:0] heavy_sum;
+    logic [3:0][11:0] lower_choice;
+    logic [3:0][11:0] light_choice;
+    logic [3:0][11:0] heavy_choice;
 
-    always_comb begin
-      case (coverage[0])
-        2'd0:    lower_result = s3_pixel[12*c +: 12];
-        2'd1:    lower_result = s3_lower_partial[c];
-        2'd2:    lower_result = s3_lower_mostly[c];
-        default: lower_result = s3_lower_color[12*c +: 12];
-      endcase
+    // G0 candidates
+    assign lower_choice[0] = s3_pixel[12*c +: 12];
+    assign lower_choice[1] = s3_lower_partial[c];
+    assign lower_choice[2] = s3_lower_mostly[c];
+    assign lower_choice[3] = s3_lower_color[12*c +: 12];
+
+    // G1 blends of every G0 candidate, so the adders run in parallel with the coverage select.
+    for (genvar k = 0; k < 4; k++) begin : g_candidate
+      logic [15:0] light_sum;
+      logic [15:0] heavy_sum;
+
+      assign light_sum = {1'b0, lower_choice[k], 3'd0} + {3'd0, lower_choice[k], 1'b0} + {4'd0, lower_choice[k]} + {1'b0, s3_upper_light[c]};
+      assign heavy_sum = {2'd0, lower_choice[k], 2'd0} + {4'd0, lower_choice[k]} + s3_upper_heavy[c];
+
+      assign light_choice[k] = light_sum[15:4];
+      assign heavy_choice[k] = heavy_sum[15:4];
     end
 
-    assign light_sum = {1'b0, lower_result, 3'd0} + {3'd0, lower_result, 1'b0} + {4'd0, lower_result} + {1'b0, s3_upper_light[c]};
-    assign heavy_sum = {2'd0, lower_result, 2'd0} + {4'd0, lower_result} + s3_upper_heavy[c];
-
+    // Result selection
     always_comb begin
-      case (coverage[1])
-        2'd0:    blended[12*c +: 12] = lower_result;
-        2'd1:    blended[12*c +: 12] = light_sum[15:4];
-        2'd2:    blended[12*c +: 12] = heavy_sum[15:4];
-        default: blended[12*c +: 12] = s3_upper_color[12*c +: 12];
-      endcase
+      blended[12*c +: 12] = {12{upper_chosen}} & s3_upper_color[12*c +: 12];
+      for (int k = 0; k < 4; k++) begin
+        blended[12*c +: 12] = blended[12*c +: 12] | ({12{lower_chosen[k]}} & lower_choice[k]);
+        blended[12*c +: 12] = blended[12*c +: 12] | ({12{light_chosen[k]}} & light_choice[k]);
+        blended[12*c +: 12] = blended[12*c +: 12] | ({12{heavy_chosen[k]}} & heavy_choice[k]);
+      end
     end
   end
 

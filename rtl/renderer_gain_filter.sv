@@ -184,6 +184,9 @@ module renderer_gain_filter (
   // POWER CAP
   // The quotient g H / E is needed only when E > H, so it is below g and takes 13 steps.
   // The product g LIMIT shifts LIMIT out of the low end, 32 steps with a 14-bit adder.
+  // Each division step takes three cycles. The trial subtraction runs as a low and a high half
+  // with the borrow registered between them, and the remainder is chosen in the third cycle
+  // from a registered sign, because the choice fans out to the whole remainder.
   // gain_estimate and gain_used hold from gain_start to gain_done. A new gain_start restarts
   // the computation.
   typedef enum logic [1:0] {
@@ -193,7 +196,15 @@ module renderer_gain_filter (
     CAP_FINISH
   } cap_state_t;
 
-  cap_state_t  cap_state;
+  typedef enum logic [1:0] {
+    DIVIDE_LOW,
+    DIVIDE_HIGH,
+    DIVIDE_CHOOSE
+  } divide_phase_t;
+
+  cap_state_t    cap_state;
+  divide_phase_t divide_phase;
+
   logic [4:0]  cap_count;
   logic [12:0] cap_rise;
   logic [12:0] cap_target;
@@ -203,7 +214,10 @@ module renderer_gain_filter (
   logic [13:0] multiply_sum;
   logic [44:0] multiply_next;
   logic [40:0] divide_shifted;
-  logic [41:0] divide_trial;
+  logic [21:0] divide_low_trial;
+  logic [21:0] divide_high_trial;
+  logic [39:0] divide_trial;
+  logic        divide_borrow;
   logic        divide_fits;
   logic [52:0] divide_next;
   logic [13:0] gain_raised;
@@ -213,11 +227,15 @@ module renderer_gain_filter (
   assign multiply_next = {multiply_sum, cap_work[31:1]};
 
   // Restoring division: remainder in [52:13], dividend bits leave at [12], quotient enters at [0]
-  assign divide_shifted = {cap_work[52:13], cap_work[12]};
-  assign divide_trial   = {1'b0, divide_shifted} - {2'b00, gain_estimate};
-  assign divide_fits    = ~divide_trial[41];
-  assign divide_next    = divide_fits ? {divide_trial[39:0], cap_work[11:0], 1'b1}
-                                      : {divide_shifted[39:0], cap_work[11:0], 1'b0};
+  assign divide_shifted   = {cap_work[52:13], cap_work[12]};
+  assign divide_low_trial = {1'b0, divide_shifted[20:0]} - {1'b0, gain_estimate[20:0]};
+
+  // The borrow sits one place below both high halves, so that the high half is a single
+  // two-operand subtraction.
+  assign divide_high_trial = {1'b0, divide_shifted[40:21], 1'b0} - {2'b00, gain_estimate[39:21], divide_borrow};
+
+  assign divide_next = divide_fits ? {divide_trial, cap_work[11:0], 1'b1}
+                                   : {divide_shifted[39:0], cap_work[11:0], 1'b0};
 
   // Next gain before the target bound
   assign gain_raised    = {1'b0, gain_used} + {1'b0, cap_rise};
@@ -227,16 +245,20 @@ module renderer_gain_filter (
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      cap_state    <= CAP_IDLE;
-      cap_count    <= '0;
-      cap_rise     <= '0;
-      cap_target   <= '0;
-      cap_over     <= 1'b0;
-      cap_under    <= 1'b0;
-      cap_work     <= '0;
-      gain_done    <= 1'b0;
-      gain_next    <= 13'd4096;
-      gain_capped  <= 1'b0;
+      cap_state     <= CAP_IDLE;
+      cap_count     <= '0;
+      cap_rise      <= '0;
+      cap_target    <= '0;
+      cap_over      <= 1'b0;
+      cap_under     <= 1'b0;
+      cap_work      <= '0;
+      divide_phase  <= DIVIDE_LOW;
+      divide_trial  <= '0;
+      divide_borrow <= 1'b0;
+      divide_fits   <= 1'b0;
+      gain_done     <= 1'b0;
+      gain_next     <= 13'd4096;
+      gain_capped   <= 1'b0;
     end else begin
       gain_done <= 1'b0;
       if (gain_start) begin
@@ -247,6 +269,7 @@ module renderer_gain_filter (
         cap_over     <= gain_estimate > {limit, 8'd0};
         cap_under    <= gain_estimate[39:8] < limit_low;
         cap_work     <= {21'd0, limit};
+        divide_phase <= DIVIDE_LOW;
       end else begin
         case (cap_state)
           CAP_MULTIPLY: begin
@@ -260,11 +283,26 @@ module renderer_gain_filter (
             end
           end
           CAP_DIVIDE: begin
-            cap_work  <= divide_next;
-            cap_count <= cap_count + 5'd1;
-            if (cap_count == 5'd12) begin
-              cap_state <= CAP_FINISH;
-            end
+            case (divide_phase)
+              DIVIDE_LOW: begin
+                divide_trial[20:0] <= divide_low_trial[20:0];
+                divide_borrow      <= divide_low_trial[21];
+                divide_phase       <= DIVIDE_HIGH;
+              end
+              DIVIDE_HIGH: begin
+                divide_trial[39:21] <= divide_high_trial[19:1];
+                divide_fits         <= ~divide_high_trial[21];
+                divide_phase        <= DIVIDE_CHOOSE;
+              end
+              default: begin
+                cap_work     <= divide_next;
+                cap_count    <= cap_count + 5'd1;
+                divide_phase <= DIVIDE_LOW;
+                if (cap_count == 5'd12) begin
+                  cap_state <= CAP_FINISH;
+                end
+              end
+            endcase
           end
           CAP_FINISH: begin
             gain_next   <= (gain_candidate > {1'b0, cap_target}) ? cap_target : gain_candidate[12:0];

@@ -94,18 +94,48 @@ module renderer_power_estimator (
 
   assign pixel_cost = {2'd0, e2_cost[0]} + {2'd0, e2_cost[1]} + {2'd0, e2_cost[2]};
 
+  // The sum is kept in two 20-bit halves with the carry between them registered, so the high
+  // half settles one cycle after the low half. The low half is delayed to match, which makes
+  // estimate_running exactly the sum one cycle after each count.
+  logic [19:0] running_low;
+  logic        running_carry;
+  logic        running_restart;
+  logic [19:0] running_high;
+  logic [19:0] running_low_aligned;
+  logic [20:0] low_sum;
+  logic [19:0] high_settled;
+
+  assign low_sum      = {1'b0, running_low} + {7'd0, pixel_cost};
+  assign high_settled = (running_restart ? 20'd0 : running_high) + {19'd0, running_carry};
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      estimate_running  <= '0;
-      estimate_previous <= '0;
-    end else if (e2_valid) begin
-      if (e2_sof) begin
-        estimate_running  <= {26'd0, pixel_cost};
-        estimate_previous <= estimate_running;
+      running_low         <= '0;
+      running_carry       <= 1'b0;
+      running_restart     <= 1'b0;
+      running_high        <= '0;
+      running_low_aligned <= '0;
+      estimate_previous   <= '0;
+    end else begin
+      running_high        <= high_settled;
+      running_low_aligned <= running_low;
+      if (e2_valid & e2_sof) begin
+        running_low       <= {6'd0, pixel_cost};
+        running_carry     <= 1'b0;
+        running_restart   <= 1'b1;
+        estimate_previous <= {high_settled, running_low};
       end else begin
-        estimate_running <= estimate_running + {26'd0, pixel_cost};
+        running_restart <= 1'b0;
+        if (e2_valid) begin
+          running_low   <= low_sum[19:0];
+          running_carry <= low_sum[20];
+        end else begin
+          running_carry <= 1'b0;
+        end
       end
     end
   end
+
+  assign estimate_running = {running_high, running_low_aligned};
 
 endmodule
