@@ -297,6 +297,13 @@ one core period (7.0 ns) without a hold check. Clock gates (``sg13g2_slgcp_1``, 
 ``scan_en``) sit on each working register, on the shadow groups, on the regenerator's copies and
 datapath, on the glyph word registers and on each FIFO entry.
 
+The tree is built from the approved list with a fanout of at most 8 at every level (the kit's
+limit) and its root near the core's centre. Its goals, which scripts/check_clock_tree measures at
+the slow corner on the routed layout, are a skew of at most 0.3 ns between ``clk`` registers, an
+insertion delay of at most 2.5 ns, and the ten SRAM clock pins 0.3 to 0.5 ns ahead of the mean
+register arrival. The early SRAM clocks give the read path the slack that the address path has to
+spare.
+
 Test
 ----
 
@@ -329,3 +336,30 @@ drive-1 delay cells fall with ``sg13g2_buf_1``. The kit gives 84 cells, of which
 
 Synthesis, repair, the clock tree, hold repair, fill and the ECO stage read the same list, and
 scripts/check_cells counts instances off it in the synthesized, post-CTS and routed netlists.
+
+Floorplan
+---------
+
+The core is sized at the floorplan from the scan-replaced netlist as it enters, before taps,
+buffers and the tree: standard cells plus macros over the core is 56%, in a rectangle of 3:2
+(flow/floorplan.tcl). The lattice macros form two columns of four, flush with the north and south
+core edges, each N macro above an FS one so that a facing pair shares an 80 um pin channel, with a
+halo of 20 um. The glyph pair faces across its own channel in the south of the west region. The
+lattice block's west edge follows the cell estimate, so that the west region (pixel input, slots,
+compositor, register file, gain filter) and the east strip (dither, FIFO, power estimator) carry
+the same density as the lattice block, within 10 points (scripts/check_floorplan). The flops that
+capture each SRAM output are placed in front of their pins after global placement.
+
+Pins: pixel input on the west edge, pixel output on the east edge, sensors, register port, clocks
+and resets on the north edge, test ports on the south edge. Signals use Metal1 to Metal5. The grid
+is Metal1 rails joined by via stacks to TopMetal1 straps (2.2 um every 75.6 um), which are the
+block's supply pins, and Metal5 stripes over each SRAM that cross its Metal4 supply pins. Nothing
+is drawn on TopMetal2.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. Later RTL changes need a reason from a
+report, a review or a failing test. The outline at freeze, from the floorplan of that commit's
+flow run, is a die of 1872.48 x 1258.74 um (2,356,965 um2, 1.49:1) around a core of
+1852.32 x 1236.06 um, which the netlist fills to 55.9% at the start.

@@ -196,8 +196,10 @@ estimate_parasitics -placement
 report_clock_skew
 report_stage
 
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+# Extraction after routing read 0.1 ns worse on setup and 0.16 ns worse on hold than these
+# estimates on the first four-slot pass, so both repairs aim 0.2 ns past zero.
+repair_timing -setup -setup_margin 0.2 -repair_tns 100
+repair_timing -hold -hold_margin 0.2
 detailed_placement
 check_placement
 

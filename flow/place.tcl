@@ -89,6 +89,10 @@ if {[string trim $setup_messages] ne ""} {
     error "check_setup is not clean"
 }
 
+# PORT BUFFERS
+# Every port that switches meets a buffer first, so the port's load and drive are the buffer's.
+buffer_ports -inputs -outputs
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

@@ -45,4 +45,18 @@ if {[file exists $flow_dir/route_drc.rpt]} {
 }
 puts "route: $violations violations after detailed route"
 
+# ANTENNAS ON THE ROUTED WIRES
+# Detailed routing can lengthen a net past the ratio that global routing saw, so one more round
+# of diodes and an incremental route follows when the routed wires still break the rule.
+sta::redirect_string_begin
+set antenna_nets [check_antennas]
+set antenna_report [sta::redirect_string_end]
+puts $antenna_report
+if {$antenna_nets > 0} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  global_connect
+  detailed_route -output_drc $flow_dir/route_drc.rpt -save_guide_updates -verbose 1
+  check_antennas -report_file $flow_dir/route_antenna.rpt
+}
+
 write_db $flow_dir/route.odb

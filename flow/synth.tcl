@@ -35,8 +35,9 @@ setattr -mod -set keep_hierarchy 1 renderer_sram*
 # GENERIC SYNTHESIS
 # Adders map to Kogge-Stone prefix trees. With the default ripple carry, the gain filter's
 # divider step came out 2.8 ns over the core period at the slow corner before placement.
-synth -top $top -flatten -run :fine
-synth -top $top -run fine:check -extra-map +/choices/kogge-stone.v
+# State machines keep their encoding, so that every RTL register has a partner in the netlist.
+synth -top $top -flatten -nofsm -run :fine
+synth -top $top -nofsm -run fine:check -extra-map +/choices/kogge-stone.v
 
 # REGISTER NAMES
 # Each flop takes the name of the bit it drives, so that equivalence matches it with the RTL.

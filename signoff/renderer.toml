@@ -7,6 +7,9 @@ synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
@@ -23,3 +26,51 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_front.front_req_reg", "u_reg_bridge.bridge_ack_reg"]
+reason = "request and acknowledge levels of the four-phase register port, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_reg_front.u_core_reset_sync.first_stage_reg"]
+reason = "the core reset enters the reg_clk side through a two-flop synchronizer as a synchronous clear of its handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_bridge.u_port_reset_sync.first_stage_reg"]
+reason = "the register-port reset enters the core through a two-flop synchronizer as a synchronous clear of its handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_port_reset.first_stage_reg", "u_port_reset.second_stage_reg"]
+reason = "register-port reset synchronizer, asynchronous assertion and release after two reg_clk edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage_reg", "u_core_reset.second_stage_reg"]
+reason = "core reset synchronizer, asynchronous assertion and release after two clk edges"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_front.front_write_reg", "u_reg_front.front_addr[*]_reg", "u_reg_front.front_wdata[*]_reg"]
+to = ["u_reg_bridge.access_write_reg", "u_reg_bridge.access_addr[*]_reg", "u_reg_bridge.access_wdata[*]_reg"]
+reason = "held request words, stable while the request is high and loaded in the core when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.bridge_rdata[*]_reg"]
+to = ["u_reg_front.reg_rdata[*]_reg"]
+reason = "held read data, stable while the acknowledge is high and loaded on the reg_clk side when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_reg_front.reg_ack_reg"]
+reason = "reg_ack's output flop samples the raw core reset so that reg_ack falls at the first reg_clk edge of a core reset and cannot rise before the synchronizer has seen it; only the host reads this flop"
