@@ -54,5 +54,22 @@ the flow's own reports on estimated parasitics. Cell area is standard cells with
      - 
      - 
 
+   * - 5, sign-off fixes
+     - 9f9bb68, flow of the commit "Flow fixes from the first whole sign-off run"
+     - sign-off
+     - -0.394 ns
+     - 31 endpoints, -4.91 ns
+     - +0.103 ns
+     - 0
+     - pass (main rules)
+     - 1,026,020 um2
+
+Run 5's whole sign-off run failed only ``slack`` (setup at the slow corner) and ``electrical``
+(SRAM read-data capacitance and slew); its figures are in runs/signoff.csv. Against run 3,
+``crossings`` passes with every crossing listed, ``rtl`` passes now that synthesis keeps state
+encodings, ``antenna`` passes after the second antenna round, and hold moved from -0.114 ns to
++0.103 ns with the larger hold margin. Setup got 0.02 ns worse: the worst paths now start at the
+pixel ports, through the port buffers that placement adds.
+
 Records: first-pass.rst (runs 1 and 2), synthesis-slots.rst (slot count), capture-flops.rst
 (run 4).

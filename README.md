@@ -14,7 +14,34 @@ are in doc/interface.rst, and the review of the plan is doc/design_review.rst.
 
 ## Targets
 
-FIGURES_TABLE
+Measured on the layout of commit "Flow fixes from the first whole sign-off run" (run 5 in
+runs/runs.rst), by the whole `signoff run` and the project's own checks, unless the row says
+otherwise.
+
+| Target | Specification | Measured | Met |
+|---|---|---|---|
+| Core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.2 ns uncertainty | 140 MHz (7.1428 ns), slack >= 0 | -0.394 ns, 31 endpoints | no |
+| Hold at fast, 50 ps uncertainty | slack >= 0 | +0.103 ns (func), +0.113 ns (shift) | yes |
+| Register-port clock and scan shift | 25 MHz functional, 20 MHz shift, asynchronous to clk | both modes timed; shift setup +3.57 ns at slow; crossings bounded to 7.0 ns and listed | yes |
+| Port budgets | 2.9 / 3.2 / 3.6 / 20 ns, 40% elsewhere | sdc check passes; port skew 0.147 ns | yes |
+| Pixel latency, transfer to transfer | at most 12 cycles | 12 (bench `workload`) | yes |
+| Throughput | 1 pixel a cycle | 1.000 (bench `workload`) | yes |
+| Outline | near 3:2, 56% starting utilization | die 1872.48 x 1258.74 um (1.49:1), 55.94% at the floorplan | yes |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | routing check passes, check_tm2 reads no TopMetal2 shape | yes |
+| Static IR drop | within 3% a rail | 0.13% (1.54 mV), fed at the TopMetal1 pins | yes |
+| Approved cell list | no instance off the list | 0 in the synthesized, post-CTS and routed netlists (check_cells) | yes |
+| Slew and capacitance | Liberty limits | 76 SRAM read pins over 64 fF, 50 pins over slew | no |
+| DRC and LVS | kit decks, no waiver | pass, pass (DRC without the extra rules) | yes |
+| Size | about 32,000 cells | 38,449 logic cells at four slots | over the plan |
+| Clock tree (plan's goals) | skew 0.3 ns, insertion 2.5 ns, SRAM clocks 0.3 to 0.5 ns early | 0.418 ns, 2.78 ns, 0.24 to 0.42 ns | no |
+
+Power on the workload is 58.8 mW at the typical corner. Coverage is 99.4% of lines and 99.1% of
+branches, and the mutant check catches 30 of 30 and 20 of 20. Gate-level simulation of the
+synthesized and routed netlists, equivalence, the RTL check and the crossing check pass. The
+scan shift through all nine chains and the four-state reset check pass on the routed and the
+synthesized netlist.
+
+The RTL is frozen (doc/plan.rst, section RTL freeze).
 
 ## Use
 
