@@ -22,10 +22,14 @@ Global routing then overflowed and the flow stopped, as it should:
 
 Every overflowed tile lay at x = 1,660 to 1,700 um and y = 100 to 300 um, the east mouth of the
 south lattice channel, where the capture flops of L6 and L7 meet the output FIFO and the east
-strip. Placement WNS also fell from -0.03 to -0.36 ns, because the vertex select now gathers its
-240 bits from the channel edges. We took the move out again, so the capacitance misses stand in
+strip. We took the move out again, so the capacitance misses stand in
 signoff/pending. The next attempt needs room at the channel mouths (a soft blockage or a wider
 east strip) before the flops can sit at their pins.
+
+Both runs of that commit's flow, with the flops at their pins and without, read -0.361 ns at
+placement, against -0.026 ns on the run before it, so the move did not cause that loss. The worst
+paths after routing start at the pixel ports, behind the port buffers that the same commit adds,
+which points at those buffers. No run separated them from the commit's other changes.
 
 .. list-table::
    :header-rows: 1
@@ -34,11 +38,15 @@ east strip) before the flops can sit at their pins.
      - Placement WNS
      - After tree WNS
      - Global route overflow
-   * - flops placed freely
+   * - run 3, before the port buffers
      - -0.026 ns
      - -0.27 ns
      - 0
-   * - flops at the pins
+   * - run 4, flops at the pins
      - -0.361 ns
      - -0.40 ns
      - 60
+   * - run 5, flops placed freely
+     - -0.361 ns
+     - -0.34 ns
+     - 0

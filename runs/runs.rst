@@ -68,8 +68,9 @@ Run 5's whole sign-off run failed only ``slack`` (setup at the slow corner) and 
 (SRAM read-data capacitance and slew); its figures are in runs/signoff.csv. Against run 3,
 ``crossings`` passes with every crossing listed, ``rtl`` passes now that synthesis keeps state
 encodings, ``antenna`` passes after the second antenna round, and hold moved from -0.114 ns to
-+0.103 ns with the larger hold margin. Setup got 0.02 ns worse: the worst paths now start at the
-pixel ports, through the port buffers that placement adds.
++0.103 ns with the larger hold margin. Setup got 0.02 ns worse, and placement read -0.361 ns against -0.026 ns. The worst
+paths now start at the pixel ports, behind the port buffers that placement adds; no run separated
+the buffers from the commit's other changes.
 
 Records: first-pass.rst (runs 1 and 2), synthesis-slots.rst (slot count), capture-flops.rst
 (run 4).
