@@ -94,15 +94,15 @@ include flow/back.mk
 # CONTINUOUS INTEGRATION
 # Function checks with mutants, the flow through placement with its own checks, and the early
 # sign-off of the placed database.
-.PHONY: ci model-check function-check signoff own-checks
+.PHONY: ci reference-model function-check signoff own-checks
 
-model-check:
+reference-model:
 	$(PYTHON) model/check_model.py tests/cases/*.stim
 
 function-check:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-function
 
-ci: model-check function-check place check_floorplan check-reset-x
+ci: reference-model function-check place check_floorplan check-reset-x
 	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/place.odb -j $(THREADS) --out $(BUILD)/signoff/ci-early
 
 # SIGN-OFF

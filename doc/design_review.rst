@@ -39,7 +39,7 @@ nothing. The last column names the bench run or flow run that covers the row.
      - Input 4095 split as index 7 and fraction 511/512 gives 1022.75, so white never reaches 1023.
      - low
      - Scaled input u = 2v + 2 (v == 4095), so every input 512 n and 4095 land exactly on nodes.
-     - bench ``nodes``, model check
+     - bench ``nodes``, reference-model self-check
    * - R5
      - Blanking of 2,000 cycles leaves a rebuild unfinished at the start of frame. A second rebuild
        then rewrites the bank that is swapped in.
@@ -85,7 +85,7 @@ nothing. The last column names the bench run or flow run that covers the row.
      - high
      - The gain rises only while the estimate is below ``LIMIT_LOW`` and holds between it and the
        limit. With ``LIMIT_LOW`` one step below the limit the gain settles at or below 0.80.
-     - bench ``power_cap``, model check
+     - bench ``power_cap``, reference-model self-check
    * - C2
      - A finished bank that waits for its swap blocks the next frame-end rebuild, so the limit
        acts one frame late for ever.

@@ -47,7 +47,7 @@ The RTL is frozen (doc/plan.rst, section RTL freeze).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model check, bench, coverage and mutants, flow through placement with the floorplan check, four-state reset check, early sign-off |
+| `make ci` | the test command: reference-model self-check, bench, coverage and mutants, flow through placement with the floorplan check, four-state reset check, early sign-off |
 | `make place` | synthesis, floorplan and placement, each from its checkpoint |
 | `make finish views` | clock tree, routing, fill, GDS and the hand-off views (build/views) |
 | `make signoff` | everything above, the project's own checks and the whole sign-off run |
