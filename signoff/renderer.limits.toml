@@ -80,3 +80,11 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# OUTLINE AT RTL FREEZE
+# Die 1872.48 x 1258.74 um (1.49:1) around a core of 1852.32 x 1236.06 um, which the frozen
+# netlist fills to 56% at the start. The die stays at this area.
+[[goal]]
+figure = "die_area_um2"
+min = 2356900
+max = 2357000
