@@ -68,7 +68,7 @@ $(FLOW_DIR)/floorplan.odb: $(call hashed,$(FLOW_DIR)/synth.v flow/floorplan.tcl 
 		|| (tail -20 $(FLOW_DIR)/floorplan.log; exit 1)
 
 # PLACEMENT
-$(FLOW_DIR)/place.odb: $(call hashed,$(FLOW_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl flow/corners.tcl \
+$(FLOW_DIR)/place.odb: $(call hashed,$(FLOW_DIR)/floorplan.odb flow/place.tcl flow/macro_pins.tcl flow/scan.tcl flow/corners.tcl \
 		$(FUNC_SDC) $(SHIFT_SDC) $(CELLS_DIR)/dont_use.tcl $(KIT_VIEWS))
 	openroad -no_init -no_splash -exit flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 \
 		|| (tail -20 $(FLOW_DIR)/place.log; exit 1)

@@ -115,3 +115,102 @@ nothing. The last column names the bench run or flow run that covers the row.
      - An idle gap of ``IDLE_LIMIT`` cycles is also a frame end. A later pixel cancels its rebuild
        and the next gap starts it again.
      - bench ``frame_end``
+
+Reading of the first full pass
+------------------------------
+
+The routed layout of run 5 was read against the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - Lattice read pins up to 333 fF against 64 fF and 4.2 ns of slew. Four macros faced each
+       80 um pair channel, which drained only through a 40 um column gap of halo and its two ends,
+       and capture flops held at their pins overflowed the channel's end (60 overflows). The plan's
+       10 to 15 fF was wrong.
+     - high
+     - Lattice macros in two rows along the north and south edges with every pin edge facing the
+       open core, sized from a track count. Capture flops and SRAM input drivers are placed at
+       their pins by flow/macro_pins.tcl before global placement.
+     - runs/floorplan-arrangements.rst (runs 6 and 7 at global route), check_floorplan
+       ``pin_cells``, ``electrical`` of the whole sign-off run
+   * - R12
+     - ``out_ready`` (3.2 ns outside) reached the output FIFO's clock-gate enables and ``in_sof``
+       (2.9 ns) the blanking counter, -0.394 ns at slow.
+     - medium
+     - Port inputs reach only a shallow cone, never a clock-gate enable. The counters run from the
+       input register without an added rank.
+     - setup at slow with the port budgets, bench latency 12
+   * - R13
+     - Clock tree at 0.418 ns of skew, 2.78 ns of insertion and SRAM clocks 0.24 ns early, against
+       the plan's 0.3 ns, 2.5 ns and 0.3 to 0.5 ns.
+     - low
+     - Tree planned from the register and macro spread of the rows floorplan: root at the core
+       centre under the ``clk`` pin, a buffer every 200 um, SRAM branches tapped within 400 um.
+     - check_clock_tree at slow on the routed layout
+
+Reading of the rows floorplan
+-----------------------------
+
+The floorplan section of the plan and its scripts were read against the requirements, on the
+placed database of run 6 and a clock tree built on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The 80 um glyph channel leaves 9 rows, which both macros' 434 pin cells fill to 54% before
+       any other logic, 79 to 81% at placement and 97.4% after the tree, with the channel on the
+       core's mid-line where the tree's root buffers land.
+     - high
+     - The glyph pair moves flush with the west core edge and its channel widens to 100 um
+       (15 rows). The channel reads 67.8% at placement and 87.6% after the tree (run 8).
+     - global route of run 8, check_floorplan ``channels``
+   * - F2
+     - The SRAM clock lead did not settle: L4 went 0.693, 0.100, 0.589, 0.235 ns over four
+       rounds, because far taps loaded the register tree and the branch model missed.
+     - medium
+     - Taps are taken within 400 um of the macro pin. Run 8 settled every macro in two rounds.
+     - cts log, check_clock_tree
+   * - F3
+     - With a buffer every 200 um, two small trees had no buffer at their short levels, so one
+       net drove 32 loads and another 16.
+     - medium
+     - A buffer at every branch point longer than 50 um. Run 8 has at most 8 loads on every
+       clock net.
+     - check_clock_tree fanout
+   * - F4
+     - Register arrivals at slow spread over 0.383 ns against the 0.3 ns goal (estimate).
+     - medium
+     - See signoff/pending while it stands.
+     - check_clock_tree at slow on the routed layout
+   * - F5
+     - The 0.4 ns SRAM lead is taken from the address path, and the north row's address from the
+       S4 logic in the south runs about 1,450 um, leaving 0.381 ns at L0.
+     - medium
+     - Judged on the routed layout. The address drivers sit at the pins, so the path is a
+       buffered wire that repair sizes.
+     - setup at slow on the routed layout
+   * - F6
+     - The track count took 70% of every layer, while the flow holds back 65% of Metal2, 50% of
+       Metal3 and 15% above.
+     - low
+     - The table counts with the flow's own derating.
+     - doc/plan.rst, section Track count
+   * - F7
+     - ``in_valid`` still reaches the enable of a register file clock gate (the shadow copy at a
+       start of frame), which R12 rules out.
+     - low
+     - The shadow copy enable comes from the input register.
+     - setup at slow, bench

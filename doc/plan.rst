@@ -340,21 +340,74 @@ scripts/check_cells counts instances off it in the synthesized, post-CTS and rou
 Floorplan
 ---------
 
-The core is sized at the floorplan from the scan-replaced netlist as it enters, before taps,
-buffers and the tree: standard cells plus macros over the core is 56%, in a rectangle of 3:2
-(flow/floorplan.tcl). The lattice macros form two columns of four, flush with the north and south
-core edges, each N macro above an FS one so that a facing pair shares an 80 um pin channel, with a
-halo of 20 um. The glyph pair faces across its own channel in the south of the west region. The
-lattice block's west edge follows the cell estimate, so that the west region (pixel input, slots,
-compositor, register file, gain filter) and the east strip (dither, FIFO, power estimator) carry
-the same density as the lattice block, within 10 points (scripts/check_floorplan). The flops that
-capture each SRAM output are placed in front of their pins after global placement.
+The die is 1872.48 x 1258.74 um around a core of 1852.32 x 1236.06 um, fixed at RTL freeze
+(flow/floorplan.tcl sets both as constants). The frozen netlist with its scan flops and the ten
+macros fills 55.9% of the core at the start.
 
-Pins: pixel input on the west edge, pixel output on the east edge, sensors, register port, clocks
-and resets on the north edge, test ports on the south edge. Signals use Metal1 to Metal5. The grid
-is Metal1 rails joined by via stacks to TopMetal1 straps (2.2 um every 75.6 um), which are the
-block's supply pins, and Metal5 stripes over each SRAM that cross its Metal4 supply pins. Nothing
-is drawn on TopMetal2.
+The lattice macros stand in two rows of four along the north and south core edges, L0 to L3 in N
+orientation in the north row and L4 to L7 in FS in the south row, so every lattice pin edge faces
+the open core and no channel lies between two macros. Macros in a row stand one halo (20 um)
+apart, and the rows leave a gap of 145.76 um at the middle of the north and south edges for the
+ports there. The glyph pair, G0 in N above G1 in FS, faces across a 100 um channel at the core's
+mid-height, flush with the west core edge, so the west logic routes past it on one side only. The
+channel opens east, next to the hit test. Every macro keeps a halo of 20 um without rows.
+
+Every cell that belongs to one SRAM pin is placed in the rows in front of that pin before global
+placement and held there while the rest is placed (flow/macro_pins.tcl): the flop that captures
+each read bit, the cell that drives each input alone, and the tie cells. An input net that other
+macros share (the regenerator's write data, the register port's glyph write data) gets a buffer of
+its own in front of each macro. The script finds the cells by query from the macro pins.
+scripts/check_floorplan holds each of them to within 57.8 um of its pin (the halo and ten rows).
+
+Track count
+~~~~~~~~~~~
+
+Over a macro only Metal5 is free for signals, and it runs east-west, so a macro's nets leave
+through the rows in front of its pin edge. We count tracks at the 0.48 um and 0.42 um pitches of
+the flow, less the global router's derating (65% of Metal2, 50% of Metal3 and 15% of Metal4 and
+Metal5 held back). Net counts are from the placed netlist (nets with a pin in the 58 um deep zone
+in front of a macro and another pin outside it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Nets that cross it
+     - Usable tracks
+   * - front of one lattice macro, 416.64 um wide, Metal2 and Metal4 north-south
+     - 207 to 359
+     - 1,042
+   * - port gap of the north edge, 145.76 um, Metal2 and Metal4
+     - 109 ports
+     - 364
+   * - end of the glyph channel, 100 um tall, open east, Metal3 and Metal5 east-west
+     - 153 at placement, 171 after the tree
+     - 321
+   * - core between the lattice rows, 958 um tall, Metal3 and Metal5 east-west
+     - every east-west net of the core
+     - 3,080
+
+The glyph channel is counted as one zone, because its two fronts share the read multiplexer (one
+cell takes a bit of each macro). Metal5 over the two glyph macros also runs east and adds another
+2 x 283 tracks at 85%, which the table leaves out.
+
+The first full pass had four macros face each 80 um channel between two macros, drained only
+through a 40 um column gap (all halo, 116 usable tracks on two layers) and the channel's two ends
+(266 each). About 1,100 nets leave the four fronts of such a channel (counted on the
+wide-channel arrangement of runs/floorplan-arrangements.rst), so the channel could not drain, placement pulled the capture flops away from their pins, and holding them at their pins
+overflowed global route at the channel's east end (design review R11).
+
+The pixel input is on the west edge and the pixel output on the east edge, both between the
+lattice rows. The register port, the sensors, the clocks and the resets take the north port gap,
+with ``clk`` at its middle over the core centre, and the test ports take the south gap. Pins use
+Metal3 on the west and east edges and Metal2 and Metal4 on the north and south edges. Signals use
+Metal1 to Metal5. The grid is Metal1 rails joined by via stacks to TopMetal1 straps (2.2 um every
+75.6 um), which are the block's supply pins, and Metal5 stripes over each SRAM that cross its Metal4
+supply pins. Nothing is drawn on TopMetal2.
+
+Cells spread evenly over the core: at the first placement the west, middle and east thirds of
+the core hold 51.2%, 51.1% and 52.0% of their row area (check_floorplan, rows arrangement in
+runs/floorplan-arrangements.rst), within the 10 points that design review R9 asks.
 
 RTL freeze
 ----------

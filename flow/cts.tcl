@@ -28,11 +28,15 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
-# Clusters of 8 sinks and one buffer every 100 um keep every level within the library's fanout of 8.
+# Clusters of 8 sinks keep every level within the library's fanout of 8. A buffer every 200 um:
+# on Metal4 and Metal5 a 200 um segment adds about 35 fF and 2 ps of wire delay, so a shorter
+# spacing only adds buffer stages to the insertion delay. The short levels of the small gated
+# trees get a buffer at every branch point longer than 50 um instead, so no level drives more
+# than 8.
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+  -distance_between_buffers 200 -branching_point_buffers_distance 50 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -116,13 +120,18 @@ proc tap_arrival {driver} {
   return [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
 }
 
-# The tap whose predicted macro arrival is nearest the target, nearer taps winning ties.
+# The tap whose predicted macro arrival is nearest the target, nearer taps winning ties. Taps
+# beyond tap_reach are left out: a long branch wire loads a register net of the tree, delays its
+# registers and makes the prediction miss.
+set tap_reach 400.0
+
 proc pick_tap {candidates pin_xy target branch_delay} {
   set best ""
   set best_error 1e9
   foreach candidate $candidates {
     lassign $candidate net driver
     set distance [tap_distance $driver $pin_xy]
+    if {$distance > $::tap_reach} continue
     set predicted [expr {[tap_arrival $driver] + $branch_delay + $::wire_delay * $distance}]
     set error [expr {abs($predicted - $target) + 0.0002 * $distance}]
     if {$error < $best_error} {

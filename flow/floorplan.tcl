@@ -18,10 +18,6 @@ proc microns {value} {
     return [expr {double($value) / $::dbu}]
 }
 
-proc snap {value pitch} {
-    return [expr {round($value / $pitch) * $pitch}]
-}
-
 # SYNTHESIS BUFFERS
 # No clock tree exists yet, so every buffer here came from synthesis. They come out before
 # anything is placed, and repair_design sizes those nets by location.
@@ -48,11 +44,19 @@ if {[llength $plain_flops]} {
 }
 puts "Scan flops: $scan_flops"
 
-# CORE SIZE
-# The outline is fixed by the netlist as it enters here, scan flops in place, before any repair
-# buffer, tie split or tree: standard cells plus macros over the core is the starting utilization.
-set utilization 0.56
-set aspect 1.5
+# OUTLINE
+# The die and core are fixed at RTL freeze. The starting utilization is measured here: standard
+# cells of the netlist as it enters, scan flops in place, before any repair buffer, tie split or
+# tree, plus the macros, over the core.
+set die_width 1872.48
+set die_height 1258.74
+set margin_x 10.08
+set margin_y 11.34
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+set site_width 0.48
+set row_height 3.78
+
 set cell_area 0
 set macro_area 0
 set macros {}
@@ -66,20 +70,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
 if {[llength $macros] != 10} {
     error "expected ten macros, found [llength $macros]"
 }
-
-set site_width 0.48
-set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [snap [expr {sqrt($core_area * $aspect)}] $site_width]
-set core_height [snap [expr {$core_area / $core_width}] $row_height]
-set margin_x [expr {21 * $site_width}]
-set margin_y [expr {3 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "Cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.2f%%" \
     $cell_area $macro_area $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
@@ -102,63 +95,21 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # MACROS
-# Lattice macros L0 to L7 stand in two columns of four, flush with the north and south core
-# edges. Each N macro sits above an FS one, so the pins of a facing pair share one channel with
-# its capture flops, and the interpolator fills the band between the pairs. Glyph macros G0 (N)
-# above G1 (FS) face each other across their own channel at the south of the west region, next
-# to the hit test.
+# The lattice macros stand in two rows of four along the north and south core edges, N in the
+# north row and FS in the south row, so every pin edge faces the open core and no channel lies
+# between macros. Each macro's capture flops and input drivers sit in the rows in front of its
+# pins, and the read data, write data and addresses leave vertically over the whole macro width.
+# The two rows leave one gap at the middle of the north and south edges for the ports there.
 set sram [[lindex $macros 0] getMaster]
 set macro_width [microns [$sram getWidth]]
 set macro_height [microns [$sram getHeight]]
 set halo 20.0
-set pin_channel 80.0
-
-# The two lattice columns, and the glyph pair and the lattice block, stand two halos apart. Those
-# gaps are routing channels without rows, so no short row segment is left between macros to miss
-# the supply straps.
-set column_gap [expr {2 * $halo}]
-set glyph_gap 0.0
+set macro_spacing $halo
 
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$margin_x + $core_width}]
 set core_y1 [expr {$margin_y + $core_height}]
-
-# Region widths follow the cells of the units placed in them, so every region starts at the same
-# local density. The lattice block's width is set by its macros; the west and east regions share
-# the rest in proportion to their cells.
-set region_of_unit {
-    u_pixel_input west u_compositor west u_registers west u_reg_front west u_reg_bridge west
-    u_gain_filter west u_core_reset west u_port_reset west
-    u_color_mapper lattice u_regenerator lattice
-    u_dither east u_output_fifo east u_power_estimator east
-}
-set region_area [dict create west 0.0 lattice 0.0 east 0.0]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    set unit [lindex [split [$inst getName] /] 0]
-    set region [expr {[dict exists $region_of_unit $unit] ? [dict get $region_of_unit $unit] : "west"}]
-    dict set region_area $region [expr {[dict get $region_area $region] + \
-        [microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
-
-set lattice_width [expr {2 * $macro_width + $column_gap + 2 * $halo}]
-set glyph_keepout [expr {($macro_width + 2 * $halo) * (2 * $macro_height + $pin_channel + $halo)}]
-set side_free [expr {($core_width - $lattice_width) * $core_height - $glyph_keepout}]
-set west_share [expr {[dict get $region_area west] / ([dict get $region_area west] + [dict get $region_area east])}]
-set west_width [expr {($side_free * $west_share + $glyph_keepout) / $core_height}]
-set west_minimum [expr {$macro_width + 2 * $halo + $glyph_gap}]
-if {$west_width < $west_minimum} {
-    set west_width $west_minimum
-}
-set lattice_x0 [expr {$core_x0 + [snap $west_width $site_width]}]
-set lattice_x1 [expr {$lattice_x0 + $lattice_width}]
-if {$lattice_x1 > $core_x1} {
-    error "lattice block does not fit: ends at $lattice_x1, core at $core_x1"
-}
-puts [format "Regions: west %.1f um, lattice %.1f um, east %.1f um wide" \
-    [expr {$lattice_x0 - $core_x0}] $lattice_width [expr {$core_x1 - $lattice_x1}]]
 
 proc place_at {name x y orientation} {
     set inst [$::block findInst $name]
@@ -172,33 +123,39 @@ proc place_at {name x y orientation} {
     $inst setPlacementStatus FIRM
 }
 
-set column_x [list [snap [expr {$lattice_x0 + $halo}] $site_width] \
-    [snap [expr {$lattice_x0 + $halo + $macro_width + $column_gap}] $site_width]]
-set row_y [list \
-    [expr {$core_y1 - $macro_height}] \
-    [expr {$core_y1 - 2 * $macro_height - $pin_channel}] \
-    [expr {$core_y0 + $macro_height + $pin_channel}] \
-    $core_y0]
-set row_orientation {R0 MX R0 MX}
-for {set index 0} {$index < 8} {incr index} {
-    set row [expr {$index / 2}]
-    set column [expr {$index % 2}]
-    place_at u_color_mapper/u_lattice$index/u_macro [lindex $column_x $column] [lindex $row_y $row] \
-        [lindex $row_orientation $row]
+set column_x [list $core_x0 \
+    [expr {$core_x0 + $macro_width + $macro_spacing}] \
+    [expr {$core_x1 - 2 * $macro_width - $macro_spacing}] \
+    [expr {$core_x1 - $macro_width}]]
+set port_gap_x0 [expr {[lindex $column_x 1] + $macro_width}]
+set port_gap_x1 [lindex $column_x 2]
+for {set index 0} {$index < 4} {incr index} {
+    place_at u_color_mapper/u_lattice$index/u_macro [lindex $column_x $index] \
+        [expr {$core_y1 - $macro_height}] R0
+    place_at u_color_mapper/u_lattice[expr {$index + 4}]/u_macro [lindex $column_x $index] $core_y0 MX
 }
 
-set glyph_x [snap [expr {$lattice_x0 - $glyph_gap - $halo - $macro_width}] $site_width]
-place_at u_compositor/u_glyph0/u_macro $glyph_x [expr {$core_y0 + $macro_height + $pin_channel}] R0
-place_at u_compositor/u_glyph1/u_macro $glyph_x $core_y0 MX
+# Glyph macros G0 (N) above G1 (FS) face each other across their own channel, centred on the
+# core height and flush with the west core edge, so the west logic routes past them on one side
+# only. The channel opens east, next to the hit test.
+set glyph_channel 100.0
+set glyph_x $core_x0
+set glyph_y [expr {($core_y0 + $core_y1) / 2 - $glyph_channel / 2 - $macro_height}]
+place_at u_compositor/u_glyph0/u_macro $glyph_x [expr {$glyph_y + $macro_height + $glyph_channel}] R0
+place_at u_compositor/u_glyph1/u_macro $glyph_x $glyph_y MX
+puts [format "Lattice rows at x %s um, port gap %.2f to %.2f um, glyph pair at x %.2f um" \
+    [join $column_x ", "] $port_gap_x0 $port_gap_x1 $glyph_x]
 
 # KEEP-OUTS
 # Rows under every macro and its halo are removed, so no cell can sit in a halo at any stage.
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # PINS
-# Pixel input on the west edge and pixel output on the east edge. Register port, sensors, clocks
-# and resets on the north edge over the west region, which holds their logic; the lattice macros
-# are flush with the north edge. Test ports on the south edge, west of the glyph macros.
+# Pixel input on the west edge between the glyph pair and the north row, pixel output on the
+# east edge between the macro rows.
+# Register port, sensors, clocks and resets take the north gap between the lattice macros, with
+# the clocks at its middle over the core centre; test ports take the south gap. Both layers that
+# run across an edge carry pins, so the north gap holds all of its ports.
 proc port_names {patterns} {
     set names {}
     foreach port [get_ports $patterns] {
@@ -207,19 +164,23 @@ proc port_names {patterns} {
     return $names
 }
 
-set north_end [expr {$lattice_x0 - $margin_x}]
-set south_end [expr {$glyph_x - $halo - $margin_x}]
-set_io_pin_constraint -region left:* -pin_names [port_names {in_valid in_sof in_sol in_data[*] in_ready}]
-set_io_pin_constraint -region right:* -pin_names [port_names {out_valid out_sof out_sol out_data[*] out_ready}]
-set_io_pin_constraint -region top:[expr {$margin_x + 20}]-[expr {$margin_x + 0.55 * $north_end}] -group -order \
+set band_y0 [expr {$core_y0 + $macro_height + $halo}]
+set band_y1 [expr {$core_y1 - $macro_height - $halo}]
+set gap_x0 [expr {$port_gap_x0 + 4}]
+set gap_x1 [expr {$port_gap_x1 - 4}]
+set gap_middle [expr {($gap_x0 + $gap_x1) / 2}]
+set glyph_y1 [expr {$glyph_y + 2 * $macro_height + $glyph_channel + $halo}]
+set_io_pin_constraint -region left:$glyph_y1-$band_y1 -pin_names [port_names {in_valid in_sof in_sol in_data[*] in_ready}]
+set_io_pin_constraint -region right:$band_y0-$band_y1 -pin_names [port_names {out_valid out_sof out_sol out_data[*] out_ready}]
+set_io_pin_constraint -region top:$gap_x0-[expr {$gap_middle - 6}] \
     -pin_names [port_names {reg_req reg_write reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]}]
-set_io_pin_constraint -region top:[expr {$margin_x + 0.6 * $north_end}]-[expr {$margin_x + 0.85 * $north_end}] -group -order \
-    -pin_names [port_names {sensor_ambient_valid sensor_ambient[*] sensor_temp_valid sensor_temp[*]}]
-set_io_pin_constraint -region top:[expr {$margin_x + 0.88 * $north_end}]-[expr {$margin_x + $north_end - 20}] -group -order \
+set_io_pin_constraint -region top:[expr {$gap_middle - 6}]-[expr {$gap_middle + 6}] -group -order \
     -pin_names [port_names {reg_clk reg_rst_n rst_n clk}]
-set_io_pin_constraint -region bottom:[expr {$margin_x + 20}]-[expr {$margin_x + $south_end}] -group -order \
+set_io_pin_constraint -region top:[expr {$gap_middle + 6}]-$gap_x1 \
+    -pin_names [port_names {sensor_ambient_valid sensor_ambient[*] sensor_temp_valid sensor_temp[*]}]
+set_io_pin_constraint -region bottom:$gap_x0-$gap_x1 -group -order \
     -pin_names [port_names {test_mode scan_en scan_in[*] scan_out[*]}]
-place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -corner_avoidance 20
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 0.96 -corner_avoidance 20
 
 # POWER GRID
 # Metal1 rails under the rows and TopMetal1 straps over everything, which are the block's supply
@@ -264,8 +225,8 @@ puts $handle [format "core_height_um %.2f" $core_height]
 puts $handle [format "die_width_um %.2f" $die_width]
 puts $handle [format "die_height_um %.2f" $die_height]
 puts $handle [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-puts $handle [format "lattice_x0_um %.2f" $lattice_x0]
-puts $handle [format "lattice_x1_um %.2f" $lattice_x1]
+puts $handle [format "port_gap_um %.2f %.2f" $port_gap_x0 $port_gap_x1]
+puts $handle [format "glyph_x_um %.2f" $glyph_x]
 puts $handle "scan_flops $scan_flops"
 close $handle
 

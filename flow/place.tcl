@@ -74,7 +74,14 @@ set density [expr {min(0.75, $cell_area / $row_area + 0.05)}]
 puts [format "Row area %.0f um2, cell area %.0f um2, target density %.3f" \
     [expr {$row_area / 1e6}] [expr {$cell_area / 1e6}] $density]
 
+source $::env(FLOW_SCRIPTS)/macro_pins.tcl
 global_placement -density $density -timing_driven -routability_driven
+
+# The SRAM pin cells are legal where they stand; from here on repair and legalization may move
+# them by a site or two.
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 
 # SCAN CHAINS
 # Chains are stitched by location now that the flops have their places.

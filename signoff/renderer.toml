@@ -2,10 +2,14 @@ include = "signoff/renderer.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's folder; signoff run ... -D flow=FOLDER judges another run of the same flow.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [decks]
 extra_rules = false
