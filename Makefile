@@ -107,7 +107,21 @@ ci: reference-model function-check place check_floorplan check-reset-x
 
 # SIGN-OFF
 # Every stage to GDS, the hand-off views, the whole sign-off run and the project's own checks.
-own-checks: check-cells-back check-scan check-reset-x check-clock-tree check-tm2
+own-checks: check-cells-back check-scan check-reset-x check-clock-tree check-tm2 check-equiv
+
+# EQUIVALENCE WITH THE FROZEN RTL
+# The register file and the pixel input were rewritten after the freeze without a change of
+# function; both are proven against the frozen commit, and the check must fail on a broken copy.
+FROZEN_RTL := b56496d
+.PHONY: check-equiv
+check-equiv:
+	scripts/check_equiv --top renderer_registers --param SPRITE_SLOTS=4 --old $(FROZEN_RTL) --out $(BUILD)/equiv/registers
+	scripts/check_equiv --top renderer_pixel_input --old $(FROZEN_RTL) --unmatched line_start \
+		--unmatched predicted_end --unmatched idle_end --out $(BUILD)/equiv/pixel_input
+	scripts/check_equiv --top renderer_registers --param SPRITE_SLOTS=4 --old $(FROZEN_RTL) \
+		--patch tests/cases/equiv_wrong_reset.patch --out $(BUILD)/equiv/registers_bad \
+		| tee $(BUILD)/equiv/registers_bad.log; \
+		grep -q "check_equiv: FAIL, [0-9]* of [0-9]* points unproven" $(BUILD)/equiv/registers_bad.log
 
 # The sign-off run goes ahead when an own check fails, and make still fails at the end.
 signoff: finish views

@@ -7,6 +7,7 @@
     "rtl/renderer_reset_sync.sv",
     "rtl/renderer_reg_front.sv",
     "rtl/renderer_reg_bridge.sv",
+    "rtl/renderer_config_register.sv",
     "rtl/renderer_registers.sv",
     "rtl/renderer_pixel_input.sv",
     "rtl/renderer_compositor.sv",

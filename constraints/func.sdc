@@ -73,7 +73,11 @@ set_output_delay {*}$port_clock -min 0.0 [get_ports {scan_out[8]}]
 # Both resets are asserted asynchronously and released through synchronizers of their own
 # domain, and each also enters the other domain through a two-flop synchronizer. Each port is
 # clocked by its own domain at zero delay, and its paths are held to one core period with no
-# hold check.
+# hold check. These two exceptions cover the clear pin of every flop, reached through the reset
+# synchronizers' clear arcs while a reset is asserted, which is most of the excepted endpoints
+# that sign-off counts, and the D inputs of the two cross-domain reset synchronizers and of
+# reg_ack's flop, which sample a reset by design. No pixel, configuration or register-port data
+# path passes through a reset port.
 set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_input_delay -clock reg_clk 0.0 [get_ports reg_rst_n]
 set resets [get_ports {rst_n reg_rst_n}]

@@ -144,8 +144,8 @@ The routed layout of run 5 was read against the requirements and the plan.
      - ``out_ready`` (3.2 ns outside) reached the output FIFO's clock-gate enables and ``in_sof``
        (2.9 ns) the blanking counter, -0.394 ns at slow.
      - medium
-     - Port inputs reach only a shallow cone, never a clock-gate enable. The counters run from the
-       input register without an added rank.
+     - ``out_ready`` reaches no clock-gate enable and the counters run from the input register
+       without an added rank. The shadow copy enables stay on ``in_sof`` (F7).
      - setup at slow with the port budgets, bench latency 12
    * - R13
      - Clock tree at 0.418 ns of skew, 2.78 ns of insertion and SRAM clocks 0.24 ns early, against
@@ -209,8 +209,11 @@ placed database of run 6 and a clock tree built on it.
      - The table counts with the flow's own derating.
      - doc/plan.rst, section Track count
    * - F7
-     - ``in_valid`` still reaches the enable of a register file clock gate (the shadow copy at a
-       start of frame), which R12 rules out.
+     - ``in_valid`` and ``in_sof`` still reach the enables of the register file's eight shadow
+       clock gates (the copy at an accepted start of frame), which R12 rules out; +0.151 ns at
+       slow in run 5.
      - low
-     - The shadow copy enable comes from the input register.
-     - setup at slow, bench
+     - Not changed. Taking the copy from the input register moves it one edge later, which
+       changes which register write a start of frame takes (Renderer interface, Shared
+       resources). The path is timed and met.
+     - setup at slow, bench ``tear``

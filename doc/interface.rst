@@ -203,8 +203,14 @@ Sensors
 -------
 
 A sample is taken at each rising ``clk`` edge where its valid is high, with no handshake. Samples
-feed the gain filters (Renderer plan, section Arithmetic). Samples are taken during core operation
-only, never in core reset.
+feed the gain filters (Renderer plan, section Arithmetic). An ambient and a temperature sample at the
+same edge are both taken. Samples are taken during core operation only, never in core reset. The
+core leaves reset at the second ``clk`` edge after ``rst_n`` rises, so a sample at either of those
+two edges is lost as well.
+
+A sample taken at edge t is in ``FILTERED`` from edge t + 1, so a read performed at edge t + 2 or
+later returns it. It reaches the target gain (``GAIN`` [28:16]) within 90 cycles. Which gain
+computation uses it is in section Shared resources.
 
 Register port
 -------------
@@ -228,9 +234,18 @@ a write is not specified.
    * - ``reg_req`` low to ``reg_ack`` low
      - at most 8
 
-The bounds hold for a request raised at least 3 ``reg_clk`` cycles after both resets are released.
+The bounds hold for a request raised at least 3 ``reg_clk`` cycles after both resets are released,
+and the glyph bound while every line is at least 32 pixels long (section Shared resources).
 A request raised earlier first waits for the ``reg_clk`` side to see the release, which adds up to
 3 ``reg_clk`` cycles.
+
+The request reaches the core at the second ``clk`` edge after the ``reg_clk`` edge that takes it,
+which is the first rising edge at which ``reg_req`` is high, or at the third ``clk`` edge when the
+first synchronizer stage resolves late. The core performs a register access at one ``clk`` edge,
+the second after the request reaches it, and a glyph access at the edge at which the macro takes
+it. A read returns each field as it stands just before that edge, and a write takes effect at it.
+So a read at the edge of an event returns the value from before the event, and the fields of one
+register always come from one edge.
 
 Writes to read-only registers and to unmapped addresses are ignored. Reads of unmapped addresses
 return 0. A field wider than its register's bits reads back with the unused bits as 0.
@@ -448,8 +463,9 @@ A write of 1 to ``CTRL.APPLY`` sets the bit. When a pixel with ``in_sof`` is acc
 is set, every shadow copy takes its working value, the bit clears, and that pixel and all after it
 use the new values. So a multi-word field (a slot colour, the matrix, a curve) never shows half
 written. Without the apply bit, working registers can be written at any time and nothing changes at
-the pixels. A rebuild that is running takes its own copy of the matrix and tone curves when it
-starts, so an apply during a rebuild reaches the lattice only at a later rebuild.
+the pixels. A rebuild takes its own copy of the matrix, the tone curves, ``LIMIT``, ``LIMIT_LOW``
+and ``GAIN_STEP`` when its gain computation starts (section Shared resources), so an apply during a
+rebuild reaches the lattice only at a later rebuild.
 
 Frame end and rebuild
 ---------------------
@@ -462,11 +478,15 @@ two frame starts) from the markers. A frame end is either of these events:
 - the idle end: ``IDLE_LIMIT`` consecutive cycles without an accepted pixel, when at least one pixel
   has been accepted since the latest start of frame or frame end.
 
-At a frame end, once the frame's power estimate is final (13 cycles after the last pixel), the gain
-is computed and the regenerator rebuilds all 729 lattice nodes into the shadow bank. The whole
-chain takes at most 4,096 cycles when no pixel is accepted, and each cycle in which the mapper reads
-the lattice delays it by one cycle. The finished bank (``READY``) becomes active at the next
-accepted start of frame, together with its gain.
+A predicted end is at the edge at which its pixel is accepted, and an idle end at the edge that
+completes the ``IDLE_LIMIT`` cycles. At a frame end, once the frame's power estimate is final (13
+cycles after the last pixel), the gain is computed and the regenerator rebuilds all 729 lattice nodes
+into the shadow bank. The gain computation starts 17 cycles after the frame end. A start of frame
+accepted in the 16 cycles after the frame end restarts that wait, and a start of frame that starts a
+rebuild itself (below) begins one, so in both cases the computation starts 16 cycles after the start
+of frame. The whole chain takes at most 4,096 cycles when no pixel is accepted, and each cycle in
+which the mapper reads the lattice delays it by one cycle. The finished bank (``READY``) becomes
+active at the next accepted start of frame, together with its gain.
 
 - A pixel accepted without ``in_sof`` after a frame end and before the next start of frame cancels
   that rebuild and discards its bank (``CANCELLED``). The estimate keeps counting, and the next idle
@@ -489,28 +509,71 @@ After a core reset the block builds bank 0 from the reset configuration with gai
 Shared resources
 ----------------
 
+The table gives the outcome wherever two requests meet on one register, macro or event. Cycles are
+``clk`` cycles.
+
 .. list-table::
    :header-rows: 1
 
    * - Requests that meet
      - Outcome
    * - Glyph register access and compositor fetch on one macro
-     - The compositor wins. The access waits for a cycle without a fetch on that macro, at most
-       2 x ``SPRITE_SLOTS`` + 2 core cycles while pixels flow (lines of at least 32 pixels). The
-       compositor fetches a word only when the winning slot's word address differs from the last
-       word read on that macro, and every register access to a macro makes the next pixel on it
-       fetch again. A glyph write during a frame takes effect from some pixel between the request
-       and the acknowledge; which pixel is not specified.
+     - The compositor wins. The access waits for a cycle without a fetch on that macro, and fetches
+       on the other macro do not delay it. While every line is at least 32 pixels long, the macro
+       takes the access at most 2 x ``SPRITE_SLOTS`` + 2 cycles after the request reaches the core
+       (section Register port), and 2 cycles after it when no fetch is in the way. The compositor
+       fetches a word only when the winning slot's word address differs from the last word read on
+       that macro, and every register access to a macro makes the next pixel on it fetch again.
+   * - Glyph write and the pixels that read the word
+     - In input order, the pixels on that macro change from the old word to the new one at one
+       pixel and never show the old word again. For a write during a frame, which pixel is the
+       first is not specified, except that it is accepted between the request and the acknowledge.
+       A read returns the word as it is at the access.
    * - Regenerator write and mapper read on a lattice macro
      - The mapper wins, and the regenerator writes in cycles without a read. The two never use the
        same bank.
    * - Apply bit and start of frame
      - A write that sets ``APPLY`` at the edge where a start of frame is accepted takes effect at
-       the next start of frame. Otherwise the first start of frame after the write applies it.
+       the next start of frame. If the bit was already set, that start of frame copies as well, and
+       the bit stays set for the next one. Otherwise the first start of frame after the write
+       applies it.
+   * - Working-register write and the shadow copy
+     - The copy takes every working value written before the edge of the start of frame. A write at
+       that edge or later waits for the next apply. The host cannot tell which edge performs its
+       write, so a write made after ``APPLY`` is set, while ``CTRL.APPLY`` still reads 1, can fall on
+       either side of the copy. Every word of a field is therefore written before ``APPLY`` is set.
+   * - Apply and a rebuild's copy
+     - A rebuild copies the shadow matrix, tone curves, ``LIMIT``, ``LIMIT_LOW`` and ``GAIN_STEP``
+       and the target gain at the edge at which its gain computation starts (section Frame end and
+       rebuild). An apply at a start of frame accepted before that edge is in the rebuild. An apply
+       at that edge or later reaches the lattice only at a later rebuild.
+   * - Sensor sample and a gain computation
+     - A computation takes the target gain as it stands when it starts. A sample at least 90 cycles
+       before the start is in it, a sample after the start is not, and in between the order is free.
+       A sample never changes a computation that has started, whichever divide step it meets. A
+       mapping that a start of frame copies (``AMBIENT_MAP``, ``TEMP_MAP``) reaches the target in
+       the same way.
+   * - Sensor sample and a new ``FILTER`` shift
+     - A sample at the edge where a start of frame applies new shifts, or later, is filtered with
+       the new shifts, and an earlier one with the old.
+   * - Rebuild that finishes at a start of frame
+     - When the last node is written at the edge where a start of frame is accepted, the bank becomes
+       active at that start of frame and ``LATE_SWAP`` is not set.
    * - Register write and the same register's use in a frame
      - Free. Working registers are not read by the pixel path.
    * - ``STATUS`` W1C and a new event in the same cycle
-     - The event wins, and the bit stays set.
+     - The event wins, and the bit stays set. ``LATE_SWAP`` is set at the edge after the start of
+       frame that causes it, and ``CANCELLED`` two edges after the pixel that causes it.
+   * - Register read and an event at the same edge
+     - The read returns the value from before the event (section Register port).
+   * - Reads of ``ESTIMATE_LO`` and ``ESTIMATE_HI`` across a gain computation
+     - The computation replaces both words at one edge, but two reads can fall on either side of it.
+       They come from one computation when ``STATUS.READY`` reads 1 before and after them and the
+       four reads together take less than 2,000 cycles, because a computation clears ``READY`` and the
+       rebuild after it takes longer than that to set it again.
+   * - Two accesses back to back
+     - The front end takes the next request only once ``reg_ack`` has fallen, so accesses never
+       overlap in the core and each is performed whole, in the host's order.
    * - Register access and either reset
      - As in section Resets.
    * - Rebuild and a short vertical blanking

@@ -254,7 +254,8 @@ four, about 740 cells a slot. ``SPRITE_SLOTS`` is therefore 4, the setting neare
      - ``renderer_regenerator``, ``renderer_node_datapath``
      - bank state machine, one node channel a cycle, writes to the shadow bank
    * - register port
-     - ``renderer_reg_front``, ``renderer_reg_bridge``, ``renderer_registers``
+     - ``renderer_reg_front``, ``renderer_reg_bridge``, ``renderer_registers``,
+       ``renderer_config_register``
      - four-phase crossing, register file with working and shadow copies
    * - wrappers
      - ``renderer_sram``, ``renderer_clock_gate``, ``renderer_sync``, ``renderer_reset_sync``
@@ -297,12 +298,25 @@ one core period (7.0 ns) without a hold check. Clock gates (``sg13g2_slgcp_1``, 
 ``scan_en``) sit on each working register, on the shadow groups, on the regenerator's copies and
 datapath, on the glyph word registers and on each FIFO entry.
 
-The tree is built from the approved list with a fanout of at most 8 at every level (the kit's
-limit) and its root near the core's centre. Its goals, which scripts/check_clock_tree measures at
-the slow corner on the routed layout, are a skew of at most 0.3 ns between ``clk`` registers, an
-insertion delay of at most 2.5 ns, and the ten SRAM clock pins 0.3 to 0.5 ns ahead of the mean
-register arrival. The early SRAM clocks give the read path the slack that the address path has to
-spare.
+The tree is built from the approved list, buffers ``sg13g2_buf_4`` to ``sg13g2_buf_16``, with a
+fanout of at most 8 at every level (the kit's limit). It is planned from the rows floorplan:
+
+- The ``clk`` pin stands at the middle of the north port gap, straight above the core centre, and
+  the root buffer sits near the centre, so no register is more than about 1,550 um of wire from
+  it.
+- About 2,100 registers hang on the free tree and 126 clock gates carry the rest, each with a tree
+  of its own. Registers are clustered in eights within 60 um. The H-tree above them has a buffer
+  every 200 um, because a 200 um segment on Metal4 and Metal5 adds only about 35 fF and 2 ps of
+  wire, and its levels are balanced across the clock gates. A net that the tree builder leaves
+  with more than 8 loads is split by position (flow/cts.tcl).
+- Each SRAM clock pin is taken off the tree before it is built and gets a buffer of its own in
+  front of the pin, fed from a free-tree net within 400 um whose arrival puts the pin 0.3 to 0.5
+  ns ahead of the mean register arrival. The early macro clocks give the read path the slack
+  that the address path has to spare.
+
+The goals, which scripts/check_clock_tree measures at the slow corner on the routed layout, are a
+skew of at most 0.3 ns between ``clk`` registers, an insertion delay of at most 2.5 ns, and the ten
+SRAM clock pins 0.3 to 0.5 ns ahead of the mean register arrival.
 
 Test
 ----
@@ -416,3 +430,28 @@ The RTL is frozen from the commit that adds this section. Later RTL changes need
 report, a review or a failing test. The outline at freeze, from the floorplan of that commit's
 flow run, is a die of 1872.48 x 1258.74 um (2,356,965 um2, 1.49:1) around a core of
 1852.32 x 1236.06 um, which the netlist fills to 55.9% at the start.
+
+We reopened the freeze with the timing of run 5's whole sign-off run as the written reason, and
+made two changes. The first shortens the cones behind the pixel ports in the output FIFO and the
+pixel input, and the second puts the register file's repeated registers into one module. The
+worst setup paths of that run, -0.394 ns at the slow corner, start at the pixel ports within
+their budgets. ``out_ready`` (3.2 ns outside the block) reached the output
+FIFO's clock-gate enables and its output register, and ``in_sof`` (2.9 ns) reached the pixel
+input's blanking counter through the frame-end compare.
+
+- The output FIFO writes each arriving pixel into the entry at its write pointer, so the entry
+  gates depend on registered state only. ``out_ready`` only selects between two next states of
+  the pointers, the count and the output register, both formed from registered state.
+- The pixel input runs its position, geometry, frame-end, idle and blanking state from the
+  registered markers of rank S0 and forms the S0 pixel's update from them in the same cycle.
+  Inside the unit the pixel ports reach only the input register and the input credit, and no rank
+  was added. The accepted start of frame still reaches the shadow clock gates and the regenerator
+  at the edge that takes the pixel.
+- The register file's working and shadow pattern is one parameterised module,
+  ``renderer_config_register``, instantiated once for each register word. Its flops and clock
+  gates are those of the frozen RTL.
+
+The pixel input and the register file were proved equivalent to the frozen RTL with
+scripts/check_equiv. The output FIFO, whose unused entries now take pixels that the frozen RTL
+did not write, was checked by the bench and the mutants only. Nothing seen at the ports changed,
+and the layout has not been rebuilt with these changes.

@@ -110,11 +110,13 @@ module renderer_regenerator (
         if (wait_count == 4'd15) begin
           gain_start_next = 1'b1;
           estimate_load   = 1'b1;
-          snapshot        = 1'b1;
           state_next      = REGEN_GAIN;
         end
       end
       REGEN_GAIN: begin
+        // The matrix and curves are copied at the edge where the gain filter takes its limit,
+        // floor and step, so one shadow copy at a start of frame reaches all of them or none.
+        snapshot = gain_start;
         // A done in the cycle of a new start belongs to an abandoned computation.
         if (gain_done & ~gain_start) begin
           gain_built_next    = gain_next;

@@ -127,7 +127,8 @@ module renderer_registers #(
     end
   end
 
-  // SCALAR WORKING REGISTERS
+  // SCALAR REGISTERS
+  logic        scalar_shadow_clk;
   logic        dither_working;
   logic [31:0] limit_working;
   logic [31:0] limit_low_working;
@@ -140,144 +141,6 @@ module renderer_registers #(
   logic [11:0] temp_slope_working;
   logic [15:0] idle_limit_working;
 
-  logic dither_clk;
-  logic limit_clk;
-  logic limit_low_clk;
-  logic gain_step_clk;
-  logic filter_clk;
-  logic ambient_map_clk;
-  logic temp_map_clk;
-  logic idle_limit_clk;
-
-  renderer_clock_gate u_dither_gate (
-      .clk     (clk),
-      .enable  (write_strobe & (access_addr == ADDR_DITHER)),
-      .scan_en (scan_en),
-      .gclk    (dither_clk)
-  );
-
-  renderer_clock_gate u_limit_gate (
-      .clk     (clk),
-      .enable  (write_strobe & (access_addr == ADDR_LIMIT)),
-      .scan_en (scan_en),
-      .gclk    (limit_clk)
-  );
-
-  renderer_clock_gate u_limit_low_gate (
-      .clk     (clk),
-      .enable  (write_strobe & (access_addr == ADDR_LIMIT_LOW)),
-      .scan_en (scan_en),
-      .gclk    (limit_low_clk)
-  );
-
-  renderer_clock_gate u_gain_step_gate (
-      .clk     (clk),
-      .enable  (write_strobe & (access_addr == ADDR_GAIN_STEP)),
-      .scan_en (scan_en),
-      .gclk    (gain_step_clk)
-  );
-
-  renderer_clock_gate u_filter_gate (
-      .clk     (clk),
-      .enable  (write_strobe & (access_addr == ADDR_FILTER)),
-      .scan_en (scan_en),
-      .gclk    (filter_clk)
-  );
-
-  renderer_clock_gate u_ambient_map_gate (
-      .clk     (clk),
-      .enable  (write_strobe & (access_addr == ADDR_AMBIENT_MAP)),
-      .scan_en (scan_en),
-      .gclk    (ambient_map_clk)
-  );
-
-  renderer_clock_gate u_temp_map_gate (
-      .clk     (clk),
-      .enable  (write_strobe & (access_addr == ADDR_TEMP_MAP)),
-      .scan_en (scan_en),
-      .gclk    (temp_map_clk)
-  );
-
-  renderer_clock_gate u_idle_limit_gate (
-      .clk     (clk),
-      .enable  (write_strobe & (access_addr == ADDR_IDLE_LIMIT)),
-      .scan_en (scan_en),
-      .gclk    (idle_limit_clk)
-  );
-
-  always_ff @(posedge dither_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      dither_working <= 1'b1;
-    end else begin
-      dither_working <= access_wdata[0];
-    end
-  end
-
-  always_ff @(posedge limit_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      limit_working <= 32'hFFFF_FFFF;
-    end else begin
-      limit_working <= access_wdata;
-    end
-  end
-
-  always_ff @(posedge limit_low_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      limit_low_working <= 32'hFFFF_FFFF;
-    end else begin
-      limit_low_working <= access_wdata;
-    end
-  end
-
-  always_ff @(posedge gain_step_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      gain_step_working <= 13'd4096;
-    end else begin
-      gain_step_working <= access_wdata[12:0];
-    end
-  end
-
-  always_ff @(posedge filter_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      filter_ka_working <= 4'd2;
-      filter_kt_working <= 4'd2;
-    end else begin
-      filter_ka_working <= access_wdata[3:0];
-      filter_kt_working <= access_wdata[7:4];
-    end
-  end
-
-  always_ff @(posedge ambient_map_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      ambient_offset_working <= 13'd4096;
-      ambient_slope_working  <= 12'd0;
-    end else begin
-      ambient_offset_working <= access_wdata[12:0];
-      ambient_slope_working  <= access_wdata[27:16];
-    end
-  end
-
-  always_ff @(posedge temp_map_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      temp_knee_working  <= 12'd4095;
-      temp_slope_working <= 12'd0;
-    end else begin
-      temp_knee_working  <= access_wdata[11:0];
-      temp_slope_working <= access_wdata[27:16];
-    end
-  end
-
-  always_ff @(posedge idle_limit_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      idle_limit_working <= 16'd1024;
-    end else begin
-      idle_limit_working <= access_wdata[15:0];
-    end
-  end
-
-  // SCALAR SHADOWS
-  logic scalar_shadow_clk;
-
   renderer_clock_gate u_scalar_shadow_gate (
       .clk     (clk),
       .enable  (apply_now),
@@ -285,33 +148,93 @@ module renderer_registers #(
       .gclk    (scalar_shadow_clk)
   );
 
-  always_ff @(posedge scalar_shadow_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      dither_enable  <= 1'b1;
-      limit          <= 32'hFFFF_FFFF;
-      limit_low      <= 32'hFFFF_FFFF;
-      gain_step      <= 13'd4096;
-      filter_ka      <= 4'd2;
-      filter_kt      <= 4'd2;
-      ambient_offset <= 13'd4096;
-      ambient_slope  <= 12'd0;
-      temp_knee      <= 12'd4095;
-      temp_slope     <= 12'd0;
-      idle_limit     <= 16'd1024;
-    end else begin
-      dither_enable  <= dither_working;
-      limit          <= limit_working;
-      limit_low      <= limit_low_working;
-      gain_step      <= gain_step_working;
-      filter_ka      <= filter_ka_working;
-      filter_kt      <= filter_kt_working;
-      ambient_offset <= ambient_offset_working;
-      ambient_slope  <= ambient_slope_working;
-      temp_knee      <= temp_knee_working;
-      temp_slope     <= temp_slope_working;
-      idle_limit     <= idle_limit_working;
-    end
-  end
+  renderer_config_register #(.WIDTH(1), .RESET(1'b1)) u_dither (
+      .clk        (clk),
+      .core_rst_n (core_rst_n),
+      .scan_en    (scan_en),
+      .write      (write_strobe & (access_addr == ADDR_DITHER)),
+      .wdata      (access_wdata[0]),
+      .shadow_clk (scalar_shadow_clk),
+      .working    (dither_working),
+      .shadow     (dither_enable)
+  );
+
+  renderer_config_register #(.WIDTH(32), .RESET(32'hFFFF_FFFF)) u_limit (
+      .clk        (clk),
+      .core_rst_n (core_rst_n),
+      .scan_en    (scan_en),
+      .write      (write_strobe & (access_addr == ADDR_LIMIT)),
+      .wdata      (access_wdata),
+      .shadow_clk (scalar_shadow_clk),
+      .working    (limit_working),
+      .shadow     (limit)
+  );
+
+  renderer_config_register #(.WIDTH(32), .RESET(32'hFFFF_FFFF)) u_limit_low (
+      .clk        (clk),
+      .core_rst_n (core_rst_n),
+      .scan_en    (scan_en),
+      .write      (write_strobe & (access_addr == ADDR_LIMIT_LOW)),
+      .wdata      (access_wdata),
+      .shadow_clk (scalar_shadow_clk),
+      .working    (limit_low_working),
+      .shadow     (limit_low)
+  );
+
+  renderer_config_register #(.WIDTH(13), .RESET(13'd4096)) u_gain_step (
+      .clk        (clk),
+      .core_rst_n (core_rst_n),
+      .scan_en    (scan_en),
+      .write      (write_strobe & (access_addr == ADDR_GAIN_STEP)),
+      .wdata      (access_wdata[12:0]),
+      .shadow_clk (scalar_shadow_clk),
+      .working    (gain_step_working),
+      .shadow     (gain_step)
+  );
+
+  renderer_config_register #(.WIDTH(8), .RESET({4'd2, 4'd2})) u_filter (
+      .clk        (clk),
+      .core_rst_n (core_rst_n),
+      .scan_en    (scan_en),
+      .write      (write_strobe & (access_addr == ADDR_FILTER)),
+      .wdata      (access_wdata[7:0]),
+      .shadow_clk (scalar_shadow_clk),
+      .working    ({filter_kt_working, filter_ka_working}),
+      .shadow     ({filter_kt, filter_ka})
+  );
+
+  renderer_config_register #(.WIDTH(25), .RESET({12'd0, 13'd4096})) u_ambient_map (
+      .clk        (clk),
+      .core_rst_n (core_rst_n),
+      .scan_en    (scan_en),
+      .write      (write_strobe & (access_addr == ADDR_AMBIENT_MAP)),
+      .wdata      ({access_wdata[27:16], access_wdata[12:0]}),
+      .shadow_clk (scalar_shadow_clk),
+      .working    ({ambient_slope_working, ambient_offset_working}),
+      .shadow     ({ambient_slope, ambient_offset})
+  );
+
+  renderer_config_register #(.WIDTH(24), .RESET({12'd0, 12'd4095})) u_temp_map (
+      .clk        (clk),
+      .core_rst_n (core_rst_n),
+      .scan_en    (scan_en),
+      .write      (write_strobe & (access_addr == ADDR_TEMP_MAP)),
+      .wdata      ({access_wdata[27:16], access_wdata[11:0]}),
+      .shadow_clk (scalar_shadow_clk),
+      .working    ({temp_slope_working, temp_knee_working}),
+      .shadow     ({temp_slope, temp_knee})
+  );
+
+  renderer_config_register #(.WIDTH(16), .RESET(16'd1024)) u_idle_limit (
+      .clk        (clk),
+      .core_rst_n (core_rst_n),
+      .scan_en    (scan_en),
+      .write      (write_strobe & (access_addr == ADDR_IDLE_LIMIT)),
+      .wdata      (access_wdata[15:0]),
+      .shadow_clk (scalar_shadow_clk),
+      .working    (idle_limit_working),
+      .shadow     (idle_limit)
+  );
 
   // MATRIX
   logic [143:0] matrix_working;
@@ -327,35 +250,16 @@ module renderer_registers #(
   for (genvar k = 0; k < 9; k++) begin : g_matrix
     localparam logic [15:0] RESET = (k % 4 == 0) ? 16'h0800 : 16'h0000;
 
-    logic [15:0] working;
-    logic [15:0] shadow;
-    logic        working_clk;
-
-    renderer_clock_gate u_gate (
-        .clk     (clk),
-        .enable  (write_strobe & (access_addr == ADDR_MATRIX + 12'(k))),
-        .scan_en (scan_en),
-        .gclk    (working_clk)
+    renderer_config_register #(.WIDTH(16), .RESET(RESET)) u_register (
+        .clk        (clk),
+        .core_rst_n (core_rst_n),
+        .scan_en    (scan_en),
+        .write      (write_strobe & (access_addr == ADDR_MATRIX + 12'(k))),
+        .wdata      (access_wdata[15:0]),
+        .shadow_clk (matrix_shadow_clk),
+        .working    (matrix_working[16*k +: 16]),
+        .shadow     (matrix[16*k +: 16])
     );
-
-    always_ff @(posedge working_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        working <= RESET;
-      end else begin
-        working <= access_wdata[15:0];
-      end
-    end
-
-    always_ff @(posedge matrix_shadow_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        shadow <= RESET;
-      end else begin
-        shadow <= working;
-      end
-    end
-
-    assign matrix_working[16*k +: 16] = working;
-    assign matrix[16*k +: 16]         = shadow;
   end
 
   // TONE CURVES
@@ -373,35 +277,16 @@ module renderer_registers #(
     for (genvar n = 0; n < 9; n++) begin : g_knot
       localparam logic [9:0] RESET = (n == 8) ? 10'd1023 : 10'(128 * n);
 
-      logic [9:0] working;
-      logic [9:0] shadow;
-      logic       working_clk;
-
-      renderer_clock_gate u_gate (
-          .clk     (clk),
-          .enable  (write_strobe & (access_addr == ADDR_TONE + 12'(16 * c + n))),
-          .scan_en (scan_en),
-          .gclk    (working_clk)
+      renderer_config_register #(.WIDTH(10), .RESET(RESET)) u_register (
+          .clk        (clk),
+          .core_rst_n (core_rst_n),
+          .scan_en    (scan_en),
+          .write      (write_strobe & (access_addr == ADDR_TONE + 12'(16 * c + n))),
+          .wdata      (access_wdata[9:0]),
+          .shadow_clk (tone_shadow_clk),
+          .working    (tone_working[10*(9*c+n) +: 10]),
+          .shadow     (tone_knots[10*(9*c+n) +: 10])
       );
-
-      always_ff @(posedge working_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-          working <= RESET;
-        end else begin
-          working <= access_wdata[9:0];
-        end
-      end
-
-      always_ff @(posedge tone_shadow_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-          shadow <= RESET;
-        end else begin
-          shadow <= working;
-        end
-      end
-
-      assign tone_working[10*(9*c+n) +: 10] = working;
-      assign tone_knots[10*(9*c+n) +: 10]   = shadow;
     end
   end
 
@@ -420,35 +305,16 @@ module renderer_registers #(
     for (genvar n = 0; n < 9; n++) begin : g_knot
       localparam logic [11:0] RESET = (n == 8) ? 12'd4095 : 12'(512 * n);
 
-      logic [11:0] working;
-      logic [11:0] shadow;
-      logic        working_clk;
-
-      renderer_clock_gate u_gate (
-          .clk     (clk),
-          .enable  (write_strobe & (access_addr == ADDR_POWER + 12'(16 * c + n))),
-          .scan_en (scan_en),
-          .gclk    (working_clk)
+      renderer_config_register #(.WIDTH(12), .RESET(RESET)) u_register (
+          .clk        (clk),
+          .core_rst_n (core_rst_n),
+          .scan_en    (scan_en),
+          .write      (write_strobe & (access_addr == ADDR_POWER + 12'(16 * c + n))),
+          .wdata      (access_wdata[11:0]),
+          .shadow_clk (power_shadow_clk),
+          .working    (power_working[12*(9*c+n) +: 12]),
+          .shadow     (power_knots[12*(9*c+n) +: 12])
       );
-
-      always_ff @(posedge working_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-          working <= RESET;
-        end else begin
-          working <= access_wdata[11:0];
-        end
-      end
-
-      always_ff @(posedge power_shadow_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-          shadow <= RESET;
-        end else begin
-          shadow <= working;
-        end
-      end
-
-      assign power_working[12*(9*c+n) +: 12] = working;
-      assign power_knots[12*(9*c+n) +: 12]   = shadow;
     end
   end
 
@@ -463,6 +329,7 @@ module renderer_registers #(
   for (genvar s = 0; s < N; s++) begin : g_slot
     localparam logic [11:0] BASE = ADDR_SLOT + 12'(8 * s);
 
+    logic        shadow_clk;
     logic        enable_working;
     logic        macro_working;
     logic [1:0]  stride_working;
@@ -474,56 +341,6 @@ module renderer_registers #(
     logic [31:0] color_lo_working;
     logic [3:0]  color_hi_working;
 
-    logic ctrl_clk;
-    logic pos_clk;
-    logic size_clk;
-    logic base_clk;
-    logic color_lo_clk;
-    logic color_hi_clk;
-    logic shadow_clk;
-
-    renderer_clock_gate u_ctrl_gate (
-        .clk     (clk),
-        .enable  (write_strobe & (access_addr == BASE)),
-        .scan_en (scan_en),
-        .gclk    (ctrl_clk)
-    );
-
-    renderer_clock_gate u_pos_gate (
-        .clk     (clk),
-        .enable  (write_strobe & (access_addr == BASE + 12'd1)),
-        .scan_en (scan_en),
-        .gclk    (pos_clk)
-    );
-
-    renderer_clock_gate u_size_gate (
-        .clk     (clk),
-        .enable  (write_strobe & (access_addr == BASE + 12'd2)),
-        .scan_en (scan_en),
-        .gclk    (size_clk)
-    );
-
-    renderer_clock_gate u_base_gate (
-        .clk     (clk),
-        .enable  (write_strobe & (access_addr == BASE + 12'd3)),
-        .scan_en (scan_en),
-        .gclk    (base_clk)
-    );
-
-    renderer_clock_gate u_color_lo_gate (
-        .clk     (clk),
-        .enable  (write_strobe & (access_addr == BASE + 12'd4)),
-        .scan_en (scan_en),
-        .gclk    (color_lo_clk)
-    );
-
-    renderer_clock_gate u_color_hi_gate (
-        .clk     (clk),
-        .enable  (write_strobe & (access_addr == BASE + 12'd5)),
-        .scan_en (scan_en),
-        .gclk    (color_hi_clk)
-    );
-
     renderer_clock_gate u_shadow_gate (
         .clk     (clk),
         .enable  (apply_now),
@@ -531,107 +348,71 @@ module renderer_registers #(
         .gclk    (shadow_clk)
     );
 
-    // Working copies
-    always_ff @(posedge ctrl_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        enable_working <= 1'b0;
-        macro_working  <= 1'b0;
-        stride_working <= 2'd0;
-      end else begin
-        enable_working <= access_wdata[0];
-        macro_working  <= access_wdata[1];
-        stride_working <= access_wdata[5:4];
-      end
-    end
+    renderer_config_register #(.WIDTH(4), .RESET(4'd0)) u_ctrl (
+        .clk        (clk),
+        .core_rst_n (core_rst_n),
+        .scan_en    (scan_en),
+        .write      (write_strobe & (access_addr == BASE)),
+        .wdata      ({access_wdata[5:4], access_wdata[1:0]}),
+        .shadow_clk (shadow_clk),
+        .working    ({stride_working, macro_working, enable_working}),
+        .shadow     ({slot_stride[2*s +: 2], slot_macro[s], slot_enable[s]})
+    );
 
-    always_ff @(posedge pos_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        x_working <= 11'd0;
-        y_working <= 11'd0;
-      end else begin
-        x_working <= access_wdata[10:0];
-        y_working <= access_wdata[26:16];
-      end
-    end
+    renderer_config_register #(.WIDTH(22), .RESET(22'd0)) u_pos (
+        .clk        (clk),
+        .core_rst_n (core_rst_n),
+        .scan_en    (scan_en),
+        .write      (write_strobe & (access_addr == BASE + 12'd1)),
+        .wdata      ({access_wdata[26:16], access_wdata[10:0]}),
+        .shadow_clk (shadow_clk),
+        .working    ({y_working, x_working}),
+        .shadow     ({slot_y[11*s +: 11], slot_x[11*s +: 11]})
+    );
 
-    always_ff @(posedge size_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        width_working  <= 7'd0;
-        height_working <= 7'd0;
-      end else begin
-        width_working  <= access_wdata[6:0];
-        height_working <= access_wdata[22:16];
-      end
-    end
+    renderer_config_register #(.WIDTH(14), .RESET(14'd0)) u_size (
+        .clk        (clk),
+        .core_rst_n (core_rst_n),
+        .scan_en    (scan_en),
+        .write      (write_strobe & (access_addr == BASE + 12'd2)),
+        .wdata      ({access_wdata[22:16], access_wdata[6:0]}),
+        .shadow_clk (shadow_clk),
+        .working    ({height_working, width_working}),
+        .shadow     ({slot_height[7*s +: 7], slot_width[7*s +: 7]})
+    );
 
-    always_ff @(posedge base_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        base_working <= 8'd0;
-      end else begin
-        base_working <= access_wdata[7:0];
-      end
-    end
+    renderer_config_register #(.WIDTH(8), .RESET(8'd0)) u_base (
+        .clk        (clk),
+        .core_rst_n (core_rst_n),
+        .scan_en    (scan_en),
+        .write      (write_strobe & (access_addr == BASE + 12'd3)),
+        .wdata      (access_wdata[7:0]),
+        .shadow_clk (shadow_clk),
+        .working    (base_working),
+        .shadow     (slot_base[8*s +: 8])
+    );
 
-    always_ff @(posedge color_lo_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        color_lo_working <= 32'd0;
-      end else begin
-        color_lo_working <= access_wdata;
-      end
-    end
+    renderer_config_register #(.WIDTH(32), .RESET(32'd0)) u_color_lo (
+        .clk        (clk),
+        .core_rst_n (core_rst_n),
+        .scan_en    (scan_en),
+        .write      (write_strobe & (access_addr == BASE + 12'd4)),
+        .wdata      (access_wdata),
+        .shadow_clk (shadow_clk),
+        .working    (color_lo_working),
+        .shadow     (slot_color[36*s +: 32])
+    );
 
-    always_ff @(posedge color_hi_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        color_hi_working <= 4'd0;
-      end else begin
-        color_hi_working <= access_wdata[3:0];
-      end
-    end
-
-    // Shadow copies
-    logic        enable_shadow;
-    logic        macro_shadow;
-    logic [1:0]  stride_shadow;
-    logic [10:0] x_shadow;
-    logic [10:0] y_shadow;
-    logic [6:0]  width_shadow;
-    logic [6:0]  height_shadow;
-    logic [7:0]  base_shadow;
-    logic [35:0] color_shadow;
-
-    always_ff @(posedge shadow_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        enable_shadow <= 1'b0;
-        macro_shadow  <= 1'b0;
-        stride_shadow <= 2'd0;
-        x_shadow      <= 11'd0;
-        y_shadow      <= 11'd0;
-        width_shadow  <= 7'd0;
-        height_shadow <= 7'd0;
-        base_shadow   <= 8'd0;
-        color_shadow  <= 36'd0;
-      end else begin
-        enable_shadow <= enable_working;
-        macro_shadow  <= macro_working;
-        stride_shadow <= stride_working;
-        x_shadow      <= x_working;
-        y_shadow      <= y_working;
-        width_shadow  <= width_working;
-        height_shadow <= height_working;
-        base_shadow   <= base_working;
-        color_shadow  <= {color_hi_working, color_lo_working};
-      end
-    end
-
-    assign slot_enable[s]         = enable_shadow;
-    assign slot_macro[s]          = macro_shadow;
-    assign slot_stride[2*s +: 2]  = stride_shadow;
-    assign slot_x[11*s +: 11]     = x_shadow;
-    assign slot_y[11*s +: 11]     = y_shadow;
-    assign slot_width[7*s +: 7]   = width_shadow;
-    assign slot_height[7*s +: 7]  = height_shadow;
-    assign slot_base[8*s +: 8]    = base_shadow;
-    assign slot_color[36*s +: 36] = color_shadow;
+    renderer_config_register #(.WIDTH(4), .RESET(4'd0)) u_color_hi (
+        .clk        (clk),
+        .core_rst_n (core_rst_n),
+        .scan_en    (scan_en),
+        .write      (write_strobe & (access_addr == BASE + 12'd5)),
+        .wdata      (access_wdata[3:0]),
+        .shadow_clk (shadow_clk),
+        .working    (color_hi_working),
+        .shadow     (slot_color[36*s+32 +: 4])
+    );
 
     // Read words
     assign slot_ctrl_read[32*s +: 32]     = {26'd0, stride_working, 2'd0, macro_working, enable_working};

@@ -73,4 +73,4 @@ paths now start at the pixel ports, behind the port buffers that placement adds;
 the buffers from the commit's other changes.
 
 Records: first-pass.rst (runs 1 and 2), synthesis-slots.rst (slot count), capture-flops.rst
-(run 4).
+(run 4), port-cones.rst (RTL changes after run 5).

@@ -176,8 +176,13 @@ module renderer_tb;
   real both_high_ns = 0.0;
   longint cycle = 0;
 
-  always @(posedge clk)
+  real clk_rise_period_ns = 0.0;
+
+  // The edges fall on the time precision's grid, so the period is measured rather than taken from the plusarg
+  always @(posedge clk) begin
+    clk_rise_period_ns = now_ns() - last_clk_rise_ns;
     last_clk_rise_ns = now_ns();
+  end
 
   always @(posedge reg_clk)
     last_reg_rise_ns = now_ns();
@@ -305,10 +310,13 @@ module renderer_tb;
   bit     build_seen = 1'b0;
   bit     offer_pending = 1'b0;
   logic [31:0] offer_word = '0;
+  bit     wait_record = 1'b0;
+  bit     wait_bright [longint];
 
   always @(posedge clk) begin
     logic [31:0] word;
     longint latency;
+    longint accepted_at;
     cycle++;
     word = {out_sof, out_sol, out_data};
     if (checks_on && $isunknown({in_ready, out_valid}))
@@ -355,7 +363,10 @@ module renderer_tb;
         fail($sformatf("pixel accepted %0d cycles ago is not offered", cycle - accept_queue[0]));
 
       if (out_valid && out_ready && accept_queue.size() != 0) begin
-        latency = cycle - accept_queue.pop_front();
+        accepted_at = accept_queue.pop_front();
+        latency = cycle - accepted_at;
+        if (wait_record)
+          wait_bright[accepted_at] = out_data[29];
         departed++;
         if (latency > max_latency)
           max_latency = int'(latency);
@@ -1015,6 +1026,423 @@ module renderer_tb;
     end
   endtask
 
+  // GLYPH WAIT IN THE CORE
+  // One-line frames on one glyph macro. The last slot covers the line and the others are one-pixel
+  // holes in it, so the fetches run back to back for 2 x SPRITE_SLOTS - 2 pixels and end on the target
+  // word, which the covering slot then reads for 15 more pixels. Each write toggles the target word
+  // between full and empty coverage, so the first output pixel that shows the new word gives the edge
+  // at which the macro took the write.
+  localparam int WAIT_LINE = 64;
+  localparam int WAIT_TARGET_X = 32;
+  localparam int WAIT_TARGET_END = 48;
+  localparam int WAIT_FRAMES = 800;
+  localparam int WAIT_REPEATS = 2;
+  localparam logic [7:0] WAIT_COVER_BASE = 8'h20;
+  localparam logic [7:0] WAIT_TARGET_WORD = 8'h22;
+  localparam logic [7:0] WAIT_HOLE_BASE = 8'h40;
+  localparam logic [31:0] FULL_COVER = 32'hFFFF_FFFF;
+
+  int     slot_count = 0;
+  int     glyph_wait_bound = 0;
+  int     max_glyph_wait = 0;
+  int     glyph_waits_timed = 0;
+  int     wait_frames_streamed = 0;
+  bit     wait_streaming = 1'b0;
+  bit     wait_covered = 1'b0;
+  int     wait_last_frame = 0;
+  longint wait_start [0:WAIT_FRAMES-1];
+  longint wait_request [0:WAIT_FRAMES-1];
+  int     wait_hits [int];
+
+  function automatic int wait_gap(input int frame);
+    return SOF_GAP + 2 + (frame * 5) % 7;
+  endfunction
+
+  // An absent slot's addresses are unmapped, so its base register reads 0 after a write
+  task automatic probe_slot_count();
+    logic [31:0] rdata;
+    slot_count = 0;
+    for (int s = 0; s < 16; s++) begin
+      write_word(12'h083 + 12'(8 * s), 32'h5A);
+      read_word(12'h083 + 12'(8 * s), rdata);
+      if (rdata != 32'h5A)
+        break;
+      slot_count++;
+    end
+    if (slot_count < MIN_SLOTS || slot_count > 12)
+      fail($sformatf("register map shows %0d sprite slots", slot_count));
+    glyph_wait_bound = 2 * slot_count + 2;
+  endtask
+
+  task automatic configure_wait_slots(input bit macro);
+    logic [11:0] glyph_base;
+    logic [11:0] slot_base;
+    int holes;
+    holes = slot_count - 1;
+    glyph_base = macro ? ADDR_GLYPH1 : ADDR_GLYPH0;
+    for (int s = 0; s < slot_count; s++) begin
+      slot_base = 12'h080 + 12'(8 * s);
+      write_word(slot_base, {30'd0, macro, 1'b1});
+      if (s < holes) begin
+        write_word(slot_base + 12'd1, 32'(WAIT_TARGET_X + 1 - 2 * holes + 2 * s));
+        write_word(slot_base + 12'd2, 32'h0001_0001);
+        write_word(slot_base + 12'd3, 32'(WAIT_HOLE_BASE) + 32'(s));
+        write_word(glyph_base + 12'(WAIT_HOLE_BASE) + 12'(s), FULL_COVER);
+      end else begin
+        write_word(slot_base + 12'd1, 32'h0);
+        write_word(slot_base + 12'd2, 32'h0001_0000 | 32'(WAIT_LINE));
+        write_word(slot_base + 12'd3, 32'(WAIT_COVER_BASE));
+      end
+      write_word(slot_base + 12'd4, 32'hFFFF_FFFF);
+      write_word(slot_base + 12'd5, 32'hF);
+    end
+    for (int w = 0; w < 4; w++)
+      write_word(glyph_base + 12'(WAIT_COVER_BASE) + 12'(w), FULL_COVER);
+    write_word(ADDR_CTRL, 32'h1);
+  endtask
+
+  // Black one-line frames on a fixed schedule of accept edges, each line its own start of frame
+  task automatic stream_wait_frames();
+    longint start;
+    @(negedge clk);
+    start = cycle + 1;
+    for (int k = 0; k < WAIT_FRAMES; k++) begin
+      wait_start[k] = start;
+      wait_request[k] = -1;
+      start += WAIT_LINE + wait_gap(k);
+    end
+    replay_running = 1'b1;
+    wait_streaming = 1'b1;
+    wait_frames_streamed = 0;
+    for (int k = 0; k < WAIT_FRAMES; k++) begin
+      if (wait_covered && k > wait_last_frame + 2)
+        break;
+      for (int x = 0; x < WAIT_LINE; x++)
+        drive_pixel(x == 0, x == 0, 36'h0);
+      idle_cycles(wait_gap(k));
+      wait_frames_streamed++;
+    end
+    wait_streaming = 1'b0;
+    replay_running = 1'b0;
+  endtask
+
+  // Called at a falling reg_clk edge, for a request raised there. The next reg_clk edge takes it, and
+  // the core sees it at the second clk edge after that one, a synchronizer that never resolves late.
+  // Edges within 0.05 ns of a clk edge give no answer.
+  function automatic bit core_request_edge(output longint request_edge);
+    real take_ns;
+    real edge_ns;
+    request_edge = cycle;
+    if (now_ns() - last_clk_rise_ns < 0.05)
+      return 1'b0;
+    take_ns = now_ns() + reg_period / 2.0;
+    edge_ns = last_clk_rise_ns + clk_rise_period_ns;
+    while (edge_ns < take_ns - 0.05) begin
+      request_edge++;
+      edge_ns += clk_rise_period_ns;
+    end
+    if (edge_ns < take_ns + 0.05)
+      return 1'b0;
+    request_edge += 2;
+    return 1'b1;
+  endfunction
+
+  // A write is raised only when the core would see it at an offset of the frame still short of its
+  // repeats, one write a frame.
+  task automatic aim_wait_writes(input bit macro);
+    logic [31:0] rdata;
+    real ack_ns;
+    bit  full;
+    int  lowest;
+    int  highest;
+    int  frame;
+    full = 1'b1;
+    lowest = WAIT_TARGET_X - 2 * slot_count;
+    highest = WAIT_TARGET_END - 3;
+    frame = 0;
+    wait_hits.delete();
+    wait_covered = 1'b0;
+    while (!wait_streaming)
+      @(negedge reg_clk);
+    while (wait_streaming && !wait_covered) begin
+      longint request_edge;
+      int offset;
+      bit covered;
+      @(negedge reg_clk);
+      if (!core_request_edge(request_edge))
+        continue;
+      while (frame < WAIT_FRAMES - 1 && wait_start[frame + 1] <= request_edge)
+        frame++;
+      offset = int'(request_edge - wait_start[frame]);
+      if (offset < lowest || offset > highest || wait_request[frame] >= 0)
+        continue;
+      if (wait_hits.exists(offset) && wait_hits[offset] >= WAIT_REPEATS)
+        continue;
+      if (!wait_hits.exists(offset))
+        wait_hits[offset] = 0;
+      wait_hits[offset]++;
+      wait_request[frame] = request_edge;
+      wait_last_frame = frame;
+      full = !full;
+      reg_access(1'b1, (macro ? ADDR_GLYPH1 : ADDR_GLYPH0) + 12'(WAIT_TARGET_WORD), full ? FULL_COVER : 32'h0,
+                 rdata, ack_ns);
+      read_word((macro ? ADDR_GLYPH1 : ADDR_GLYPH0) + 12'(WAIT_TARGET_WORD), rdata);
+      if (rdata !== (full ? FULL_COVER : 32'h0))
+        fail($sformatf("G%0d: target word reads %08h while pixels fetch", macro, rdata));
+      covered = 1'b1;
+      for (int o = lowest; o <= highest; o++)
+        if (!wait_hits.exists(o) || wait_hits[o] < WAIT_REPEATS)
+          covered = 1'b0;
+      wait_covered = covered;
+    end
+    if (!wait_covered)
+      fail($sformatf("G%0d: writes did not reach every offset of the fetch burst in %0d frames", macro, WAIT_FRAMES));
+  endtask
+
+  // Each frame is judged once its target pixels have left. The edge is exact where the new word first
+  // shows after the target's first pixel, and a lower bound where it shows only in a later frame.
+  task automatic watch_wait_frames(input bit macro);
+    bit content;
+    content = 1'b1;
+    while (!wait_streaming)
+      @(negedge clk);
+    for (int k = 0; k < WAIT_FRAMES; k++) begin
+      int first_new;
+      int wait_cycles;
+      while (cycle < wait_start[k] + WAIT_TARGET_END + LATENCY + 2) begin
+        if (!wait_streaming && k >= wait_frames_streamed)
+          return;
+        @(negedge clk);
+      end
+      first_new = -1;
+      for (int x = WAIT_TARGET_X; x < WAIT_TARGET_END; x++) begin
+        longint pixel_edge;
+        pixel_edge = wait_start[k] + x;
+        if (!wait_bright.exists(pixel_edge))
+          fail($sformatf("G%0d frame %0d: pixel %0d not accepted at its scheduled edge", macro, k, x));
+        if (wait_bright[pixel_edge] != content) begin
+          if (first_new < 0)
+            first_new = x;
+        end else if (first_new >= 0)
+          fail($sformatf("G%0d frame %0d: target word shows its old content again at pixel %0d", macro, k, x));
+      end
+      if (wait_request[k] < 0) begin
+        if (first_new >= 0)
+          fail($sformatf("G%0d frame %0d: target word changed without a write", macro, k));
+        continue;
+      end
+      content = !content;
+      if (first_new < 0) begin
+        wait_cycles = int'(wait_start[k] + WAIT_TARGET_END + 1 - wait_request[k]);
+        if (wait_cycles > glyph_wait_bound)
+          fail($sformatf("G%0d frame %0d: write at the macro %0d or more clk cycles after the request, bound %0d",
+                         macro, k, wait_cycles, glyph_wait_bound));
+      end else if (first_new > WAIT_TARGET_X) begin
+        wait_cycles = int'(wait_start[k] + first_new + 1 - wait_request[k]);
+        glyph_waits_timed++;
+        if (wait_cycles > max_glyph_wait)
+          max_glyph_wait = wait_cycles;
+        if (wait_cycles > glyph_wait_bound)
+          fail($sformatf("G%0d frame %0d: write at the macro %0d clk cycles after the request, bound %0d",
+                         macro, k, wait_cycles, glyph_wait_bound));
+      end
+    end
+  endtask
+
+  task automatic measure_glyph_wait(input bit macro);
+    configure_wait_slots(macro);
+    extend_deadline(1.5e6);
+    wait_bright.delete();
+    wait_record = 1'b1;
+    fork
+      stream_wait_frames();
+      aim_wait_writes(macro);
+      watch_wait_frames(macro);
+    join
+    drain();
+    wait_record = 1'b0;
+    note($sformatf("G%0d: %0d one-line frames, %0d writes aimed at the fetch burst", macro, wait_frames_streamed,
+                   wait_hits.sum()));
+  endtask
+
+  // ACCESSES AT A START OF FRAME
+  // One-line black frames under slot 0, which covers the line with full coverage in white when it is
+  // enabled. A register access is performed at the second clk edge after the core sees its request, so
+  // the bench can accept a start of frame a chosen number of edges after that access.
+  localparam logic [11:0] ADDR_STATUS = 12'h002;
+  localparam logic [11:0] ADDR_SLOT0_CTRL = 12'h080;
+
+  // Drives a one-line frame whose first pixel is accepted at the given edge, from an idle input
+  task automatic frame_at(input longint sof_edge);
+    @(negedge clk);
+    if (cycle >= sof_edge)
+      fail($sformatf("frame for edge %0d started too late, at edge %0d", sof_edge, cycle));
+    while (cycle < sof_edge - 1)
+      @(negedge clk);
+    for (int x = 0; x < WAIT_LINE; x++)
+      drive_pixel(x == 0, x == 0, 36'h0);
+    in_valid = 1'b0;
+  endtask
+
+  task automatic frame_now(output longint sof_edge);
+    idle_cycles(SOF_GAP + 4);
+    sof_edge = cycle + 2;
+    frame_at(sof_edge);
+    idle_cycles(SOF_GAP + 4);
+  endtask
+
+  // A start of frame accepted sof_after edges after the edge that performs the access
+  task automatic access_at_sof(input bit write, input logic [11:0] address, input logic [31:0] data,
+                               input int sof_after, output logic [31:0] rdata, output longint sof_edge);
+    longint access_edge;
+    real ack_ns;
+    idle_cycles(SOF_GAP + 4);
+    forever begin
+      @(negedge reg_clk);
+      if (core_request_edge(access_edge))
+        break;
+    end
+    access_edge += 2;
+    sof_edge = access_edge + sof_after;
+    fork
+      reg_access(write, address, data, rdata, ack_ns);
+      frame_at(sof_edge);
+    join
+    idle_cycles(SOF_GAP + 4);
+  endtask
+
+  // All pixels of a one-line frame are white or all black, once they have left
+  task automatic expect_frame(input longint sof_edge, input bit white, input string label);
+    int count;
+    drain();
+    repeat (2)
+      @(negedge clk);
+    count = 0;
+    for (int x = 0; x < WAIT_LINE; x++) begin
+      if (!wait_bright.exists(sof_edge + x))
+        fail($sformatf("%s: pixel %0d not accepted at its edge", label, x));
+      count += int'(wait_bright[sof_edge + x]);
+    end
+    if (count != (white ? WAIT_LINE : 0))
+      fail($sformatf("%s: %0d of %0d pixels under the slot, expected %0d", label, count, WAIT_LINE,
+                     white ? WAIT_LINE : 0));
+  endtask
+
+  // Shadow enable of slot 0 set to the given value by a plain apply, working enable left at next_working
+  task automatic set_slot_state(input bit shadow, input bit next_working);
+    longint sof_edge;
+    write_word(ADDR_SLOT0_CTRL, {31'd0, shadow});
+    write_word(ADDR_CTRL, 32'h1);
+    frame_now(sof_edge);
+    expect_frame(sof_edge, shadow, "plain apply");
+    write_word(ADDR_SLOT0_CTRL, {31'd0, next_working});
+  endtask
+
+  task automatic test_accesses_at_sof();
+    longint sof_edge;
+    longint next_edge;
+    logic [31:0] rdata;
+    replay_running = 1'b1;
+    wait_bright.delete();
+    wait_record = 1'b1;
+    write_word(ADDR_GLYPH0, FULL_COVER);
+    write_word(ADDR_GLYPH0 + 12'd1, FULL_COVER);
+    write_word(ADDR_GLYPH0 + 12'd2, FULL_COVER);
+    write_word(ADDR_GLYPH0 + 12'd3, FULL_COVER);
+    write_word(12'h081, 32'h0);
+    write_word(12'h082, 32'h0001_0000 | 32'(WAIT_LINE));
+    write_word(12'h083, 32'h0);
+    write_word(12'h084, 32'hFFFF_FFFF);
+    write_word(12'h085, 32'hF);
+
+    // working write at the copy's edge waits for the next apply
+    set_slot_state(1'b0, 1'b0);
+    write_word(ADDR_CTRL, 32'h1);
+    access_at_sof(1'b1, ADDR_SLOT0_CTRL, 32'h1, 0, rdata, sof_edge);
+    expect_frame(sof_edge, 1'b0, "working write at the copy's edge");
+    check_word(ADDR_CTRL, 32'h0, 32'h1, "APPLY after the copy");
+    frame_now(next_edge);
+    expect_frame(next_edge, 1'b0, "frame after the copy, no apply");
+    write_word(ADDR_CTRL, 32'h1);
+    frame_now(next_edge);
+    expect_frame(next_edge, 1'b1, "next apply after a working write at the copy's edge");
+
+    // working write one edge before the copy
+    set_slot_state(1'b0, 1'b0);
+    write_word(ADDR_CTRL, 32'h1);
+    access_at_sof(1'b1, ADDR_SLOT0_CTRL, 32'h1, 1, rdata, sof_edge);
+    expect_frame(sof_edge, 1'b1, "working write one edge before the copy");
+
+    // APPLY set at the edge of a start of frame acts at the next one
+    set_slot_state(1'b0, 1'b1);
+    access_at_sof(1'b1, ADDR_CTRL, 32'h1, 0, rdata, sof_edge);
+    expect_frame(sof_edge, 1'b0, "APPLY set at the edge of a start of frame");
+    check_word(ADDR_CTRL, 32'h1, 32'h1, "APPLY set at the edge of a start of frame");
+    frame_now(next_edge);
+    expect_frame(next_edge, 1'b1, "start of frame after APPLY set at the edge of one");
+
+    // APPLY set one edge before a start of frame acts at it
+    set_slot_state(1'b0, 1'b1);
+    access_at_sof(1'b1, ADDR_CTRL, 32'h1, 1, rdata, sof_edge);
+    expect_frame(sof_edge, 1'b1, "APPLY set one edge before a start of frame");
+    check_word(ADDR_CTRL, 32'h0, 32'h1, "APPLY set one edge before a start of frame");
+
+    // APPLY written again at the edge of a start of frame that a pending APPLY copies at
+    set_slot_state(1'b0, 1'b1);
+    write_word(ADDR_CTRL, 32'h1);
+    access_at_sof(1'b1, ADDR_CTRL, 32'h1, 0, rdata, sof_edge);
+    expect_frame(sof_edge, 1'b1, "pending APPLY written again at the edge of a start of frame");
+    check_word(ADDR_CTRL, 32'h1, 32'h1, "pending APPLY written again at the edge of a start of frame");
+    write_word(ADDR_SLOT0_CTRL, 32'h0);
+    frame_now(next_edge);
+    expect_frame(next_edge, 1'b0, "second copy of an APPLY written again at a start of frame");
+
+    // reads of APPLY at the edge of its copy and one edge after it
+    write_word(ADDR_CTRL, 32'h1);
+    access_at_sof(1'b0, ADDR_CTRL, 32'h0, 0, rdata, sof_edge);
+    if (rdata[0] !== 1'b1)
+      fail("read of CTRL at the edge of the copy gave APPLY 0");
+    write_word(ADDR_CTRL, 32'h1);
+    access_at_sof(1'b0, ADDR_CTRL, 32'h0, -1, rdata, sof_edge);
+    if (rdata[0] !== 1'b0)
+      fail("read of CTRL one edge after the copy gave APPLY 1");
+
+    // LATE_SWAP cleared at the edge that sets it, and one edge later
+    for (int late = 0; late < 2; late++) begin
+      frame_now(next_edge);
+      idle_cycles(2 * BUILD_CYCLES);
+      frame_now(next_edge);
+      write_word(ADDR_STATUS, 32'h1);
+      access_at_sof(1'b1, ADDR_STATUS, 32'h1, -1 - late, rdata, sof_edge);
+      check_word(ADDR_STATUS, late ? 32'h0 : 32'h1, 32'h1,
+                 late ? "LATE_SWAP cleared one edge after it is set" : "LATE_SWAP cleared as it is set");
+    end
+
+    drain();
+    wait_record = 1'b0;
+    replay_running = 1'b0;
+    note("accesses at a start of frame: working write, APPLY set and read, LATE_SWAP cleared at chosen edges");
+  endtask
+
+  // Samples held valid through a core reset and its first two clk edges after release are all lost,
+  // so FILTERED and the target gain keep their reset values
+  task automatic samples_across_core_reset();
+    replay_running = 1'b1;
+    @(negedge clk);
+    sensor_ambient_valid = 1'b1;
+    sensor_ambient = 12'hFFF;
+    sensor_temp_valid = 1'b1;
+    sensor_temp = 12'hFFF;
+    wait (!rst_n);
+    wait (rst_n);
+    repeat (2)
+      @(posedge clk);
+    @(negedge clk);
+    sensor_ambient_valid = 1'b0;
+    sensor_temp_valid = 1'b0;
+    replay_running = 1'b0;
+  endtask
+
   // TESTS
   // Both resets are first released while the clocks run, so that every reset synchronizer output is high
   // and then falls. A synchronized reset that starts low gives no edge, and a flop on a stopped gated
@@ -1084,12 +1512,30 @@ module renderer_tb;
     backpressure = 1'b0;
   endtask
 
+  // The case, then a core reset for a known configuration, and accesses at chosen start-of-frame edges
+  task automatic test_tear();
+    run_case("tear");
+    pulse_core(RESET_PERIODS * reg_period);
+    wait_build();
+    @(negedge clk);
+    test_accesses_at_sof();
+  endtask
+
   task automatic test_glyph();
     run_case("glyph");
     if (max_glyph_ack == 0)
       fail("glyph case made no glyph access");
     note($sformatf("glyph access acknowledged within %0d reg_clk cycles (bound %0d)", max_glyph_ack,
                    GLYPH_ACK_BOUND));
+    probe_slot_count();
+    measure_glyph_wait(1'b0);
+    measure_glyph_wait(1'b1);
+    if (glyph_waits_timed == 0)
+      fail("no glyph write was timed at its macro");
+    note($sformatf("glyph write at its macro within %0d clk cycles of the core's request, %0d writes timed",
+                   max_glyph_wait, glyph_waits_timed));
+    note($sformatf("glyph wait bound %0d clk cycles at %0d sprite slots", glyph_wait_bound, slot_count));
+    note($sformatf("FIGURE glyph_wait_cycles %0d", max_glyph_wait));
   endtask
 
   // Core reset: in mid-traffic during a bench write, a sweep across a read and a write, then a clean
@@ -1145,7 +1591,10 @@ module renderer_tb;
 
     // clean resets, each followed at once by an access
     reset_then_access(RESET_CORE, 1'b1);
-    reset_then_access(RESET_CORE, 1'b0);
+    fork
+      reset_then_access(RESET_CORE, 1'b0);
+      samples_across_core_reset();
+    join
 
     wait_build();
     check_reset_values("after a core reset");
@@ -1297,7 +1746,8 @@ module renderer_tb;
     case (test_name)
       "workload": test_workload();
       "backpressure": test_backpressure();
-      "registers", "nodes", "tear", "power_cap", "short_blank", "frame_end": run_case(test_name);
+      "registers", "nodes", "power_cap", "short_blank", "frame_end": run_case(test_name);
+      "tear": test_tear();
       "glyph": test_glyph();
       "core_reset": test_core_reset();
       "port_reset": test_port_reset();
