@@ -15,13 +15,13 @@ BACK_SETUP := flow/back_setup.tcl $(FUNC_SDC) $(CELLS_DIR)/dont_use.tcl
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
 finish: $(FLOW_DIR)/final.gds
-views: $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) $(VIEWS_DIR)/$(TOP).lef
-eco: $(ECO_DIR)/final.gds
+eco: $(FLOW_DIR)/eco.odb
 
 # Each checkpoint's hash is taken only after the stage that writes it is up to date.
 $(call hashed,$(FLOW_DIR)/place.odb): $(FLOW_DIR)/place.odb
 $(call hashed,$(FLOW_DIR)/cts.odb): $(FLOW_DIR)/cts.odb
 $(call hashed,$(FLOW_DIR)/route.odb): $(FLOW_DIR)/route.odb
+$(call hashed,$(FLOW_DIR)/eco.odb): $(FLOW_DIR)/eco.odb
 
 # CLOCK TREE
 $(FLOW_DIR)/cts.odb: $(call hashed,$(FLOW_DIR)/place.odb flow/cts.tcl flow/scan.tcl $(BACK_SETUP))
@@ -32,33 +32,70 @@ $(FLOW_DIR)/cts.odb: $(call hashed,$(FLOW_DIR)/place.odb flow/cts.tcl flow/scan.
 $(FLOW_DIR)/route.odb: $(call hashed,$(FLOW_DIR)/cts.odb flow/route.tcl $(BACK_SETUP))
 	$(OPENROAD) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || (tail -20 $(FLOW_DIR)/route.log; exit 1)
 
+# ECO
+# Slew, capacitance, fanout, setup and hold left after routing are repaired on the routed
+# database, timed on its own extraction (one session a corner), and routed again where touched.
+$(FLOW_DIR)/route_%.spef: $(call hashed,$(FLOW_DIR)/route.odb flow/extract.tcl $(BACK_SETUP))
+	CORNER=$* $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/extract_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/extract_$*.log; exit 1)
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route_slow.spef $(FLOW_DIR)/route_fast.spef \
+		$(call hashed,$(FLOW_DIR)/route.odb flow/eco.tcl $(BACK_SETUP))
+	@mkdir -p $(ECO_DIR)
+	$(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || (tail -20 $(FLOW_DIR)/eco.log; exit 1)
+	scripts/check_cells $@ --allow $(SRAM)
+
 # FILL, GDS AND PICTURE
-$(FLOW_DIR)/final.gds: $(call hashed,$(FLOW_DIR)/route.odb flow/finish.tcl flow/stream.py flow/picture.py)
+$(FLOW_DIR)/final.gds: $(call hashed,$(FLOW_DIR)/eco.odb flow/finish.tcl flow/stream.py flow/picture.py)
 	$(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 || (tail -20 $(FLOW_DIR)/finish.log; exit 1)
 	scripts/check_cells $(FLOW_DIR)/final.v --allow $(SRAM)
 
 # HAND-OFF VIEWS
-# One OpenROAD session for each corner, so that no view mixes corners.
-$(VIEWS_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/final.gds flow/views.tcl $(BACK_SETUP)
-	@mkdir -p $(VIEWS_DIR)
-	CORNER=$* $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/views_$*.log; exit 1)
+# Two OpenROAD sessions for each corner, parasitics then model, so that no view mixes corners,
+# and one for each mode's SDC, which the functional session writes with the netlists and the
+# abstract. make views then checks the abstract and the models against the layout.
+MODES := func shift
+CORNER_VIEWS := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef $(VIEWS_DIR)/$(TOP)_$(corner).lib)
+MODE_VIEWS := $(foreach mode,$(MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+LAYOUT_VIEWS := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_power.v
+CELL_VIEWS := $(VIEWS_DIR)/cells/cell_list.py $(VIEWS_DIR)/cells/approved.txt $(VIEWS_DIR)/cells/excluded.tsv
 
-$(VIEWS_DIR)/$(TOP).lef: $(FLOW_DIR)/final.gds flow/handoff.tcl $(BACK_SETUP)
-	@mkdir -p $(VIEWS_DIR)
-	$(OPENROAD) flow/handoff.tcl > $(VIEWS_DIR)/handoff.log 2>&1 || (tail -20 $(VIEWS_DIR)/handoff.log; exit 1)
-	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
+views: $(CORNER_VIEWS) $(MODE_VIEWS) $(LAYOUT_VIEWS) $(CELL_VIEWS) scripts/check_views
+	scripts/check_views $(VIEWS_DIR) --def $(FLOW_DIR)/final.def --odb $(FLOW_DIR)/final.odb --sdc $(FUNC_SDC) \
+		$(foreach corner,$(CORNERS),--corner $(corner)) > $(VIEWS_DIR)/check_views.log 2>&1; \
+		status=$$?; cat $(VIEWS_DIR)/check_views.log; exit $$status
 
-# ECO
-# Reads the sign-off extraction when it exists, else the slow and fast views' SPEF.
-$(ECO_DIR)/final.gds: $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib \
-		flow/eco.tcl flow/stream.py $(BACK_SETUP)
-	@mkdir -p $(ECO_DIR)
-	$(OPENROAD) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || (tail -20 $(ECO_DIR)/eco.log; exit 1)
-	scripts/check_cells $(ECO_DIR)/final.v --allow $(SRAM)
+$(VIEWS_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/final.gds flow/views.tcl $(BACK_SETUP)
+	@mkdir -p $(VIEWS_DIR)
+	STEP=parasitics CORNER=$* $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views_$*_parasitics.log 2>&1 \
+		|| (tail -20 $(VIEWS_DIR)/views_$*_parasitics.log; exit 1)
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef flow/views.tcl $(BACK_SETUP)
+	STEP=model CORNER=$* $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views_$*_model.log 2>&1 \
+		|| (tail -20 $(VIEWS_DIR)/views_$*_model.log; exit 1)
+
+$(MODE_VIEWS): $(VIEWS_DIR)/$(TOP)_%.sdc: $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef) \
+		flow/handoff.tcl $(BACK_SETUP) $(SHIFT_SDC)
+	MODE=$* $(OPENROAD) flow/handoff.tcl > $(VIEWS_DIR)/handoff_$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/handoff_$*.log; exit 1)
+
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_power.v: $(VIEWS_DIR)/$(TOP)_func.sdc
+	@test -f $@
+
+$(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/cells/cell_list.py: scripts/cell_list.py
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/cells/%: $(CELLS_DIR)/approved.txt
+	@mkdir -p $(@D)
+	cp $(CELLS_DIR)/$* $@
 
 # OWN CHECKS
-check-cells-back: $(FLOW_DIR)/cts.odb $(FLOW_DIR)/final.gds
+check-cells-back: $(FLOW_DIR)/cts.odb $(FLOW_DIR)/eco.odb $(FLOW_DIR)/final.gds
 	scripts/check_cells $(FLOW_DIR)/cts.odb --allow $(SRAM)
+	scripts/check_cells $(FLOW_DIR)/eco.odb --allow $(SRAM)
 	scripts/check_cells $(FLOW_DIR)/final.v --allow $(SRAM)
 
 check-scan: $(FLOW_DIR)/final.gds

@@ -56,6 +56,39 @@ proc set_wire_parasitics {} {
   set_wire_rc -clock -layers {Metal4 Metal5}
 }
 
+# EXTRACTION
+# The kit's pattern rules are nominal, and its min and max rule files, derived from Magic's
+# tables, gave coupling capacitances of tenths of a picofarad between neighbouring wires. So
+# every corner is extracted with the nominal rules, and the slow and fast corners scale every
+# capacitance by 1.12 and 0.88 through the SPEF's capacitance unit, as the sign-off extraction
+# does. Resistance stays nominal.
+proc write_corner_spef {corner spef} {
+  set capacitance_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  set nominal_spef [file rootname $spef]_nominal.spef
+  write_spef $nominal_spef
+
+  set input [open $nominal_spef]
+  set output [open $spef w]
+  set scaled 0
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+      puts $output "*C_UNIT [format %.4g [expr {$value * $capacitance_scale}]] $unit"
+      set scaled 1
+      break
+    }
+    puts $output $line
+  }
+  fcopy $input $output
+  close $input
+  close $output
+  file delete $nominal_spef
+  if {!$scaled} {
+    error "no *C_UNIT line in the SPEF of the $corner corner"
+  }
+}
+
 # TIMING SUMMARY
 proc report_stage {} {
   report_worst_slack -max

@@ -8,6 +8,7 @@ unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 set_wire_parasitics
 set block [ord::get_db_block]
+source flow/clock_procs.tcl
 
 # SCAN CHAINS
 source flow/scan.tcl
@@ -28,15 +29,75 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
-# Clusters of 8 sinks keep every level within the library's fanout of 8. A buffer every 200 um:
+# Clusters of 8 sinks keep the leaves within the library's fanout of 8. A buffer every 200 um:
 # on Metal4 and Metal5 a 200 um segment adds about 35 fF and 2 ps of wire delay, so a shorter
-# spacing only adds buffer stages to the insertion delay. The short levels of the small gated
-# trees get a buffer at every branch point longer than 50 um instead, so no level drives more
-# than 8.
+# spacing only adds buffer stages to the insertion delay. Levels are balanced across the clock
+# gates, so a register behind a gate sees as many stages as one on the free tree.
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 -branching_point_buffers_distance 50 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+  -distance_between_buffers 200 -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
+# FANOUT
+# A small tree whose levels are all shorter than the buffer spacing gets no buffer below its
+# root, which then drives every leaf buffer. Such a net is split into groups of at most 8 loads
+# by position, each behind a buffer of its own at the group's centre.
+set fanout_limit 8
+set split_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set split 0
+proc split_loads {loads} {
+  if {[llength $loads] <= $::fanout_limit} { return [list $loads] }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [$load getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sorted [lsort -integer -index $axis [lmap load $loads {
+    lassign [$load getAvgXY] ok x y
+    list $load $x $y
+  }]]
+  set half [expr {[llength $sorted] / 2}]
+  set groups {}
+  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    lappend groups {*}[split_loads [lmap entry $part { lindex $entry 0 }]]
+  }
+  return $groups
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] <= $fanout_limit} continue
+  foreach group [split_loads $loads] {
+    set x 0
+    set y 0
+    foreach load $group {
+      lassign [$load getAvgXY] ok load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    set buffer [odb::dbInst_create $block $split_buffer "clock_split_buffer_$split"]
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block "clock_split_$split"]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach load $group {
+      $load disconnect
+      $load connect $branch
+    }
+    incr split
+  }
+}
+puts "cts: $split buffers split clock nets over $fanout_limit loads"
+detailed_placement
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -64,61 +125,10 @@ set lead_window {0.3 0.5}
 set branch_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set wire_delay 0.0005
 
-proc mean_register_arrival {clock_name} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock_name -clock_pins -edge_triggered] {
-    if {[[[$pin instance] cell] name] eq $::sram_master} continue
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$total / $count}]
-}
 
-proc center_xy {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
-# A net on the clk tree above every clock gate, driven by a buffer with room for one more load.
-proc ungated_tree_nets {block port} {
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [string match sram_clock_* [$net getName]]} continue
-    set loads 0
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
-    }
-    if {$driver eq "" || $loads >= 8} continue
-    set inst [$driver getInst]
-    set ungated 1
-    while {$ungated} {
-      if {![string match sg13g2_buf* [[$inst getMaster] getName]]} { set ungated 0; break }
-      set upstream [[$inst findITerm A] getNet]
-      if {$upstream eq "NULL"} { set ungated 0; break }
-      if {[llength [$upstream getBTerms]]} {
-        set ungated [expr {[[lindex [$upstream getBTerms] 0] getName] eq $port}]
-        break
-      }
-      set inst ""
-      foreach iterm [$upstream getITerms] {
-        if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
-      }
-      if {$inst eq ""} { set ungated 0 }
-    }
-    if {$ungated} { lappend nets [list $net $driver] }
-  }
-  return $nets
-}
 
-proc tap_distance {driver pin_xy} {
-  set xy [center_xy [$driver getBBox]]
-  return [expr {(abs([lindex $xy 0] - [lindex $pin_xy 0]) + abs([lindex $xy 1] - [lindex $pin_xy 1])) / 1000.0}]
-}
 
-proc tap_arrival {driver} {
-  return [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-}
 
 # The tap whose predicted macro arrival is nearest the target, nearer taps winning ties. Taps
 # beyond tap_reach are left out: a long branch wire loads a register net of the tree, delays its

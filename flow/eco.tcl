@@ -3,7 +3,7 @@ source flow/back_setup.tcl
 set eco_dir [setting ECO_DIR $flow_dir/eco]
 file mkdir $eco_dir
 
-read_db [setting ECO_START $flow_dir/final.odb]
+read_db $flow_dir/route.odb
 read_corners {slow fast}
 source $cells_dir/dont_use.tcl
 read_flow_constraints
@@ -11,7 +11,6 @@ set_wire_parasitics
 set block [ord::get_db_block]
 
 # SNAPSHOT
-remove_fillers
 proc cell_state {inst} {
   set pins {}
   foreach iterm [$inst getITerms] {
@@ -25,40 +24,37 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 
-# GLOBAL ROUTE
-# The saved guides no longer match every pin once antenna diodes and fill are in, and the repair
-# builds its buffer trees from them. They are dropped and the placed netlist is routed globally
-# afresh, with the layers and adjustments of the routing stage, which also gives the incremental
-# router its starting state.
-foreach net [$block getNets] { $net clearGuides }
+# ROUTING LAYERS
+# The routed database keeps the routing stage's guides, so only the nets that the repair touches
+# are routed again, globally and then in detail. A fresh global route of every net first (run 9)
+# left about 20 router markers that no round of detailed routing cleared.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-global_route -congestion_iterations 100
 
 # PARASITICS
-# Sign-off's own extraction when it exists, else the hand-off views'. Extraction is never run
-# in this session, because it would drop the router's patches from the database. Nets that the
-# repair changes fall back to the placement estimate, which is read first.
+# The routed database's own extraction, one session a corner (flow/extract.tcl). Extraction is
+# never run in this session, because it would drop the router's patches from the database. Nets
+# that the repair changes fall back to the placement estimate, which is read first.
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  set spef ""
-  foreach candidate [list build/signoff/renderer/parasitics/$corner.spef build/views/renderer_$corner.spef] {
-    if {[file exists $candidate]} { set spef $candidate; break }
-  }
-  set spef [setting SPEF_[string toupper $corner] $spef]
-  if {$spef eq ""} { error "eco: no SPEF for the $corner corner; run the views first" }
-  puts "eco: $corner parasitics from $spef"
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $flow_dir/route_$corner.spef
 }
 report_stage
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # REPAIR
+# Slew, capacitance and fanout first, then setup with every move the resizer has, then the
+# electrical limits again for the buffers that setup repair added, then hold. Slew and
+# capacitance keep a 20% margin, because sign-off reads an older revision of the cell Liberty
+# and its own extraction.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -sequence "sizeup,swap"
-repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN 0.03]
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -hold -hold_margin 0.05
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Unchanged cells are locked, so legalization moves only what the repair added or resized.
@@ -117,12 +113,16 @@ proc marked_nets {report} {
 }
 
 global_route -end_incremental
-set drc_report $eco_dir/eco_drc.rpt
+set previous {}
 for {set round 0} {$round < 3} {incr round} {
-  file delete $drc_report
+  set drc_report $eco_dir/eco_drc_$round.rpt
   detailed_route -output_drc $drc_report -droute_end_iter 20 -save_guide_updates
-  set nets [marked_nets $drc_report]
+  set nets [lsort [marked_nets $drc_report]]
   if {![llength $nets]} break
+  if {$nets eq $previous} {
+    error "eco: the router left markers on the same [llength $nets] nets twice, see $drc_report"
+  }
+  set previous $nets
   puts "eco: round $round left markers on [llength $nets] nets, routing them again"
   foreach name $nets {
     set net [$block findNet $name]
@@ -133,17 +133,17 @@ for {set round 0} {$round < 3} {incr round} {
 }
 repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
 if {[check_antennas]} {
+  set drc_report $eco_dir/eco_drc_antenna.rpt
   detailed_route -output_drc $drc_report -droute_end_iter 20 -save_guide_updates
 }
 set markers [llength [marked_nets $drc_report]]
 puts "eco: nets with router markers after the last round: $markers"
+if {$markers} {
+  error "eco: $markers nets keep router markers, see $drc_report"
+}
 
-# FILL AND FINAL
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
+# CHECKPOINT
 check_placement
 report_stage
-write_db $eco_dir/final.odb
-write_def $eco_dir/final.def
-write_verilog $eco_dir/final.v
-exec klayout -zz -r flow/stream.py -rd def_file=$eco_dir/final.def -rd gds_file=$eco_dir/final.gds >@ stdout 2>@ stderr
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_db $flow_dir/eco.odb

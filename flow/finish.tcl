@@ -1,6 +1,6 @@
 source flow/back_setup.tcl
 
-read_db $flow_dir/route.odb
+read_db $flow_dir/eco.odb
 
 # FILL
 # Plain fill cells only. The kit's decap cells break Metal1 spacing (M1.b) beside routed wires.

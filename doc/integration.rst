@@ -1,0 +1,404 @@
+Renderer integration notes
+==========================
+
+The renderer is hardened as one flat block with ten SRAMs and is placed on the chip as a macro.
+Its signals use Metal1 to Metal5, its supply grid ends in TopMetal1 straps, which are its supply
+pins, and TopMetal2 over the block belongs to the chip. These notes list what the chip needs to
+place, supply, clock, constrain and test the block. The ports and their behaviour are specified in
+the Renderer interface.
+
+The figures are those of run 5 in the run table, the layout of the commit "Flow fixes from the
+first whole sign-off run". The layout will change with the next floorplan, so every figure that
+depends on it stands in the two tables of the section Figures and is replaced there after the final
+run. Figures named "views" were measured by ``make views`` and its check on that layout, and
+figures named "sign-off" come from the whole ``signoff run`` of run 5.
+
+Views
+-----
+
+``make views`` writes the views into build/views. They are built, never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Corners
+   * - ``renderer.gds``
+     - layout with fill, streamed by KLayout at the finishing stage
+     - 
+   * - ``renderer.lef``
+     - abstract: size, pins, obstructions (section Outline and pins)
+     - 
+   * - ``renderer.v``
+     - routed netlist, fill and antenna cells included
+     - 
+   * - ``renderer_power.v``
+     - the same netlist with supply connections, for the chip's LVS
+     - 
+   * - ``renderer_slow.spef``, ``renderer_typ.spef``, ``renderer_fast.spef``
+     - extracted parasitics of the routed layout
+     - slow (capacitance x 1.12), typical, fast (capacitance x 0.88)
+   * - ``renderer_slow.lib``, ``renderer_typ.lib``, ``renderer_fast.lib``
+     - timing model (section Timing model)
+     - slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C
+   * - ``renderer_CORNER_slews.sdc``
+     - the input slews that each model was written at
+     - each corner
+   * - ``renderer_func.sdc``, ``renderer_shift.sdc``
+     - the block's constraints of each mode, written out resolved, so they read without the
+       sign-off scripts
+     - all three
+   * - ``cells/cell_list.py``, ``cells/approved.txt``, ``cells/excluded.tsv``
+     - the script that derives the approved cell list from the kit's slow Liberty, the list, and
+       each excluded cell with its rule
+     - 
+   * - ``check_views.log``
+     - the views check (section Checks on the views)
+     - all three
+
+Extraction uses the kit's pattern rules, which are nominal. The typical corner takes them as they
+are. The slow and fast corners scale every capacitance, coupling included, by 1.12 and 0.88 through
+the SPEF's capacitance unit, as the sign-off extraction does, and resistance stays nominal. The
+kit's own minimum and maximum rule files are not used, because they gave coupling capacitances of
+tenths of a picofarad between neighbouring wires.
+
+Outline and pins
+----------------
+
+The block is a rectangle with its origin at the lower left corner (section Figures). Every signal
+pin is a 0.20 x 0.72 um rectangle at the die edge, Metal3 on the west and east edges and Metal4 on
+the north and south edges. Positions are the pin centres along the edge, in um from the lower left
+corner. Within a bus the bits are not in order, and ``renderer.lef`` gives each one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Positions (run 5)
+   * - west
+     - Metal3
+     - ``in_valid``, ``in_sof``, ``in_sol``, ``in_data[35:0]``, ``in_ready``
+     - y 587.58 to 669.48
+   * - east
+     - Metal3
+     - ``out_valid``, ``out_sof``, ``out_sol``, ``out_data[29:0]``, ``out_ready``
+     - y 593.88 to 663.18
+   * - north
+     - Metal4
+     - ``reg_req``, ``reg_write``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
+       ``reg_rdata[31:0]``
+     - x 251.04 to 438.24
+   * - north
+     - Metal4
+     - ``sensor_ambient_valid``, ``sensor_ambient[11:0]``, ``sensor_temp_valid``,
+       ``sensor_temp[11:0]``
+     - x 611.04 to 671.04
+   * - north
+     - Metal4
+     - ``reg_clk`` (759.84), ``reg_rst_n`` (762.24), ``rst_n`` (764.64), ``clk`` (767.04)
+     - x 759.84 to 767.04
+   * - south
+     - Metal4
+     - ``test_mode``, ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - x 270.24 to 315.84
+
+The abstract obstructs the whole block on Metal1 to Metal5, and TopMetal1 everywhere except the
+supply straps and 1.64 um (the layer's minimum spacing) around them. It names neither TopVia2 nor
+TopMetal2. The chip may therefore route over the block on TopMetal2 only, and reach the block's
+supply pins with TopVia2. The abstract carries no antenna figures. Each signal port is buffered
+inside the block, so the chip should protect its own nets into the block's inputs with a diode
+beside each pin, as it would for any abstract without them.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are the TopMetal1 straps, 2.2 um wide, running north to south over the whole
+core. The two nets alternate every 37.8 um, so each has a pitch of 75.6 um. The straps are the
+block's supply pins, and the grid below them (Metal5 stripes over the SRAMs, via stacks down to the
+Metal1 rails) is the block's.
+
+The chip's TopMetal2 runs east to west across the straps and meets each strap it crosses with
+TopVia2 arrays inside the strap's width. The block's own drop figure holds each strap ideal along
+its length, so the chip's share of the drop (section Static drop) covers the drop along the straps
+too, and the chip should meet every strap at each of its TopMetal2 lines that crosses it. Wide TopMetal2 lines of the chip over the block keep the kit's
+rule TM2.bR: 5 um between lines where one is wider than 5 um and they run side by side for more
+than 50 um.
+
+Static drop
+-----------
+
+The limit is 3% of the supply on each rail, shared between the chip and the block. The block's own
+drop was measured by the sign-off run at the typical corner on the workload's power, with every
+TopMetal1 strap held ideal over its whole length (section Figures). The chip must therefore keep its
+own drop, from its supply to every point of every strap, within the rest of the 3%: 34.5 mV on
+``VDD`` and 34.8 mV on ``VSS`` at 1.20 V (run 5). The block draws about 49 mA on the workload
+(58.8 mW at 1.20 V, run 5).
+
+Clocks
+------
+
+``clk`` (140 MHz, 7.1428 ns) and ``reg_clk`` (25 MHz, 40 ns) are asynchronous. Both run at 20 MHz
+(50 ns) in scan shift. Each has one root at its north pin, and the block's tree starts there. The
+chip should drive each clock pin as strongly as ``sg13g2_buf_4`` or more: the models were written
+at the slew that this driver gives at the pin (0.31 ns rising at ``clk``, slow, run 5), and a slower
+edge adds insertion delay that the models do not show.
+
+The port budgets count from the mean clock arrival at the block's registers. The chip's registers
+that talk to the block's ports should be clocked at the same time, so the chip's tree must allow
+for the block's insertion delay at each corner (section Figures). The skew between the block's own
+registers is part of its timing and needs nothing from the chip.
+
+Port budgets
+------------
+
+Each budget is the share of the period that the logic outside the block may use, counted from the
+mean clock arrival at the block's registers. An input delay is the time after that clock edge at
+which the input arrives at the pin, and an output delay is the time before the next edge at which
+the output must be at the pin. Every input is assumed to be driven by ``sg13g2_buf_4`` and every
+output to see 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional mode
+     - Shift mode
+   * - ``in_valid``, ``in_sof``, ``in_sol``, ``in_data``
+     - ``clk``
+     - input 2.9 ns
+     - input 20 ns
+   * - ``in_ready``
+     - ``clk``
+     - output 2.9 ns
+     - output 20 ns
+   * - ``out_valid``, ``out_sof``, ``out_sol``, ``out_data``
+     - ``clk``
+     - output 3.2 ns
+     - output 20 ns
+   * - ``out_ready``
+     - ``clk``
+     - input 3.2 ns
+     - input 20 ns
+   * - ``sensor_*``
+     - ``clk``
+     - input 3.6 ns
+     - input 20 ns
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - input 20 ns
+     - input 20 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - output 20 ns
+     - output 20 ns
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - 2.857 ns (40% of the period)
+     - 20 ns
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``reg_clk``
+     - 16 ns (40% of the period)
+     - 20 ns
+   * - ``test_mode``, ``scan_en``
+     - ``clk``
+     - held at 0
+     - held at 1, budget 20 ns
+   * - ``rst_n``, ``reg_rst_n``
+     - own domain
+     - asynchronous, 7.0 ns from the pin inside the block, no hold check
+     - as functional
+
+Every minimum delay is 0 ns. The block meets hold for inputs that change at its mean register
+clock arrival, and its outputs may change from that arrival on. ``renderer_func.sdc`` and ``renderer_shift.sdc`` hold these budgets against a
+register chosen near the mean arrival at all three corners.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a synchronizer of their
+own domain (Renderer interface, section Resets). ``rst_n`` resets the core and ``reg_rst_n`` the
+register-port side. Each must be held low for at least 4 ``reg_clk`` periods (160 ns) whenever it is
+asserted, alone or together with the other, with both clocks running, because each reset also
+reaches the other domain through a synchronizer. After ``rst_n`` rises the
+block first rebuilds its lattice, and ``in_ready`` stays low until then.
+
+Scan and test
+-------------
+
+Full scan has nine chains. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Registers (run 5)
+   * - 0 to 7
+     - ``clk``
+     - 726 or 727 each, 5,812 in all
+   * - 8
+     - ``reg_clk``
+     - 86
+
+Shift needs ``test_mode`` and ``scan_en`` high and both clocks at 20 MHz or less. With
+``test_mode`` high, each reset synchronizer passes its reset pin straight through, so the tester
+drives the resets. With ``scan_en`` high, every SRAM's memory enable is held low, so no memory is
+read or written while the chains shift. Functional operation needs both low. No chain crosses
+between the clocks.
+
+The SRAMs' built-in self test is held off. Each macro's BIST inputs are tied inactive inside the
+block, no BIST port reaches the boundary, and the memories are not tested through it. The chip has
+nothing to connect for it.
+
+Timing model
+------------
+
+Each corner's model is written from the routed layout with that corner's SPEF, in a session with no
+other corner loaded, from the functional SDC. It holds the setup and hold constraints of every
+input against its clock, the clock-to-output arc of every output against its clock as a table of
+load, each pin's capacitance, both clock pins with their insertion delay (minimum and maximum clock
+tree path), the block's footprint as its area, and ``VDD`` and ``VSS`` as supply pins. Shift mode
+has no model, and ``test_mode`` and ``scan_en`` have no arcs, because the model is written with
+both held at 0.
+
+The model carries the block's on-chip variation in two ways, which the chip must follow:
+
+- The setup and hold constraints of the inputs include the block's 5% derates. The writer leaves
+  the SDC's derates out, so each input's constraint was raised by the difference between its slack
+  with and without them. The chip must not derate the block's timing checks again.
+- Clock-to-output is nominal. The chip must derate the block's cell delays like its own cells
+  (early 0.95, late 1.05).
+
+The arcs from ``rst_n`` and ``reg_rst_n`` are setup constraints against each clock, which the writer
+derives from the 7.0 ns bound. They are no recovery figures. The chip should treat both resets as
+asynchronous inputs and meet the minimum length above.
+
+Checks on the views
+-------------------
+
+``make views`` runs scripts/check_views after writing the views, and fails when it fails. The check
+compares the abstract with the routed DEF: the size, every pin's name, direction, layer, side and
+position within 0.005 um, the supply pins on TopMetal1 alone, no TopVia2 or TopMetal2, obstructions
+over the whole block on Metal1 to Metal5, and on TopMetal1 over all but the pins and their
+spacing. It then reads each corner's model with OpenSTA, in a top level that holds only the block,
+against the block's own port budgets, and compares each port's setup and hold slack with the flat
+analysis of the routed netlist with that corner's SPEF and the same SDC. The budgets, which the
+flat analysis takes from a register's clock arrival, are given to the model's session as plain
+delays with that arrival added. The clocks, the two test controls and the two resets are left out
+of the comparison.
+
+The tolerance follows what run 5's views gave (section Figures). Setup agrees within 0.04 ns at
+every corner, and the check allows 0.05 ns. Hold agrees within 0.04 ns at the inputs, but at the
+outputs the model reads up to 0.10 ns more hold slack than the flat analysis (slow corner, 0.07 ns
+at fast). The model has one clock-to-output table for each edge, which serves the earliest path as
+well as the latest; we have not traced the difference further. The check allows 0.12 ns for hold. The chip should keep 0.10 ns of hold margin on paths from the
+block's outputs, or time those paths flat with the netlist and SPEF.
+
+Estimates
+---------
+
+- The fast corner's SRAM Liberty is the kit's -55 C view against the cells' -40 C, so the fast
+  model and fast timing through the SRAMs are estimates.
+- The slow and fast SPEF are the nominal extraction scaled by 1.12 and 0.88 in capacitance, not an
+  extraction at those corners, so every slow and fast figure that rests on them is an estimate.
+- The input constraints take their derate margin from the flat analysis of the same layout, so the
+  views check confirms the model's form and boundary, not an independent estimate of the derates.
+- The models and the views' flat timing use the kit's standard-cell Liberty (revision 0.1.4). The
+  sign-off timing reads an earlier revision (0.1.3), so the views' flat setup slack at slow is
+  -0.52 ns where the sign-off run reads -0.394 ns (run 5). The sign-off figures stand.
+
+Figures
+-------
+
+Layout and supply, run 5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - die (block outline)
+     - 1872.48 x 1258.74 um, 2,356,965 um2
+     - sign-off, views
+   * - supply straps
+     - ``VDD`` 24 at x = 61.48 + 75.6 k um, ``VSS`` 25 at x = 23.68 + 75.6 k um (centres),
+       from y = 11.12 um to 1247.62 or 1248.03 um
+     - views
+   * - block's own static drop, typical, 58.8 mW
+     - ``VDD`` 1.54 mV (0.13%), ``VSS`` 1.21 mV (0.10%)
+     - sign-off
+   * - drop left to the chip at the straps
+     - ``VDD`` 34.5 mV (2.87%), ``VSS`` 34.8 mV (2.90%)
+     - from the line above
+   * - scan chains
+     - 0 to 7: 726 or 727 registers, 8: 86 registers
+     - own check (scan shift)
+
+Clocks and timing, run 5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+     - Source
+   * - ``clk`` mean arrival at the registers, from the pin edge
+     - 2.518 ns
+     - 1.595 ns
+     - 1.090 ns
+     - sign-off
+   * - ``reg_clk`` mean arrival at the registers
+     - 0.599 ns
+     - 0.378 ns
+     - 0.255 ns
+     - sign-off
+   * - ``clk`` insertion in the model, minimum to maximum clock tree path
+     - 1.920 to 2.530 ns
+     - 1.233 to 1.644 ns
+     - 0.861 to 1.155 ns
+     - views
+   * - ``reg_clk`` insertion in the model
+     - 0.511 to 0.537 ns
+     - 0.326 to 0.348 ns
+     - 0.221 to 0.240 ns
+     - views
+   * - ``clk`` skew between registers
+     - 0.417 ns
+     - 
+     - 
+     - sign-off
+   * - skew of the registers on port paths
+     - 0.147 ns
+     - 
+     - 
+     - sign-off
+   * - setup slack, functional
+     - -0.394 ns
+     - +1.273 ns
+     - +2.183 ns
+     - sign-off
+   * - hold slack, functional
+     - +0.250 ns
+     - +0.187 ns
+     - +0.103 ns
+     - sign-off
+   * - model against flat, largest setup difference
+     - +0.038 ns
+     - +0.032 ns
+     - -0.028 ns
+     - views check
+   * - model against flat, largest hold difference
+     - +0.102 ns
+     - +0.081 ns
+     - +0.069 ns
+     - views check
+
+The insertion delays in the model start at the clock pin, after the pin's driver. The sign-off
+arrivals include the delay of the assumed driver into the pin, about 0.2 ns for ``clk`` at slow.
