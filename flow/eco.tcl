@@ -24,6 +24,22 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 
+# A net is routed again only when its pins changed or one of its cells moved, turned or changed
+# master, so the wires of every other net stay as they are.
+proc net_state {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { dict set nets_before [$net getName] [net_state $net] }
+}
+
 # ROUTING LAYERS
 # The routed database keeps the routing stage's guides, so only the nets that the repair touches
 # are routed again, globally and then in detail. A fresh global route of every net first (run 9)
@@ -72,25 +88,24 @@ dict for {name status} $statuses {
 }
 
 # TOUCHED NETS
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
-  }
+# The incremental global route plans only the nets whose connections it saw change, and the
+# detailed router routes only what it planned. A net whose cell moved or whose wire is removed
+# here has one pin taken off and put back, so that it is planned again as well.
+proc touch_net {net} {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm eq ""} return
+  $iterm disconnect
+  $iterm connect $net
 }
-dict for {name state} $before {
-  if {[$block findInst $name] ne "NULL"} continue
-  foreach {pin net} [lindex $state 3] { dict set touched $net 1 }
-}
+
 set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_state $net]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  touch_net $net
   incr rerouted
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added in all, $rerouted nets to route again"
@@ -131,8 +146,12 @@ for {set round 0} {$round < 3} {incr round} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
 }
-repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
-if {[check_antennas]} {
+
+# ANTENNAS
+# Diode insertion takes the wires off the nets that it repairs, so a routing pass always follows.
+if {[check_antennas] > 0} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+  global_connect
   set drc_report $eco_dir/eco_drc_antenna.rpt
   detailed_route -output_drc $drc_report -droute_end_iter 20 -save_guide_updates
 }
@@ -140,6 +159,16 @@ set markers [llength [marked_nets $drc_report]]
 puts "eco: nets with router markers after the last round: $markers"
 if {$markers} {
   error "eco: $markers nets keep router markers, see $drc_report"
+}
+
+# A net with two pins or more and no wire was left open by the router.
+set open {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { lappend open [$net getName] }
+}
+if {[llength $open]} {
+  error "eco: [llength $open] nets left without wires, e.g. [lrange $open 0 4]"
 }
 
 # CHECKPOINT

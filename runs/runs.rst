@@ -63,6 +63,69 @@ the flow's own reports on estimated parasitics. Cell area is standard cells with
      - 0
      - pass (main rules)
      - 1,026,020 um2
+   * - 6, lattice in rows
+     - b94e0f2
+     - global route, no tree
+     - -0.873 ns (before repair)
+     - -25.3 ns
+     - -0.025 ns
+     - 0
+     - 
+     - 850,152 um2
+   * - 7, wide pair channels
+     - b94e0f2
+     - global route, no tree
+     - -0.839 ns (before repair)
+     - -24.0 ns
+     - -0.184 ns
+     - 0
+     - 
+     - 856,533 um2
+   * - 8, rows, glyph pair west
+     - b94e0f2
+     - routing, sign-off timing
+     - -0.429 ns
+     - 33 endpoints, -6.83 ns
+     - +0.051 ns
+     - 0
+     - 0 router markers
+     - 
+   * - 9, balanced clock levels
+     - b94e0f2
+     - routing, sign-off timing
+     - -0.281 ns
+     - 24 endpoints, -2.73 ns
+     - +0.136 ns
+     - 0
+     - 0 router markers
+     - 
+   * - 10 and 13, clock branch balance
+     - b94e0f2
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 11, ECO stage
+     - b94e0f2
+     - ECO, sign-off timing
+     - -0.182 ns
+     - 5 endpoints, -0.44 ns
+     - +0.136 ns
+     - 0
+     - 0 router markers, 7 open nets
+     - 
+   * - 12, no port buffers
+     - b94e0f2
+     - placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Run 5's whole sign-off run failed only ``slack`` (setup at the slow corner) and ``electrical``
 (SRAM read-data capacitance and slew); its figures are in runs/signoff.csv. Against run 3,
@@ -72,5 +135,9 @@ encodings, ``antenna`` passes after the second antenna round, and hold moved fro
 paths now start at the pixel ports, behind the port buffers that placement adds; no run separated
 the buffers from the commit's other changes.
 
+Runs 6 to 13 ran the flow of the working tree on the frozen netlist while the floorplan, the
+tree and the ECO stage were changed, and each went only as far as the table says.
+
 Records: first-pass.rst (runs 1 and 2), synthesis-slots.rst (slot count), capture-flops.rst
-(run 4), port-cones.rst (RTL changes after run 5).
+(run 4), port-cones.rst (RTL changes after run 5), floorplan-arrangements.rst (runs 6 and 7),
+clock-tree.rst (runs 8 to 10 and 13), eco.rst (runs 9 and 11), port-buffers.rst (run 12).
