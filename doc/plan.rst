@@ -453,5 +453,9 @@ input's blanking counter through the frame-end compare.
 
 The pixel input and the register file were proved equivalent to the frozen RTL with
 scripts/check_equiv. The output FIFO, whose unused entries now take pixels that the frozen RTL
-did not write, was checked by the bench and the mutants only. Nothing seen at the ports changed,
-and the layout has not been rebuilt with these changes.
+did not write, was checked by the bench and the mutants only. Nothing seen at the ports changed.
+
+A third change followed from the bench's edge cases: the regenerator now copies the matrix and
+curves at the edge where the gain filter takes its limit, floor and step, one edge later than
+before, so that one shadow copy reaches all of them or none. It is covered by the bench and the
+mutants, not by the equivalence check.

@@ -70,7 +70,70 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 repair_design -slew_margin 20 -cap_margin 20
+
 repair_timing -hold -hold_margin 0.05
+
+# CLOCK PINS
+# This step and the next come after the last repair, which cannot time a netlist changed under
+# its parasitics (EST-0104), and the pins are chosen before either changes the netlist. The tree
+# builder can leave a register on a long upper-level net of the tree, whose slew at the register
+# exceeds the 150 ps that sign-off allows at typical. A register clock pin over 0.15 ns at slow,
+# about twice the tree's usual 0.07 to 0.12 ns, gets a buffer of its own beside it.
+set clock_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set clock_buffers 0
+set slow_clock_pins {}
+foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+  if {[get_property $pin slew_max_rise] > 0.15} { lappend slow_clock_pins [sta::sta_to_db_pin $pin] }
+}
+foreach iterm $slow_clock_pins {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} continue
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $clock_buffer "register_clock_buffer_$clock_buffers"]
+  set branch [odb::dbNet_create $block "register_clock_$clock_buffers"]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  $iterm disconnect
+  $iterm connect $branch
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr clock_buffers
+}
+puts "eco: $clock_buffers register clock pins given a buffer of their own"
+
+# SRAM INPUTS
+# A gate in front of an SRAM pin passes on the slew of the net into it, and the macros' input
+# limit (0.595 ns at slow) is tighter than the cells'. Every address and control pin whose driver
+# is not a buffer gets a sg13g2_buf_4 of its own, placed where the driver stands.
+set pin_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set pin_buffers 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^A_(ADDR\[\d+\]|MEN|WEN|REN)$} $pin]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || [regexp {^sg13g2_(buf|tie)} [[$driver getMaster] getName]]} continue
+    set buffer [odb::dbInst_create $block $pin_buffer "sram_pin_buffer_$pin_buffers"]
+    set branch [odb::dbNet_create $block "sram_pin_$pin_buffers"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $iterm disconnect
+    $iterm connect $branch
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr pin_buffers
+  }
+}
+puts "eco: $pin_buffers SRAM input pins given a buffer of their own"
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Unchanged cells are locked, so legalization moves only what the repair added or resized.
