@@ -139,7 +139,7 @@ The routed layout of run 5 was read against the requirements and the plan.
        open core, sized from a track count. Capture flops and SRAM input drivers are placed at
        their pins by flow/macro_pins.tcl before global placement.
      - runs/floorplan-arrangements.rst (runs 6 and 7 at global route), check_floorplan
-       ``pin_cells``, ``electrical`` of the whole sign-off run
+       ``pin_cells``, ``electrical`` of the whole sign-off run (passes in run 15)
    * - R12
      - ``out_ready`` (3.2 ns outside) reached the output FIFO's clock-gate enables and ``in_sof``
        (2.9 ns) the blanking counter, -0.394 ns at slow.
@@ -199,9 +199,10 @@ placed database of run 6 and a clock tree built on it.
      - The 0.4 ns SRAM lead is taken from the address path, and the north row's address from the
        S4 logic in the south runs about 1,450 um, leaving 0.381 ns at L0.
      - medium
-     - Judged on the routed layout. The address drivers sit at the pins, so the path is a
-       buffered wire that repair sizes.
-     - setup at slow on the routed layout
+     - Judged on the routed layout, where setup is met (+0.145 ns, run 15). Run 14 left two
+       address pins over their slew limit, because the gate at the pin passed on a long net's
+       slew, so the ECO stage gives every SRAM address and control pin a buffer of its own.
+     - setup and ``electrical`` at slow, runs 14 and 15
    * - F6
      - The track count took 70% of every layer, while the flow holds back 65% of Metal2, 50% of
        Metal3 and 15% above.

@@ -7,11 +7,15 @@ pins, and TopMetal2 over the block belongs to the chip. These notes list what th
 place, supply, clock, constrain and test the block. The ports and their behaviour are specified in
 the Renderer interface.
 
-The figures are those of run 5 in the run table, the layout of the commit "Flow fixes from the
-first whole sign-off run". The layout will change with the next floorplan, so every figure that
-depends on it stands in the two tables of the section Figures and is replaced there after the final
-run. Figures named "views" were measured by ``make views`` and its check on that layout, and
-figures named "sign-off" come from the whole ``signoff run`` of run 5.
+The figures are those of run 14, built by ``make signoff`` from a clean checkout of commit 5f6a6fc
+("ECO routes only the nets it changed and always routes after diode insertion"). Release 1.0
+(run 15) is that build with the ECO stage and every later stage run again after the ECO change of
+commit f664833, which gave 88 SRAM address and control pins and one register clock pin a buffer of
+their own. Its sign-off figures that differ from run 14's are in the last paragraph. Every figure that depends on the layout names its run, and most of them stand in
+the pin table and the two tables of the section Figures. Figures named "views" were measured by
+``make views`` and its check on that layout, figures named "sign-off" come from the whole
+``signoff run`` of run 14, and figures named "own check" come from the project's own checks that
+``make signoff`` runs before it.
 
 Views
 -----
@@ -67,9 +71,14 @@ Outline and pins
 ----------------
 
 The block is a rectangle with its origin at the lower left corner (section Figures). Every signal
-pin is a 0.20 x 0.72 um rectangle at the die edge, Metal3 on the west and east edges and Metal4 on
-the north and south edges. Positions are the pin centres along the edge, in um from the lower left
-corner. Within a bus the bits are not in order, and ``renderer.lef`` gives each one.
+pin is a 0.20 x 0.72 um rectangle at the die edge, reaching 0.72 um into the block. The west and
+east pins are on Metal3 at a pitch of 1.26 um. The west pins lie above the glyph pair and the east
+pins between the lattice rows. The north and south pins are on Metal2 at a pitch of 0.96 um and sit
+in the port gap of 145.76 um between the two middle lattice macros of each row (section Figures).
+Fourteen register-port inputs on the north edge are on Metal4 instead, each over a Metal2 pin at
+the same position, and each is reached on its own layer. Positions are the pin centres along the
+edge, in um from the lower left corner. Within a bus the bits are not in order, and
+``renderer.lef`` gives each one.
 
 .. list-table::
    :header-rows: 1
@@ -77,33 +86,37 @@ corner. Within a bus the bits are not in order, and ``renderer.lef`` gives each 
    * - Edge
      - Layer
      - Ports
-     - Positions (run 5)
+     - Positions (run 14)
    * - west
      - Metal3
      - ``in_valid``, ``in_sof``, ``in_sol``, ``in_data[35:0]``, ``in_ready``
-     - y 587.58 to 669.48
+     - y 818.16 to 867.30
    * - east
      - Metal3
      - ``out_valid``, ``out_sof``, ``out_sol``, ``out_data[29:0]``, ``out_ready``
-     - y 593.88 to 663.18
+     - y 609.00 to 650.58
+   * - north
+     - Metal2
+     - ``reg_req``, ``reg_wdata[26:10]``, ``reg_wdata[1:0]``, ``reg_rdata[31:0]``,
+       ``reg_addr[11:0]``, ``reg_ack``
+     - x 868.32 to 929.76
    * - north
      - Metal4
-     - ``reg_req``, ``reg_write``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
-       ``reg_rdata[31:0]``
-     - x 251.04 to 438.24
+     - ``reg_write``, ``reg_wdata[31:27]``, ``reg_wdata[9:2]``
+     - x 917.28 to 929.76
    * - north
-     - Metal4
+     - Metal2
+     - ``reg_clk`` (931.68), ``reg_rst_n`` (932.64), ``rst_n`` (933.60), ``clk`` (934.56)
+     - x 931.68 to 934.56
+   * - north
+     - Metal2
      - ``sensor_ambient_valid``, ``sensor_ambient[11:0]``, ``sensor_temp_valid``,
        ``sensor_temp[11:0]``
-     - x 611.04 to 671.04
-   * - north
-     - Metal4
-     - ``reg_clk`` (759.84), ``reg_rst_n`` (762.24), ``rst_n`` (764.64), ``clk`` (767.04)
-     - x 759.84 to 767.04
+     - x 943.20 to 967.20
    * - south
-     - Metal4
+     - Metal2
      - ``test_mode``, ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
-     - x 270.24 to 315.84
+     - x 944.16 to 962.40
 
 The abstract obstructs the whole block on Metal1 to Metal5, and TopMetal1 everywhere except the
 supply straps and 1.64 um (the layer's minimum spacing) around them. It names neither TopVia2 nor
@@ -133,9 +146,9 @@ Static drop
 The limit is 3% of the supply on each rail, shared between the chip and the block. The block's own
 drop was measured by the sign-off run at the typical corner on the workload's power, with every
 TopMetal1 strap held ideal over its whole length (section Figures). The chip must therefore keep its
-own drop, from its supply to every point of every strap, within the rest of the 3%: 34.5 mV on
-``VDD`` and 34.8 mV on ``VSS`` at 1.20 V (run 5). The block draws about 49 mA on the workload
-(58.8 mW at 1.20 V, run 5).
+own drop, from its supply to every point of every strap, within the rest of the 3%: 34.6 mV on
+``VDD`` and 34.4 mV on ``VSS`` at 1.20 V (run 14). The block draws about 48 mA on the workload
+(57.1 mW at 1.20 V, run 14).
 
 Clocks
 ------
@@ -143,8 +156,8 @@ Clocks
 ``clk`` (140 MHz, 7.1428 ns) and ``reg_clk`` (25 MHz, 40 ns) are asynchronous. Both run at 20 MHz
 (50 ns) in scan shift. Each has one root at its north pin, and the block's tree starts there. The
 chip should drive each clock pin as strongly as ``sg13g2_buf_4`` or more: the models were written
-at the slew that this driver gives at the pin (0.31 ns rising at ``clk``, slow, run 5), and a slower
-edge adds insertion delay that the models do not show.
+at the slew that this driver gives at the pin (0.25 ns rising at ``clk``, slow, run 14), and a
+slower edge adds insertion delay that the models do not show.
 
 The port budgets count from the mean clock arrival at the block's registers. The chip's registers
 that talk to the block's ports should be clocked at the same time, so the chip's tree must allow
@@ -236,10 +249,10 @@ Full scan has nine chains. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 
    * - Chains
      - Clock
-     - Registers (run 5)
+     - Registers (run 14)
    * - 0 to 7
      - ``clk``
-     - 726 or 727 each, 5,812 in all
+     - 729 or 730 each, 5,837 in all
    * - 8
      - ``reg_clk``
      - 86
@@ -291,12 +304,18 @@ flat analysis takes from a register's clock arrival, are given to the model's se
 delays with that arrival added. The clocks, the two test controls and the two resets are left out
 of the comparison.
 
-The tolerance follows what run 5's views gave (section Figures). Setup agrees within 0.04 ns at
-every corner, and the check allows 0.05 ns. Hold agrees within 0.04 ns at the inputs, but at the
-outputs the model reads up to 0.10 ns more hold slack than the flat analysis (slow corner, 0.07 ns
-at fast). The model has one clock-to-output table for each edge, which serves the earliest path as
-well as the latest; we have not traced the difference further. The check allows 0.12 ns for hold. The chip should keep 0.10 ns of hold margin on paths from the
-block's outputs, or time those paths flat with the netlist and SPEF.
+The tolerances were set on the views of run 5. There setup agreed within 0.04 ns at every corner
+and hold within 0.04 ns at the inputs, but at the outputs the model read up to 0.10 ns more hold
+slack than the flat analysis (slow corner, 0.07 ns at fast). The model has one clock-to-output
+table for each edge, which serves the earliest path as well as the latest; we have not traced the
+difference further. The check allows 0.05 ns for setup and 0.12 ns for hold.
+
+In run 14 the largest setup difference is 0.026 ns and the largest hold difference 0.072 ns, both
+at the slow corner (section Figures). The largest hold difference of each corner is again at an
+output, ``scan_out[4]`` at slow and ``scan_out[0]`` at typical and fast. The check's log gives only
+the largest difference of each corner, so run 14's figure at the inputs alone is not known. The
+chip should keep 0.10 ns of hold margin on paths from the block's outputs, or time those paths flat
+with the netlist and SPEF.
 
 Estimates
 ---------
@@ -307,14 +326,24 @@ Estimates
   extraction at those corners, so every slow and fast figure that rests on them is an estimate.
 - The input constraints take their derate margin from the flat analysis of the same layout, so the
   views check confirms the model's form and boundary, not an independent estimate of the derates.
-- The models and the views' flat timing use the kit's standard-cell Liberty (revision 0.1.4). The
-  sign-off timing reads an earlier revision (0.1.3), so the views' flat setup slack at slow is
-  -0.52 ns where the sign-off run reads -0.394 ns (run 5). The sign-off figures stand.
+- The models, the views' flat timing and the own clock tree check use the kit's standard-cell
+  Liberty (revision 0.1.4). The sign-off timing reads its own copy of an earlier revision (0.1.3,
+  the platform copy of the OpenROAD flow scripts). We timed run 14's routed database flat with the
+  views' SPEF and the functional SDC, once with each revision. With 0.1.3 this analysis gives the
+  functional sign-off slacks at every corner. With 0.1.4 the setup slack at slow is -0.074 ns on
+  five endpoints inside the ``clk`` domain (-0.19 ns in all) where sign-off reads +0.145 ns, so
+  the kit's revision reads about 0.22 ns slower there. At typical it gives +1.690 ns against
+  +1.799 ns for setup, and at fast +0.051 ns against +0.081 ns for hold. The figures named
+  sign-off are those of revision 0.1.3, and the block's own paths have not been signed off with
+  the kit's revision.
 
 Figures
 -------
 
-Layout and supply, run 5:
+Slow and fast figures rest on the scaled extraction, and fast figures through the SRAMs on their
+-55 C Liberty, so they are estimates (section Estimates).
+
+Layout and supply, run 14:
 
 .. list-table::
    :header-rows: 1
@@ -325,21 +354,25 @@ Layout and supply, run 5:
    * - die (block outline)
      - 1872.48 x 1258.74 um, 2,356,965 um2
      - sign-off, views
+   * - port gap of the north and south edges
+     - x 863.36 to 1009.12 um (145.76 um), between lattice macros L1 and L2 in the north row and
+       L5 and L6 in the south row
+     - routed DEF
    * - supply straps
-     - ``VDD`` 24 at x = 61.48 + 75.6 k um, ``VSS`` 25 at x = 23.68 + 75.6 k um (centres),
-       from y = 11.12 um to 1247.62 or 1248.03 um
+     - ``VDD`` 24 at x = 61.48 + 75.6 k um, from y = 11.12 um to 1247.62 or 1248.03 um,
+       ``VSS`` 25 at x = 23.68 + 75.6 k um, from y = 10.71 or 11.12 um to 1247.62 um (centres)
      - views
-   * - block's own static drop, typical, 58.8 mW
-     - ``VDD`` 1.54 mV (0.13%), ``VSS`` 1.21 mV (0.10%)
+   * - block's own static drop, typical, 57.1 mW
+     - ``VDD`` 1.37 mV (0.11%), ``VSS`` 1.57 mV (0.13%)
      - sign-off
    * - drop left to the chip at the straps
-     - ``VDD`` 34.5 mV (2.87%), ``VSS`` 34.8 mV (2.90%)
+     - ``VDD`` 34.6 mV (2.89%), ``VSS`` 34.4 mV (2.87%)
      - from the line above
    * - scan chains
-     - 0 to 7: 726 or 727 registers, 8: 86 registers
+     - 0 to 7: 729 or 730 registers, 8: 86 registers
      - own check (scan shift)
 
-Clocks and timing, run 5:
+Clocks and timing, run 14:
 
 .. list-table::
    :header-rows: 1
@@ -350,55 +383,70 @@ Clocks and timing, run 5:
      - Fast
      - Source
    * - ``clk`` mean arrival at the registers, from the pin edge
-     - 2.518 ns
-     - 1.595 ns
-     - 1.090 ns
+     - 1.792 ns
+     - 1.137 ns
+     - 0.768 ns
      - sign-off
    * - ``reg_clk`` mean arrival at the registers
-     - 0.599 ns
-     - 0.378 ns
-     - 0.255 ns
+     - 0.560 ns
+     - 0.356 ns
+     - 0.239 ns
      - sign-off
    * - ``clk`` insertion in the model, minimum to maximum clock tree path
-     - 1.920 to 2.530 ns
-     - 1.233 to 1.644 ns
-     - 0.861 to 1.155 ns
+     - 1.153 to 1.808 ns
+     - 0.732 to 1.174 ns
+     - 0.499 to 0.822 ns
      - views
    * - ``reg_clk`` insertion in the model
-     - 0.511 to 0.537 ns
-     - 0.326 to 0.348 ns
-     - 0.221 to 0.240 ns
+     - 0.455 to 0.496 ns
+     - 0.292 to 0.326 ns
+     - 0.195 to 0.228 ns
      - views
    * - ``clk`` skew between registers
-     - 0.417 ns
+     - 0.341 ns
      - 
      - 
      - sign-off
+   * - ``clk`` skew between registers, kit Liberty
+     - 0.352 ns
+     - 0.235 ns
+     - 0.182 ns
+     - own check (clock tree)
    * - skew of the registers on port paths
-     - 0.147 ns
+     - 0.077 ns
      - 
      - 
      - sign-off
    * - setup slack, functional
-     - -0.394 ns
-     - +1.273 ns
-     - +2.183 ns
+     - +0.145 ns
+     - +1.799 ns
+     - +2.489 ns
      - sign-off
    * - hold slack, functional
-     - +0.250 ns
-     - +0.187 ns
-     - +0.103 ns
+     - +0.341 ns
+     - +0.182 ns
+     - +0.081 ns
      - sign-off
    * - model against flat, largest setup difference
-     - +0.038 ns
-     - +0.032 ns
-     - -0.028 ns
+     - +0.026 ns
+     - +0.022 ns
+     - +0.018 ns
      - views check
    * - model against flat, largest hold difference
-     - +0.102 ns
-     - +0.081 ns
-     - +0.069 ns
+     - +0.072 ns
+     - +0.058 ns
+     - +0.050 ns
      - views check
 
 The insertion delays in the model start at the clock pin, after the pin's driver. The sign-off
-arrivals include the delay of the assumed driver into the pin, about 0.2 ns for ``clk`` at slow.
+arrivals include the delay of the assumed driver into the pin, 0.19 ns for ``clk`` at slow in run
+14.
+
+Run 14's sign-off run failed on the slew at two lattice SRAM address pins at slow (0.6414 ns
+and 0.5953 ns against 0.5952 ns), on one register clock pin's slew at typical (162 ps against
+150 ps), on two pending rows that nothing failed under any more, and on the record. Release 1.0
+(run 15) passed every sign-off check (SIGNOFF PASS, 28 checks). Its setup slack is +0.145 ns at
+slow, its hold slack +0.080 ns at fast, its largest clock-pin slew 82 ps, and its static drop
+1.55 mV (0.13%). The own clock tree check still fails there, with 0.322 ns of ``clk`` skew at
+slow against 0.3 ns and four lattice clocks outside 0.3 to 0.5 ns ahead (0.158 to 0.505 ns), so
+the block is not signed off as the project defines it.

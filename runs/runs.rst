@@ -126,6 +126,24 @@ the flow's own reports on estimated parasitics. Cell area is standard cells with
      - 
      - 
      - 
+   * - 14, clean build
+     - 5f6a6fc
+     - sign-off
+     - +0.145 ns
+     - 0
+     - +0.081 ns
+     - 0
+     - pass (main rules)
+     - 1,000,812 um2
+   * - 15, release 1.0
+     - f664833 (flow), 15760bd (record)
+     - sign-off
+     - +0.145 ns
+     - 0
+     - +0.080 ns
+     - 0
+     - pass (main rules)
+     - 1,002,102 um2
 
 Run 5's whole sign-off run failed only ``slack`` (setup at the slow corner) and ``electrical``
 (SRAM read-data capacitance and slew); its figures are in runs/signoff.csv. Against run 3,
@@ -136,7 +154,11 @@ paths now start at the pixel ports, behind the port buffers that placement adds;
 the buffers from the commit's other changes.
 
 Runs 6 to 13 ran the flow of the working tree on the frozen netlist while the floorplan, the
-tree and the ECO stage were changed, and each went only as far as the table says.
+tree and the ECO stage were changed, and each went only as far as the table says. Run 14 is
+``make signoff`` from a clean checkout with the reopened RTL. Its whole sign-off run met setup
+and hold in both modes and failed on the slew at two lattice address pins, one register clock
+pin's slew at typical, two pending rows that nothing failed under any more, and the record.
+Run 15 is the release run (runs/release.rst).
 
 Records: first-pass.rst (runs 1 and 2), synthesis-slots.rst (slot count), capture-flops.rst
 (run 4), port-cones.rst (RTL changes after run 5), floorplan-arrangements.rst (runs 6 and 7),
