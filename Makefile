@@ -102,12 +102,12 @@ reference-model:
 function-check:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-function
 
-ci: reference-model function-check place check_floorplan check-reset-x
+ci: reference-model function-check place check_floorplan check-reset-x check-fifo
 	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/place.odb -j $(THREADS) --out $(BUILD)/signoff/ci-early
 
 # SIGN-OFF
 # Every stage to GDS, the hand-off views, the whole sign-off run and the project's own checks.
-own-checks: check-cells-back check-scan check-reset-x check-clock-tree check-tm2 check-equiv
+own-checks: check-cells-back check-scan check-reset-x check-clock-tree check-tm2 check-equiv check-fifo
 
 # EQUIVALENCE WITH THE FROZEN RTL
 # The register file and the pixel input were rewritten after the freeze without a change of
@@ -122,6 +122,16 @@ check-equiv:
 		--patch tests/cases/equiv_wrong_reset.patch --out $(BUILD)/equiv/registers_bad \
 		| tee $(BUILD)/equiv/registers_bad.log; \
 		grep -q "check_equiv: FAIL, [0-9]* of [0-9]* points unproven" $(BUILD)/equiv/registers_bad.log
+
+# The output FIFO was restructured for the port cones, and the frozen and current copies are run
+# side by side on the same random traffic.
+.PHONY: check-fifo
+check-fifo:
+	@mkdir -p $(BUILD)/fifo
+	scripts/check_fifo --old $(FROZEN_RTL) --out $(BUILD)/fifo/current
+	scripts/check_fifo --old $(FROZEN_RTL) --patch tests/cases/fifo_wrong_pointer.patch --cycles 50000 \
+		--out $(BUILD)/fifo/wrong_pointer | tee $(BUILD)/fifo/wrong_pointer.log; \
+		grep -q "check_fifo: FAIL, seed [0-9]*: [0-9]* cycles where the two FIFOs differ" $(BUILD)/fifo/wrong_pointer.log
 
 # The sign-off run goes ahead when an own check fails, and make still fails at the end.
 signoff: finish views
