@@ -61,17 +61,25 @@ foreach corner {slow fast} {
 report_stage
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+proc report_own_timing {label} {
+  puts [format "eco: %s, setup at slow %.3f ns, hold at fast %.3f ns" $label \
+    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+}
+report_own_timing "before repair"
+
 # REPAIR
 # Slew, capacitance and fanout first, then setup with every move the resizer has, then the
 # electrical limits again for the buffers that setup repair added, then hold. Slew and
-# capacitance keep a 20% margin, because sign-off reads an older revision of the cell Liberty
-# and its own extraction.
+# capacitance keep a 20% margin. Setup is repaired to +0.1 ns. The nets that the repair touches
+# are timed on placement estimates, and the SRAM pin buffers come after it, so on the release 1.0
+# layout this stage read +0.001 ns at slow where sign-off then read -0.074 ns.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_design -slew_margin 20 -cap_margin 20
 
 repair_timing -hold -hold_margin 0.05
+report_own_timing "after repair"
 
 # CLOCK PINS
 # This step and the next come after the last repair, which cannot time a netlist changed under
@@ -236,6 +244,7 @@ if {[llength $open]} {
 
 # CHECKPOINT
 check_placement
+report_own_timing "after routing, touched nets on estimates"
 report_stage
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_db $flow_dir/eco.odb

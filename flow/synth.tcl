@@ -37,7 +37,16 @@ setattr -mod -set keep_hierarchy 1 renderer_sram*
 # divider step came out 2.8 ns over the core period at the slow corner before placement.
 # State machines keep their encoding, so that every RTL register has a partner in the netlist.
 synth -top $top -flatten -nofsm -run :fine
-synth -top $top -nofsm -run fine:check -extra-map +/choices/kogge-stone.v
+synth -top $top -nofsm -run fine:check -noabc -extra-map +/choices/kogge-stone.v
+
+# GENERIC GATES
+# Synth's own ABC pass maps to generic gates for area, and in the gain filter and the regenerator
+# it turned the prefix adders into ripple chains of over 40 gates (ambient filter, node products),
+# which the Liberty mapping below kept and the approved list has no faster size for. Those two
+# units go to the Liberty mapping straight from the prefix trees. Every other unit keeps the pass,
+# because there it saves area (14% more cells without it everywhere).
+abc renderer_gain_filter* renderer_regenerator* %u %n
+opt -fast
 
 # REGISTER NAMES
 # Each flop takes the name of the bit it drives, so that equivalence matches it with the RTL.

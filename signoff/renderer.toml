@@ -11,6 +11,12 @@ synth = "$flow/synth.v"
 odb = "$flow/final.odb"
 gds = "$flow/final.gds"
 
+# The ECO stage changes the routed database by sizes, pin swaps and buffers only.
+[frozen]
+start = "$flow/route.odb"
+keep = ["ports", "logic", "pins", "outline"]
+reason = "the ECO on the routed database repairs by sizing, pin swaps and buffers"
+
 [decks]
 extra_rules = false
 
