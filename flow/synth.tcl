@@ -40,12 +40,14 @@ synth -top $top -flatten -nofsm -run :fine
 synth -top $top -nofsm -run fine:check -noabc -extra-map +/choices/kogge-stone.v
 
 # GENERIC GATES
-# Synth's own ABC pass maps to generic gates for area, and in the gain filter and the regenerator
-# it turned the prefix adders into ripple chains of over 40 gates (ambient filter, node products),
-# which the Liberty mapping below kept and the approved list has no faster size for. Those two
-# units go to the Liberty mapping straight from the prefix trees. Every other unit keeps the pass,
-# because there it saves area (14% more cells without it everywhere).
-abc renderer_gain_filter* renderer_regenerator* %u %n
+# Synth's own ABC pass maps to generic gates for area, and in the gain filter and the regenerator's
+# node datapath it turned the prefix adders into ripple chains of over 40 gates (ambient filter,
+# node products), which the Liberty mapping below kept and the approved list has no faster size
+# for. Those cells, the node datapath's found by their source file, go to the Liberty mapping
+# straight from the prefix trees. Every other cell keeps the pass, because it saves area there and
+# the fixed outline leaves 0.4 points of utilization (14% more cells without it everywhere).
+select -set arithmetic renderer_gain_filter* renderer_regenerator*/a:src=*renderer_node_datapath.sv* %u
+abc @arithmetic %n
 opt -fast
 
 # REGISTER NAMES
