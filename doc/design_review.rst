@@ -218,3 +218,41 @@ placed database of run 6 and a clock tree built on it.
        changes which register write a start of frame takes (Renderer interface, Shared
        resources). The path is timed and met.
      - setup at slow, bench ``tear``
+
+Reading of release 1.0
+----------------------
+
+Release 1.0 was read against the requirements once it had passed the whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - Sign-off timed the block on the flow-scripts platform's copy of the cell Liberty (revision
+       0.1.3), not the kit's revision 0.1.4 that the cell list and the flow read. On the kit's
+       revision the release 1.0 layout misses setup at slow by 0.074 ns in the gain filter and
+       the regenerator.
+     - high
+     - signoff/renderer.toml names the kit's file at each corner. The two units skip synth's
+       generic ABC pass, whose ripple chains caused the misses, and the ECO repairs to +0.1 ns.
+     - runs/liberty-revision.rst (runs 16 and 17), the whole sign-off run of release 1.1
+   * - R15
+     - The README's headline gave the release verdict without the Liberty revision it rests on,
+       and did not separate the sign-off verdict from the plan's clock-tree goals.
+     - medium
+     - The headline gives the verdict, run, commit and Liberty revision of each release, and
+       lists the plan's goals that stay open apart from it.
+     - README, runs/release-1.1.rst
+   * - R16
+     - The output FIFO rewritten after the freeze was compared with the frozen one only by a
+       simulation kept outside the repository.
+     - medium
+     - ``make check-fifo`` runs both copies side by side on random pushes, backpressure and
+       resets and compares every output each cycle, and fails on
+       tests/cases/fifo_wrong_pointer.patch.
+     - ``make check-fifo`` in CI and in ``make signoff``
