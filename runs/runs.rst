@@ -144,6 +144,42 @@ the flow's own reports on estimated parasitics. Cell area is standard cells with
      - 0
      - pass (main rules)
      - 1,002,102 um2
+   * - 16, release 1.0 on the kit's Liberty
+     - 15760bd (layout of run 15)
+     - sign-off
+     - -0.074 ns
+     - -0.164 ns
+     - +0.049 ns
+     - 0
+     - pass (main rules)
+     - 1,002,102 um2
+   * - 17, synthesis trials
+     - 65ac933 (kept netlist)
+     - placement
+     - -0.022 ns
+     - -0.022 ns
+     - +0.017 ns
+     - 
+     - 
+     - 857,048 um2
+   * - 18, clean build
+     - 7634bf6
+     - sign-off
+     - -0.064 ns
+     - -0.064 ns
+     - +0.096 ns
+     - 0
+     - pass (main rules)
+     - 1,013,867 um2
+   * - 19, release 1.1
+     - 65ac933 (flow), 781980e (record)
+     - sign-off
+     - +0.072 ns
+     - 0
+     - +0.053 ns
+     - 0
+     - pass (main rules)
+     - 1,005,981 um2
 
 Run 5's whole sign-off run failed only ``slack`` (setup at the slow corner) and ``electrical``
 (SRAM read-data capacitance and slew); its figures are in runs/signoff.csv. Against run 3,
@@ -160,6 +196,14 @@ and hold in both modes and failed on the slew at two lattice address pins, one r
 pin's slew at typical, two pending rows that nothing failed under any more, and the record.
 Run 15 is the release run (runs/release.rst).
 
+Run 16 is the whole sign-off run of release 1.0's layout once sign-off read the kit's cell
+Liberty. Run 17 compared six netlists at placement, which skip synth's generic ABC pass in
+different sets of units, and its row is the netlist that was kept. Runs 18 and 19 are ``make signoff``
+from clean checkouts with empty build folders. Run 18 missed setup by 0.064 ns and failed the
+antenna check on one net, and run 19 is release 1.1 (runs/release-1.1.rst). Run 17's placements
+ran at 4 threads, and runs 18 and 19 at 8.
+
 Records: first-pass.rst (runs 1 and 2), synthesis-slots.rst (slot count), capture-flops.rst
 (run 4), port-cones.rst (RTL changes after run 5), floorplan-arrangements.rst (runs 6 and 7),
-clock-tree.rst (runs 8 to 10 and 13), eco.rst (runs 9 and 11), port-buffers.rst (run 12).
+clock-tree.rst (runs 8 to 10 and 13), eco.rst (runs 9, 11, 15, 18 and 19), port-buffers.rst
+(run 12), release.rst (run 15), liberty-revision.rst (runs 16 to 19), release-1.1.rst (run 19).

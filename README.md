@@ -11,86 +11,90 @@ integration needs is in doc/integration.rst.
 
 ![Routed layout](runs/layout.png)
 
-**Release 1.0 is commit 15760bd: `signoff run --release` gives SIGNOFF PASS** (29 checks, run 15,
-runs/release.rst). The block is still not signed off as the project defines it,
-because one of the project's own scripts fails: scripts/check_clock_tree misses the plan's skew
-and SRAM lead goals (signoff/pending).
+**Release 1.1 is commit 781980e: `signoff run --release` gives SIGNOFF PASS (31 checks) with
+sign-off reading the kit's cell Liberty, revision 0.1.4, at every corner** (run 19,
+runs/release-1.1.rst).
+Its layout was built by one `make signoff` from a clean checkout of commit 65ac933. Release 1.0
+(commit 15760bd, run 15) passed the same run on the flow-scripts platform's copy of the Liberty,
+revision 0.1.3, and misses setup at slow by 0.074 ns on the kit's revision (run 16).
+
+The sign-off verdict is the `signoff` command's. The plan also sets goals for the clock tree that
+the command does not judge, and scripts/check_clock_tree measures them: four lattice SRAM clocks
+lead the registers by less than 0.3 ns or more than 0.5 ns (signoff/pending). Because that own
+script fails, the block is not signed off as the project defines it.
 
 ## Targets
 
-Measured on release 1.0 (run 14 in runs/runs.rst, commit 15760bd), built by `make signoff`
-from a clean checkout, by the whole `signoff run` and the project's own checks, unless the row
-says otherwise.
+Measured on release 1.1 (run 19, flow commit 65ac933, record commit 781980e) by the whole
+`signoff run` and the project's own checks, unless the row says otherwise.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.2 ns uncertainty | 140 MHz (7.1428 ns), slack >= 0 | +0.145 ns (func), +3.974 ns (shift); the kit's newer cell Liberty reads -0.074 ns (below) | yes |
-| Hold at fast, 50 ps uncertainty | slack >= 0 | +0.080 ns (func and shift) | yes |
-| Register-port clock and scan shift | 25 MHz functional, 20 MHz shift, asynchronous to clk | both modes timed; shift setup +3.97 ns at slow; crossings bounded to 7.0 ns and listed | yes |
-| Port budgets | 2.9 / 3.2 / 3.6 / 20 ns, 40% elsewhere | sdc check passes; port skew 0.077 ns | yes |
+| Core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.2 ns uncertainty | 140 MHz (7.1428 ns), slack >= 0 | +0.072 ns (func), +4.165 ns (shift), kit Liberty 0.1.4 | yes |
+| Hold at fast, 50 ps uncertainty | slack >= 0 | +0.053 ns (func), +0.094 ns (shift) | yes |
+| Register-port clock and scan shift | 25 MHz functional, 20 MHz shift, asynchronous to clk | both modes timed; crossings bounded to 7.0 ns and listed | yes |
+| Port budgets | 2.9 / 3.2 / 3.6 / 20 ns, 40% elsewhere | sdc check passes; port skew 0.115 ns | yes |
 | Pixel latency, transfer to transfer | at most 12 cycles | 12 (bench `workload`) | yes |
 | Throughput | 1 pixel a cycle | 1.000 (bench `workload`) | yes |
-| Outline | near 3:2, 56% starting utilization, fixed at freeze | die 1872.48 x 1258.74 um (1.49:1, 2,356,965 um2, in the locked range), 56.08% at the floorplan | yes |
+| Outline | near 3:2, 56% starting utilization, fixed at freeze | die 1872.48 x 1258.74 um (1.49:1, 2,356,965 um2, in the locked range), 56.35% at the floorplan | yes |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | routing check passes, check_tm2 reads no TopMetal2 shape | yes |
-| Static IR drop | within 3% a rail | 0.13% (1.55 mV), fed at the TopMetal1 pins | yes |
+| Static IR drop | within 3% a rail | 0.13% (1.53 mV), fed at the TopMetal1 pins | yes |
 | Approved cell list | no instance off the list | 0 in the synthesized, post-CTS, ECO and routed netlists (check_cells) | yes |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over its limit at any corner; every SRAM pin cell within 57.8 um of its pin (check_floorplan) | yes |
-| Clock-pin slew | 150 ps at typical | 82 ps at most (sign-off `clocks`) | yes |
+| Slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over its limit at any corner | yes |
+| Clock-pin slew | 150 ps at typical | 80 ps at most (sign-off `clocks`) | yes |
 | DRC and LVS | kit decks, no waiver | pass, pass (DRC without the kit's extra rules) | yes |
-| Size | about 32,000 cells | 38,596 logic cells at four slots | over the plan |
-| Clock tree (plan's goals, check_clock_tree) | skew 0.3 ns, insertion 2.5 ns, SRAM clocks 0.3 to 0.5 ns early | skew 0.322 ns, insertion 2.04 ns at most, SRAM clocks 0.158 to 0.505 ns early (L3, L4, L5 and L1 outside) | no |
+| Size | about 32,000 cells | 40,552 logic cells after synthesis at four slots | over the plan |
+| Clock tree skew and insertion (plan's goals, check_clock_tree) | 0.3 ns, 2.5 ns | 0.269 ns, 1.94 ns at most | yes |
+| SRAM clock lead (plan's goal, check_clock_tree) | 0.3 to 0.5 ns ahead of the registers | glyph 0.43 ns and lattice L0, L1, L4, L5 0.352 to 0.495 ns, but L3 0.156, L7 0.153, L6 0.500, L2 0.506 ns | no |
 
-Power on the workload is 57.1 mW at the typical corner. Coverage is 99.5% of lines and 99.0% of branches, and the
-mutant check catches 30 of 30 and 20 of 20. Gate-level simulation of the synthesized and routed
-netlists, equivalence of the routed netlist, the RTL check and the crossing check pass. The scan
-shift through all nine chains, the four-state reset check, the hand-off views check and the
-equivalence of the rewritten units with the frozen RTL pass.
+Power on the workload is 57.5 mW at the typical corner. Coverage is 99.5% of lines and 99.0% of
+branches, and the mutant check catches 30 of 30 and 20 of 20. Gate-level simulation of the
+synthesized and routed netlists, equivalence of the routed netlist, the RTL check, the crossing
+check and the frozen check of the ECO against the routed database pass. The scan shift through
+all nine chains, the four-state reset check, the hand-off views check, the equivalence of the
+rewritten units with the frozen RTL and the side-by-side run of the frozen and current output
+FIFOs pass.
 
 ## Closed and open
 
-Closed in this release:
+Closed in release 1.1:
 
-- Lattice floorplan: the lattice stands in two rows along the north and south edges with every
-  pin edge facing the open core, and every SRAM pin cell is placed at its pin
-  (runs/floorplan-arrangements.rst). No SRAM capacitance limit is broken, and global route has
-  no overflow.
-- Port cones and setup: `out_ready` reaches no clock-gate enable, the pixel markers reach the
-  counters through the input register only (runs/port-cones.rst), and the ECO stage repairs the
-  routed database (runs/eco.rst).
-- Hand-off views: GDS, LEF, Liberty for three corners, routed and supply-pin netlists, SPEF for
-  three corners, SDC per mode and the cell list, built by `make views` and checked by
-  scripts/check_views.
+- Sign-off reads the kit's cell Liberty at all three corners, the files the cell list, the flow
+  and the views read (runs/liberty-revision.rst).
+- The misses on that revision came from synth's generic ABC pass, which had turned the prefix
+  adders of the gain filter and the node datapath into ripple chains. Those cells skip the pass,
+  and the ECO repairs setup to +0.1 ns, which covers the gap between its own timing and
+  sign-off's (runs/eco.rst). The RTL, floorplan, SDC, derates and port budgets are unchanged.
+- The output FIFO rewritten after the freeze is run beside the frozen one on random traffic
+  (`make check-fifo`, in CI).
 
-Open, each in signoff/pending with its figure:
+Open, in signoff/pending with its figure:
 
-- check_clock_tree: skew 0.322 ns against 0.3 ns, and lattice clocks L3, L4 and L5 0.158 to
-  0.281 ns ahead and L1 0.505 ns against 0.3 to 0.5 ns, after three attempts
-  (runs/clock-tree.rst). Insertion (2.04 ns against 2.5 ns) and fanout are met.
+- check_clock_tree: lattice clocks L3 and L7 lead by 0.156 and 0.153 ns and L6 and L2 by 0.500
+  and 0.506 ns, against 0.3 to 0.5 ns. The tree builder balances the SRAM branches against the
+  register tree coarsely, and three attempts to steer them are in runs/clock-tree.rst.
 
 The RTL was frozen and then reopened once, for the port cones, the register module and the
 rebuild's copy edge (doc/plan.rst, section RTL freeze).
 
-Sign-off reads its own copy of an earlier revision of the cell Liberty, while the flow and the
-views read the kit's, which reads about 0.1 ns slower at the slow corner. The fast SRAM Liberty
-is at -55 C against the cells' -40 C, and the extraction rules are nominal, scaled by 1.12 and
-0.88 for the slow and fast corners, so figures at those corners are estimates.
+The fast SRAM Liberty is at -55 C against the cells' -40 C, and the extraction rules are nominal,
+scaled by 1.12 and 0.88 for the slow and fast corners, so figures at those corners are estimates.
 
 Weak points that the checks do not show:
 
-- Sign-off's slow-corner setup of +0.145 ns rests on its own Liberty copy. With the kit's own
-  revision, flat timing of run 14's layout read -0.074 ns on five endpoints inside `clk`
-  (doc/integration.rst).
-- The output FIFO rewrite is covered by the bench and mutants only, not by equivalence, and
-  the start-of-frame copy still reaches the shadow clock-gate enables from `in_sof` (design
+- Setup at slow has 0.072 ns to spare, and the ECO's own timing was 0.023 to 0.075 ns more
+  optimistic than sign-off's in the last three runs (runs/eco.rst).
+- The ECO checks antennas once after inserting diodes. In run 18 the routing pass after the
+  diodes left one net over the ratio; run 19 passed.
+- The start-of-frame copy still reaches the shadow clock-gate enables from `in_sof` (design
   review F7).
-- Runs 14 and 15 reused one build: run 15 is run 14's clean build with the ECO and later stages
-  run again after the ECO change of commit f664833 (runs/release.rst).
+- The FIFO comparison is a random simulation, not a proof.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference-model self-check, bench, coverage and mutants, flow through placement with the floorplan check, four-state reset check, early sign-off |
+| `make ci` | the test command: reference-model self-check, bench, coverage and mutants, flow through placement with the floorplan check, four-state reset check, FIFO comparison, early sign-off |
 | `make place` | synthesis, floorplan and placement, each from its checkpoint |
 | `make finish views` | clock tree, routing, extraction, ECO, fill, GDS and the hand-off views (build/views) with their check |
 | `make signoff` | everything above, the project's own checks and the whole sign-off run |
