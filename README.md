@@ -63,8 +63,9 @@ Closed in release 1.1:
   and the views read (runs/liberty-revision.rst).
 - The misses on that revision came from synth's generic ABC pass, which had turned the prefix
   adders of the gain filter and the node datapath into ripple chains. Those cells skip the pass,
-  and the ECO repairs setup to +0.1 ns, which covers the gap between its own timing and
-  sign-off's (runs/eco.rst). The RTL, floorplan, SDC, derates and port budgets are unchanged.
+  and the ECO repairs setup to a target of +0.1 ns, which covers the 0.075 ns measured between
+  its own timing and sign-off's (runs/eco.rst). The RTL, floorplan, SDC, derates and port budgets
+  are unchanged.
 - The output FIFO rewritten after the freeze is run beside the frozen one on random traffic
   (`make check-fifo`, in CI).
 
@@ -83,7 +84,8 @@ scaled by 1.12 and 0.88 for the slow and fast corners, so figures at those corne
 Weak points that the checks do not show:
 
 - Setup at slow has 0.072 ns to spare, and the ECO's own timing was 0.023 to 0.075 ns more
-  optimistic than sign-off's in the last three runs (runs/eco.rst).
+  optimistic than sign-off's in the last three runs. In run 18 the repair stopped at +0.011 ns,
+  short of its target, and sign-off read -0.064 ns (runs/eco.rst).
 - The ECO checks antennas once after inserting diodes. In run 18 the routing pass after the
   diodes left one net over the ratio; run 19 passed.
 - The start-of-frame copy still reaches the shadow clock-gate enables from `in_sof` (design
