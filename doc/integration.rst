@@ -7,15 +7,19 @@ pins, and TopMetal2 over the block belongs to the chip. These notes list what th
 place, supply, clock, constrain and test the block. The ports and their behaviour are specified in
 the Renderer interface.
 
-The figures are those of run 14, built by ``make signoff`` from a clean checkout of commit 5f6a6fc
-("ECO routes only the nets it changed and always routes after diode insertion"). Release 1.0
-(run 15) is that build with the ECO stage and every later stage run again after the ECO change of
-commit f664833, which gave 88 SRAM address and control pins and one register clock pin a buffer of
-their own. Its sign-off figures that differ from run 14's are in the last paragraph. Every figure that depends on the layout names its run, and most of them stand in
-the pin table and the two tables of the section Figures. Figures named "views" were measured by
-``make views`` and its check on that layout, figures named "sign-off" come from the whole
-``signoff run`` of run 14, and figures named "own check" come from the project's own checks that
-``make signoff`` runs before it.
+The figures are those of release 1.1 (run 19), built by ``make signoff THREADS=8`` from a clean
+checkout of commit 65ac933 with an empty build folder, so no stage was reused. Against release 1.0,
+synthesis keeps the gain filter and the node datapath's cells out of synth's generic ABC pass, and
+the ECO repairs setup to a target of +0.1 ns. Floorplan, pins, constraints and power grid are
+unchanged. Sign-off, the models, the views' flat timing and the own clock tree check all read the
+kit's standard-cell Liberty (revision 0.1.4) at all three corners. Release 1.0 (run 15) was signed
+off on an earlier revision (0.1.3).
+
+Every figure that depends on the layout names its run, and most of them stand in the pin table and
+the two tables of the section Figures. Figures named "views" were measured by ``make views`` and
+its check on that layout, figures named "sign-off" come from the whole ``signoff run`` of run 19,
+and figures named "own check" come from the project's own checks that ``make signoff`` runs before
+it.
 
 Views
 -----
@@ -86,7 +90,7 @@ edge, in um from the lower left corner. Within a bus the bits are not in order, 
    * - Edge
      - Layer
      - Ports
-     - Positions (run 14)
+     - Positions (run 19)
    * - west
      - Metal3
      - ``in_valid``, ``in_sof``, ``in_sol``, ``in_data[35:0]``, ``in_ready``
@@ -146,9 +150,9 @@ Static drop
 The limit is 3% of the supply on each rail, shared between the chip and the block. The block's own
 drop was measured by the sign-off run at the typical corner on the workload's power, with every
 TopMetal1 strap held ideal over its whole length (section Figures). The chip must therefore keep its
-own drop, from its supply to every point of every strap, within the rest of the 3%: 34.6 mV on
-``VDD`` and 34.4 mV on ``VSS`` at 1.20 V (run 14). The block draws about 48 mA on the workload
-(57.1 mW at 1.20 V, run 14).
+own drop, from its supply to every point of every strap, within the rest of the 3%: 34.8 mV on
+``VDD`` and 34.5 mV on ``VSS`` at 1.20 V (run 19). The block draws about 48 mA on the workload
+(57.5 mW at 1.20 V, run 19).
 
 Clocks
 ------
@@ -156,7 +160,7 @@ Clocks
 ``clk`` (140 MHz, 7.1428 ns) and ``reg_clk`` (25 MHz, 40 ns) are asynchronous. Both run at 20 MHz
 (50 ns) in scan shift. Each has one root at its north pin, and the block's tree starts there. The
 chip should drive each clock pin as strongly as ``sg13g2_buf_4`` or more: the models were written
-at the slew that this driver gives at the pin (0.25 ns rising at ``clk``, slow, run 14), and a
+at the slew that this driver gives at the pin (0.22 ns rising at ``clk``, slow, run 19), and a
 slower edge adds insertion delay that the models do not show.
 
 The port budgets count from the mean clock arrival at the block's registers. The chip's registers
@@ -249,7 +253,7 @@ Full scan has nine chains. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 
    * - Chains
      - Clock
-     - Registers (run 14)
+     - Registers (run 19)
    * - 0 to 7
      - ``clk``
      - 729 or 730 each, 5,837 in all
@@ -310,12 +314,11 @@ slack than the flat analysis (slow corner, 0.07 ns at fast). The model has one c
 table for each edge, which serves the earliest path as well as the latest; we have not traced the
 difference further. The check allows 0.05 ns for setup and 0.12 ns for hold.
 
-In run 14 the largest setup difference is 0.026 ns and the largest hold difference 0.072 ns, both
-at the slow corner (section Figures). The largest hold difference of each corner is again at an
-output, ``scan_out[4]`` at slow and ``scan_out[0]`` at typical and fast. The check's log gives only
-the largest difference of each corner, so run 14's figure at the inputs alone is not known. The
-chip should keep 0.10 ns of hold margin on paths from the block's outputs, or time those paths flat
-with the netlist and SPEF.
+In run 19 the largest setup difference is 0.022 ns and the largest hold difference 0.077 ns, both at
+the slow corner (section Figures). The largest hold difference of each corner is again at an output,
+``scan_out[4]`` at all three. The check's log gives only the largest difference of each corner, so
+run 19's figure at the inputs alone is not known. The chip should keep 0.10 ns of hold margin on
+paths from the block's outputs, or time those paths flat with the netlist and SPEF.
 
 Estimates
 ---------
@@ -326,16 +329,6 @@ Estimates
   extraction at those corners, so every slow and fast figure that rests on them is an estimate.
 - The input constraints take their derate margin from the flat analysis of the same layout, so the
   views check confirms the model's form and boundary, not an independent estimate of the derates.
-- The models, the views' flat timing and the own clock tree check use the kit's standard-cell
-  Liberty (revision 0.1.4). The sign-off timing reads its own copy of an earlier revision (0.1.3,
-  the platform copy of the OpenROAD flow scripts). We timed run 14's routed database flat with the
-  views' SPEF and the functional SDC, once with each revision. With 0.1.3 this analysis gives the
-  functional sign-off slacks at every corner. With 0.1.4 the setup slack at slow is -0.074 ns on
-  five endpoints inside the ``clk`` domain (-0.19 ns in all) where sign-off reads +0.145 ns, so
-  the kit's revision reads about 0.22 ns slower there. At typical it gives +1.690 ns against
-  +1.799 ns for setup, and at fast +0.051 ns against +0.081 ns for hold. The figures named
-  sign-off are those of revision 0.1.3, and the block's own paths have not been signed off with
-  the kit's revision.
 
 Figures
 -------
@@ -343,7 +336,7 @@ Figures
 Slow and fast figures rest on the scaled extraction, and fast figures through the SRAMs on their
 -55 C Liberty, so they are estimates (section Estimates).
 
-Layout and supply, run 14:
+Layout and supply, run 19:
 
 .. list-table::
    :header-rows: 1
@@ -362,17 +355,17 @@ Layout and supply, run 14:
      - ``VDD`` 24 at x = 61.48 + 75.6 k um, from y = 11.12 um to 1247.62 or 1248.03 um,
        ``VSS`` 25 at x = 23.68 + 75.6 k um, from y = 10.71 or 11.12 um to 1247.62 um (centres)
      - views
-   * - block's own static drop, typical, 57.1 mW
-     - ``VDD`` 1.37 mV (0.11%), ``VSS`` 1.57 mV (0.13%)
+   * - block's own static drop, typical, 57.5 mW
+     - ``VDD`` 1.18 mV (0.10%), ``VSS`` 1.53 mV (0.13%)
      - sign-off
    * - drop left to the chip at the straps
-     - ``VDD`` 34.6 mV (2.89%), ``VSS`` 34.4 mV (2.87%)
+     - ``VDD`` 34.8 mV (2.90%), ``VSS`` 34.5 mV (2.87%)
      - from the line above
    * - scan chains
      - 0 to 7: 729 or 730 registers, 8: 86 registers
      - own check (scan shift)
 
-Clocks and timing, run 14:
+Clocks and timing, run 19:
 
 .. list-table::
    :header-rows: 1
@@ -383,70 +376,69 @@ Clocks and timing, run 14:
      - Fast
      - Source
    * - ``clk`` mean arrival at the registers, from the pin edge
-     - 1.792 ns
-     - 1.137 ns
-     - 0.768 ns
+     - 1.724 ns
+     - 1.095 ns
+     - 0.740 ns
      - sign-off
    * - ``reg_clk`` mean arrival at the registers
-     - 0.560 ns
-     - 0.356 ns
-     - 0.239 ns
+     - 0.587 ns
+     - 0.371 ns
+     - 0.246 ns
      - sign-off
-   * - ``clk`` insertion in the model, minimum to maximum clock tree path
-     - 1.153 to 1.808 ns
-     - 0.732 to 1.174 ns
-     - 0.499 to 0.822 ns
+   * - ``clk`` insertion in the model, minimum to maximum clock tree path (rise)
+     - 1.102 to 1.706 ns
+     - 0.704 to 1.096 ns
+     - 0.483 to 0.770 ns
      - views
    * - ``reg_clk`` insertion in the model
-     - 0.455 to 0.496 ns
-     - 0.292 to 0.326 ns
-     - 0.195 to 0.228 ns
+     - 0.467 to 0.509 ns
+     - 0.297 to 0.332 ns
+     - 0.200 to 0.231 ns
      - views
    * - ``clk`` skew between registers
-     - 0.341 ns
-     - 
-     - 
+     - 0.249 ns
+     - 0.164 ns
+     - 0.127 ns
      - sign-off
-   * - ``clk`` skew between registers, kit Liberty
-     - 0.352 ns
-     - 0.235 ns
-     - 0.182 ns
+   * - ``clk`` skew between registers, views' SPEF
+     - 0.269 ns
+     - 0.176 ns
+     - 0.138 ns
      - own check (clock tree)
    * - skew of the registers on port paths
-     - 0.077 ns
-     - 
-     - 
+     - 0.115 ns
+     - 0.079 ns
+     - 0.054 ns
      - sign-off
    * - setup slack, functional
-     - +0.145 ns
-     - +1.799 ns
-     - +2.489 ns
+     - +0.072 ns
+     - +1.745 ns
+     - +2.458 ns
      - sign-off
    * - hold slack, functional
-     - +0.341 ns
-     - +0.182 ns
-     - +0.081 ns
+     - +0.275 ns
+     - +0.129 ns
+     - +0.053 ns
      - sign-off
    * - model against flat, largest setup difference
-     - +0.026 ns
-     - +0.022 ns
-     - +0.018 ns
+     - +0.0224 ns
+     - +0.0194 ns
+     - +0.0175 ns
      - views check
    * - model against flat, largest hold difference
-     - +0.072 ns
-     - +0.058 ns
-     - +0.050 ns
+     - +0.0768 ns
+     - +0.0586 ns
+     - +0.0498 ns
      - views check
 
 The insertion delays in the model start at the clock pin, after the pin's driver. The sign-off
-arrivals include the delay of the assumed driver into the pin, 0.19 ns for ``clk`` at slow in run
-14.
+arrivals include the delay of the assumed driver into the pin, 0.18 ns for ``clk`` at slow in run
+19.
 
-Run 14's sign-off run failed on the slew at two lattice SRAM address pins at slow (0.6414 ns
-and 0.5953 ns against 0.5952 ns), on one register clock pin's slew at typical (162 ps against
-150 ps), on two pending rows that nothing failed under any more, and on the record. Release 1.0
-(run 15) passed every sign-off check (SIGNOFF PASS, 28 checks). Its setup slack is +0.145 ns at
-slow, its hold slack +0.080 ns at fast, its largest clock-pin slew 82 ps, and its static drop
-1.55 mV (0.13%). The own clock tree check still fails there, with 0.322 ns of ``clk`` skew at
-slow against 0.3 ns and four lattice clocks outside 0.3 to 0.5 ns ahead (0.158 to 0.505 ns), so
-the block is not signed off as the project defines it.
+Run 19's sign-off run inside ``make signoff`` failed only on the record, which still held release
+1.0's figures (11,892 excepted endpoints against 11,890 recorded). ``signoff run --record`` then
+passed every check (SIGNOFF PASS, 30 checks), and ``signoff run --release`` on commit 781980e,
+which adds the record, passed with the record included (31 checks). The largest clock-pin slew is 80 ps at typical. The own clock tree check
+still fails. Its ``clk`` skew at slow is within 0.3 ns, but four lattice clocks lie outside 0.3 to
+0.5 ns ahead of the registers (0.153 to 0.506 ns, slow), so the block is not signed off as the
+project defines it.
