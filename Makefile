@@ -94,7 +94,7 @@ include flow/back.mk
 # CONTINUOUS INTEGRATION
 # Function checks with mutants, the flow through placement with its own checks, and the early
 # sign-off of the placed database.
-.PHONY: ci reference-model function-check signoff own-checks
+.PHONY: ci reference-model function-check early-check signoff own-checks
 
 reference-model:
 	$(PYTHON) model/check_model.py tests/cases/*.stim
@@ -102,8 +102,21 @@ reference-model:
 function-check:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-function
 
-ci: reference-model function-check place check_floorplan check-reset-x check-fifo
+# Each check runs on its own, and the closing line counts them by their exit codes, so a
+# failing check neither hides the others nor lets the run end without a count.
+CI_CHECKS := reference-model function-check place check_floorplan check-reset-x check-fifo early-check
+
+early-check: $(FLOW_DIR)/place.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/place.odb -j $(THREADS) --out $(BUILD)/signoff/ci-early
+
+ci:
+	@passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "ci: $$check failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # SIGN-OFF
 # Every stage to GDS, the hand-off views, the whole sign-off run and the project's own checks.

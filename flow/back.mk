@@ -101,8 +101,9 @@ check-cells-back: $(FLOW_DIR)/cts.odb $(FLOW_DIR)/eco.odb $(FLOW_DIR)/final.gds
 check-scan: $(FLOW_DIR)/final.gds
 	scripts/check_scan $(FLOW_DIR)/final.v
 
-check-reset-x: $(FLOW_DIR)/synth.v
-	scripts/check_reset_x $(FLOW_DIR)/synth.v
+RESET_X_NETLIST := $(FLOW_DIR)/synth.v
+check-reset-x: $(RESET_X_NETLIST)
+	scripts/check_reset_x $(RESET_X_NETLIST)
 
 check-clock-tree: $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 	scripts/check_clock_tree $(FLOW_DIR)/final.odb --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) \
