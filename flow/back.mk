@@ -10,8 +10,10 @@ export VIEWS_DIR ECO_DIR TYP_LIBERTY SRAM_TYP_LIBERTY
 OPENROAD := openroad -no_init -no_splash -exit
 BACK_SETUP := flow/back_setup.tcl $(FUNC_SDC) $(CELLS_DIR)/dont_use.tcl
 
-.PHONY: cts route finish views eco check-scan check-reset-x check-clock-tree check-tm2 check-cells-back
+.PHONY: spares cts route finish views eco check-scan check-reset-x check-clock-tree check-tm2 check-cells-back \
+	check-spares
 
+spares: $(FLOW_DIR)/spares.odb
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
 finish: $(FLOW_DIR)/final.gds
@@ -19,17 +21,29 @@ eco: $(FLOW_DIR)/eco.odb
 
 # Each checkpoint's hash is taken only after the stage that writes it is up to date.
 $(call hashed,$(FLOW_DIR)/place.odb): $(FLOW_DIR)/place.odb
+$(call hashed,$(FLOW_DIR)/spares.odb): $(FLOW_DIR)/spares.odb
 $(call hashed,$(FLOW_DIR)/cts.odb): $(FLOW_DIR)/cts.odb
 $(call hashed,$(FLOW_DIR)/route.odb): $(FLOW_DIR)/route.odb
 $(call hashed,$(FLOW_DIR)/eco.odb): $(FLOW_DIR)/eco.odb
 
+# SPARE CELLS
+# Clusters of tied-off spare gates and flops after the scan chains, FIRM from here on. Each later
+# stage compares them with the list in spares.tsv.
+$(FLOW_DIR)/spares.odb: $(call hashed,$(FLOW_DIR)/place.odb flow/spares.tcl flow/spare_plan.txt \
+		flow/spare_check.tcl flow/back_setup.tcl)
+	$(OPENROAD) flow/spares.tcl > $(FLOW_DIR)/spares.log 2>&1 || (tail -20 $(FLOW_DIR)/spares.log; exit 1)
+	scripts/check_cells $@ --allow $(SRAM)
+
+$(FLOW_DIR)/spares.tsv: $(FLOW_DIR)/spares.odb
+	@test -f $@
+
 # CLOCK TREE
-$(FLOW_DIR)/cts.odb: $(call hashed,$(FLOW_DIR)/place.odb flow/cts.tcl flow/scan.tcl $(BACK_SETUP))
+$(FLOW_DIR)/cts.odb: $(call hashed,$(FLOW_DIR)/spares.odb flow/cts.tcl flow/scan.tcl flow/spare_check.tcl $(BACK_SETUP))
 	$(OPENROAD) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || (tail -20 $(FLOW_DIR)/cts.log; exit 1)
 	scripts/check_cells $@ --allow $(SRAM)
 
 # ROUTING
-$(FLOW_DIR)/route.odb: $(call hashed,$(FLOW_DIR)/cts.odb flow/route.tcl $(BACK_SETUP))
+$(FLOW_DIR)/route.odb: $(call hashed,$(FLOW_DIR)/cts.odb flow/route.tcl flow/spare_check.tcl $(BACK_SETUP))
 	$(OPENROAD) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || (tail -20 $(FLOW_DIR)/route.log; exit 1)
 
 # ECO
@@ -45,7 +59,7 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route_slow.spef $(FLOW_DIR)/route_fast.spef \
 	scripts/check_cells $@ --allow $(SRAM)
 
 # FILL, GDS AND PICTURE
-$(FLOW_DIR)/final.gds: $(call hashed,$(FLOW_DIR)/eco.odb flow/finish.tcl flow/stream.py flow/picture.py)
+$(FLOW_DIR)/final.gds: $(call hashed,$(FLOW_DIR)/eco.odb flow/finish.tcl flow/spare_check.tcl flow/stream.py flow/picture.py)
 	$(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 || (tail -20 $(FLOW_DIR)/finish.log; exit 1)
 	scripts/check_cells $(FLOW_DIR)/final.v --allow $(SRAM)
 
@@ -56,7 +70,8 @@ $(FLOW_DIR)/final.gds: $(call hashed,$(FLOW_DIR)/eco.odb flow/finish.tcl flow/st
 MODES := func shift
 CORNER_VIEWS := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef $(VIEWS_DIR)/$(TOP)_$(corner).lib)
 MODE_VIEWS := $(foreach mode,$(MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
-LAYOUT_VIEWS := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_power.v
+LAYOUT_VIEWS := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_power.v \
+	$(VIEWS_DIR)/$(TOP)_spares.tsv
 CELL_VIEWS := $(VIEWS_DIR)/cells/cell_list.py $(VIEWS_DIR)/cells/approved.txt $(VIEWS_DIR)/cells/excluded.tsv
 
 views: $(CORNER_VIEWS) $(MODE_VIEWS) $(LAYOUT_VIEWS) $(CELL_VIEWS) scripts/check_views
@@ -83,6 +98,11 @@ $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_power.v: $(VIE
 $(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# The spare list is written only when the routed spares match the plan.
+$(VIEWS_DIR)/$(TOP)_spares.tsv: $(FLOW_DIR)/final.gds scripts/check_spares flow/spare_plan.txt
+	@mkdir -p $(VIEWS_DIR)
+	scripts/check_spares $(FLOW_DIR)/final.def --out $@ || (rm -f $@; exit 1)
 
 $(VIEWS_DIR)/cells/cell_list.py: scripts/cell_list.py
 	@mkdir -p $(@D)
@@ -111,3 +131,5 @@ check-clock-tree: $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 
 check-tm2: $(FLOW_DIR)/final.gds
 	scripts/check_tm2 $(FLOW_DIR)/final.gds
+
+check-spares: $(VIEWS_DIR)/$(TOP)_spares.tsv

@@ -1,6 +1,6 @@
 source flow/back_setup.tcl
 
-read_db $flow_dir/place.odb
+read_db $flow_dir/spares.odb
 read_corners {slow fast}
 source $cells_dir/dont_use.tcl
 read_sdc $sdc_file
@@ -224,4 +224,9 @@ check_placement
 
 estimate_parasitics -placement
 report_stage
+
+# SPARE CELLS
+source flow/spare_check.tcl
+check_spare_cells $flow_dir/spares.tsv
+
 write_db $flow_dir/cts.odb

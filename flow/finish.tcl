@@ -8,6 +8,10 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
+# SPARE CELLS
+source flow/spare_check.tcl
+check_spare_cells $flow_dir/spares.tsv
+
 # FINAL DATABASE
 # Written before any extraction, which would drop the router's patches.
 write_db $flow_dir/final.odb

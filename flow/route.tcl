@@ -59,4 +59,8 @@ if {$antenna_nets > 0} {
   check_antennas -report_file $flow_dir/route_antenna.rpt
 }
 
+# SPARE CELLS
+source flow/spare_check.tcl
+check_spare_cells $flow_dir/spares.tsv
+
 write_db $flow_dir/route.odb

@@ -119,12 +119,13 @@ proc settle_tail {chain pattern} {
 }
 
 # STITCHED ALREADY
-# A scan flop whose enable is open or tied waits for stitching here.
+# A scan flop whose enable is open or tied waits for stitching here. Spare flops stay off the
+# chains with every input tied.
 set scan_enable [port_net $block scan_en]
 set waiting 0
 set stitched 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $scan_masters} continue
+  if {[[$inst getMaster] getName] ni $scan_masters || [string match spare_* [$inst getName]]} continue
   set net [[$inst findITerm SCE] getNet]
   set tied [expr {$net eq "NULL"}]
   if {!$tied} {
@@ -145,7 +146,7 @@ if {$stitched} {
   set domain_flops [dict create clk {} reg_clk {}]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match sg13g2_*df* $master]} continue
+    if {![string match sg13g2_*df* $master] || [string match spare_* [$inst getName]]} continue
     if {$master ni $scan_masters} {
       error "scan: [$inst getName] is a $master, not a scan flop"
     }
