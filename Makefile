@@ -120,7 +120,7 @@ ci:
 
 # SIGN-OFF
 # Every stage to GDS, the hand-off views, the whole sign-off run and the project's own checks.
-own-checks: check-cells-back check-scan check-reset-x check-clock-tree check-tm2 check-equiv check-fifo
+own-checks: check-cells-back check-scan check-reset-x check-clock-tree check-tm2 check-equiv check-fifo check-spares
 
 # EQUIVALENCE WITH THE FROZEN RTL
 # The register file and the pixel input were rewritten after the freeze without a change of

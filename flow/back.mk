@@ -102,7 +102,7 @@ $(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 # The spare list is written only when the routed spares match the plan.
 $(VIEWS_DIR)/$(TOP)_spares.tsv: $(FLOW_DIR)/final.gds scripts/check_spares flow/spare_plan.txt
 	@mkdir -p $(VIEWS_DIR)
-	scripts/check_spares $(FLOW_DIR)/final.def --out $@ || (rm -f $@; exit 1)
+	scripts/check_spares $(FLOW_DIR)/final.def --out $@
 
 $(VIEWS_DIR)/cells/cell_list.py: scripts/cell_list.py
 	@mkdir -p $(@D)
