@@ -61,6 +61,9 @@ Views
      - the script that derives the approved cell list from the kit's slow Liberty, the list, and
        each excluded cell with its rule
      - 
+   * - ``renderer_spares.tsv``
+     - every spare cell with its cluster, place and orientation (section Spare cells)
+     - 
    * - ``check_views.log``
      - the views check (section Checks on the views)
      - all three
@@ -270,6 +273,41 @@ between the clocks.
 The SRAMs' built-in self test is held off. Each macro's BIST inputs are tied inactive inside the
 block, no BIST port reaches the boundary, and the memories are not tested through it. The chip has
 nothing to connect for it.
+
+Spare cells
+-----------
+
+From release 1.2 the block carries 1,080 spare cells in 60 clusters, so that a logic change can be
+made in the metal layers alone. The view ``renderer_spares.tsv`` lists every spare with its name,
+cell, cluster, lower left corner in um from the block's origin and orientation, as DEF gives them.
+It is written by ``make views`` only when the routed spares match the plan (counts per cluster and
+a reach of 150 um from every standard cell to a cluster of each type, section Spare cells of the
+Renderer plan).
+
+Each cluster holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, one each of
+``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux2_2``,
+``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_sdfrbpq_2``, and four ``sg13g2_tielo``. All of them
+are on the approved list. Hold is repaired with the buffers, since no delay cell is approved.
+
+A chip-level ECO uses a spare as follows:
+
+- It picks the nearest cluster that holds the type and a spare whose name is not yet on its list
+  of used spares. A spare is named ``spare_<cluster>_<type>_<index>`` and its tie cells
+  ``spare_<cluster>_tielo_<k>``. Every instance whose name starts with ``spare_`` must be kept by
+  the chip's flow, even with its output open.
+- It disconnects the inputs that it needs from their tie net ``spare_<cluster>_tie_<k>`` and
+  connects them and the output to the new nets. Inputs that the change does not use stay on the
+  tie. A tie cell whose loads are all taken may stay in place with its output open.
+- For the flop it breaks all five ties. CLK goes to the clock net of a register in the same domain
+  near the cluster, RESET_B to that register's reset net, and D to the new logic. SCE and SCD stay
+  tied low unless the chip's scan patterns are generated again, because a new register in a chain
+  changes its length.
+- The spares are placed and fixed, so the change touches only wires and vias, on Metal1 to Metal5
+  like the rest of the block. The block's abstract and timing model must be written again from the
+  changed layout.
+
+The block's own checks compare every spare that is not on the list of used spares with the list
+of the spares stage: same cell, place and orientation, inputs on their ties and outputs open.
 
 Timing model
 ------------

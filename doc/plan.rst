@@ -423,6 +423,133 @@ Cells spread evenly over the core: at the first placement the west, middle and e
 the core hold 51.2%, 51.1% and 52.0% of their row area (check_floorplan, rows arrangement in
 runs/floorplan-arrangements.rst), within the 10 points that design review R9 asks.
 
+Spare cells
+-----------
+
+From release 1.2 the base layers carry spare cells, so that a late logic change can be made in the
+metal layers alone. They are added after placement, once the scan chains are stitched, and before
+the clock tree (flow/spares.tcl). The block holds 60 clusters, and each cluster holds the same 18
+cells. The counts stand in flow/spare_plan.txt, which the stage and scripts/check_spares both
+read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a cluster
+     - In the block
+     - Reason
+   * - ``sg13g2_inv_2``
+     - 2
+     - 120
+     - polarity of a new or changed condition, the most frequent single-gate change
+   * - ``sg13g2_nand2_2``
+     - 2
+     - 120
+     - two-input conditions, and AND with an inverter
+   * - ``sg13g2_nor2_2``
+     - 2
+     - 120
+     - the same for OR
+   * - ``sg13g2_a21oi_2``
+     - 1
+     - 60
+     - a new term in an enable or a load condition in one stage
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 60
+     - a qualifier on an OR condition (the only o21ai on the approved list)
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 60
+     - compare, parity, conditional inversion
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - 60
+     - equality compare
+   * - ``sg13g2_mux2_2``
+     - 1
+     - 60
+     - a choice between the old and a new value at a register input
+   * - ``sg13g2_buf_2``
+     - 1
+     - 60
+     - hold repair and slew; no delay cell is on the approved list, so hold uses buffers
+   * - ``sg13g2_buf_4``
+     - 1
+     - 60
+     - drive for a longer new wire or a net with more loads
+   * - ``sg13g2_sdfrbpq_2``
+     - 1
+     - 60
+     - a new register bit or a retimed stage, with reset like every register of the design
+   * - ``sg13g2_tielo``
+     - 4
+     - 240
+     - the ties of the cluster's 30 inputs, at most 8 pins each
+
+The 1,080 spare cells cover 14,914 um2 (248.6 um2 a cluster), which is 1.88% of the 795,222 um2 of
+logic cells in the netlist at the floorplan. The starting utilization stays 56.35%, as in release
+1.1, because the spares are not logic and the floorplan check counts the floorplan database. With
+the spares the core is 57.00% full. The die stays 1872.48 x 1258.74 um (2,356,965 um2), inside
+the locked range of 2,356,900 to 2,357,000 um2.
+
+Placement
+~~~~~~~~~
+
+The clusters stand on a regular grid over the standard-cell area, with more of them where late
+changes are most likely:
+
+- The grid has 7 columns across the core, 264.6 um apart, and 6 rows from the pin rows of the
+  south lattice row to those of the north row, 176.6 um apart. Every other row is shifted by half
+  a column, so neighbouring clusters form triangles and no point of a triangle is more than about
+  138 um from its nearest corner. A grid point that falls on a macro or a keep-out moves to the
+  nearest free spot within 120 um, or is dropped. This gives clusters c01 to c45.
+- The centre of a grid triangle gets a cluster of its own when the register file
+  (``u_registers``), the regenerator (``u_regenerator``) or the power estimator
+  (``u_power_estimator``) holds at least 60% of the cells within 100 um of it. This adds 5
+  clusters at the register file, 4 at the regenerator and 4 at the power estimator (c46 to c58).
+- A cell that is still more than 145 um from a cluster gets one at the free spot nearest to it.
+  This adds one cluster in each port gap, between the lattice macros and short of the port
+  buffers (c59 in the north gap, c60 in the south gap).
+
+No cluster stands within a macro's halo (20 um), in front of a macro's pins (the halo and ten
+rows, 57.8 um, where the pin cells stand), in the glyph channel, or in a port cone, which is the
+box of an edge's port buffers grown by 20 um. The instances are found by name and by their
+connections.
+
+Every standard cell lies within 150 um of a cluster, measured from the cell's centre to the
+centre of the cluster's cells, and every cluster holds every type. The farthest cell is 141.5 um
+away. The exception is the glyph channel, whose rows are all pin rows of G0 and G1. Its 748 cells
+are up to 221.9 um from a cluster, at the channel's west end.
+
+Each spare goes into the free sites nearest its cluster's centre, so no placed cell moves
+(legalization moved none). A cluster's cells span at most 46.6 um and ten rows, with medians of
+29.3 um and seven rows. The spares are then FIRM, which the legalizer of every later stage
+treats as fixed. In a trial on the spares database, a design cell put on top of a spare flop was
+moved off it by the legalizer, and no spare moved.
+
+Ties, flops and names
+~~~~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied low through a net ``spare_<cluster>_tie_<k>``, driven by the tie cell
+``spare_<cluster>_tielo_<k>`` of the same cluster, with at most 8 pins on a tie. Outputs are left
+open. The flop's CLK, D, SCD, SCE and RESET_B are all tied low, so the flop is held in reset with
+Q at 0 and never clocks. It stays off the scan chains. flow/scan.tcl, scripts/check_scan and
+scripts/check_floorplan skip every instance named ``spare_`` and nothing else.
+
+A spare is named ``spare_<cluster>_<type>_<index>``, for example ``spare_c07_nand2_2_1``, where
+the cluster runs from ``c01`` to ``c60`` and the type is the cell name without ``sg13g2_``. Gates
+and ties are dont_touch. The flop is not, because the tree builder stops on a dont_touch register
+(ODB-0370).
+
+The spares stage writes the list of its spares (name, cell, position, orientation), and the clock
+tree, routing and finishing stages compare every spare with it before they write their database.
+scripts/check_spares reads the routed layout, checks the counts above and the 150 um reach, and
+writes the hand-off list ``renderer_spares.tsv``.
+
+The figures of this section are from the spares stage on the placed database of commit caafba1.
+
 RTL freeze
 ----------
 

@@ -34,9 +34,6 @@ $(FLOW_DIR)/spares.odb: $(call hashed,$(FLOW_DIR)/place.odb flow/spares.tcl flow
 	$(OPENROAD) flow/spares.tcl > $(FLOW_DIR)/spares.log 2>&1 || (tail -20 $(FLOW_DIR)/spares.log; exit 1)
 	scripts/check_cells $@ --allow $(SRAM)
 
-$(FLOW_DIR)/spares.tsv: $(FLOW_DIR)/spares.odb
-	@test -f $@
-
 # CLOCK TREE
 $(FLOW_DIR)/cts.odb: $(call hashed,$(FLOW_DIR)/spares.odb flow/cts.tcl flow/scan.tcl flow/spare_check.tcl $(BACK_SETUP))
 	$(OPENROAD) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || (tail -20 $(FLOW_DIR)/cts.log; exit 1)

@@ -355,6 +355,7 @@ foreach cluster $clusters {
   lassign $cluster cx cy
   incr index
   set id [format c%02d $index]
+  puts [format "spares: %s at (%.1f, %.1f) um, %s" $id [microns $cx] [microns $cy] [lindex $cluster_kind [expr {$index - 1}]]]
   set inputs {}
   set members {}
   foreach entry $order {
