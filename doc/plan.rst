@@ -549,6 +549,10 @@ scripts/check_spares reads the routed layout, checks the counts above and the 15
 writes the hand-off list ``renderer_spares.tsv``.
 
 The figures of this section are from the spares stage on the placed database of commit caafba1.
+The clock tree and routing stages of the same run (four threads) kept every spare as listed. On
+the routed layout, with its tree and hold buffers (54,703 cells), the farthest cell is still
+141.5 um from a cluster and the glyph channel's 975 cells are up to 221.8 um away. Global
+routing ended without overflow and detailed routing with no violations.
 
 RTL freeze
 ----------

@@ -179,6 +179,8 @@ foreach inst [$block getInsts] {
   lappend cell_names [$inst getName]
 }
 
+# A cluster within 70 um of another adds little reach, so it is not added. Each cell keeps its
+# distance to the nearest cluster so far.
 set clusters {}
 set cluster_kind {}
 set cell_distance [lrepeat [llength $cell_x] 1e12]
