@@ -34,14 +34,35 @@ $(FLOW_DIR)/route.odb: $(call hashed,$(FLOW_DIR)/cts.odb flow/route.tcl $(BACK_S
 
 # ECO
 # Slew, capacitance, fanout, setup and hold left after routing are repaired on the routed
-# database, timed on its own extraction (one session a corner), and routed again where touched.
+# database in rounds. Each round times the database before it on that database's own extraction,
+# one session a corner, repairs, routes again where touched and writes eco_N.odb. A round that
+# finds its start on target writes nothing and its start becomes eco.odb. The round after the
+# last fails with the shortfall, and make then prints every round's figures.
+ECO_ROUNDS := 3
+export ECO_ROUNDS
+
 $(FLOW_DIR)/route_%.spef: $(call hashed,$(FLOW_DIR)/route.odb flow/extract.tcl $(BACK_SETUP))
 	CORNER=$* $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/extract_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/extract_$*.log; exit 1)
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route_slow.spef $(FLOW_DIR)/route_fast.spef \
-		$(call hashed,$(FLOW_DIR)/route.odb flow/eco.tcl $(BACK_SETUP))
+		$(call hashed,$(FLOW_DIR)/route.odb flow/eco.tcl flow/extract.tcl $(BACK_SETUP))
 	@mkdir -p $(ECO_DIR)
-	$(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || (tail -20 $(FLOW_DIR)/eco.log; exit 1)
+	rm -f $@ $(FLOW_DIR)/eco_[0-9]*
+	round=1; while true; do \
+		log=$(FLOW_DIR)/eco_$$round.log; \
+		ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl > $$log 2>&1 \
+			|| { tail -30 $$log; grep -h "^eco:" $(FLOW_DIR)/eco_[0-9]*.log; exit 1; }; \
+		grep -q "^eco: .* meets both targets" $$log && break; \
+		test -f $(FLOW_DIR)/eco_$$round.odb || { tail -30 $$log; exit 1; }; \
+		STAGE=eco_$$round CORNER=slow $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/extract_eco_$${round}_slow.log 2>&1 & \
+		slow=$$!; \
+		STAGE=eco_$$round CORNER=fast $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/extract_eco_$${round}_fast.log 2>&1; \
+		fast=$$?; \
+		wait $$slow && test $$fast -eq 0 || { tail -20 $(FLOW_DIR)/extract_eco_$${round}_*.log; exit 1; }; \
+		round=$$((round + 1)); \
+	done; \
+	grep -h "^eco:" $(FLOW_DIR)/eco_[0-9]*.log; \
+	cp $(FLOW_DIR)/eco_$$((round - 1)).odb $@
 	scripts/check_cells $@ --allow $(SRAM)
 
 # FILL, GDS AND PICTURE

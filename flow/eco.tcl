@@ -3,7 +3,13 @@ source flow/back_setup.tcl
 set eco_dir [setting ECO_DIR $flow_dir/eco]
 file mkdir $eco_dir
 
-read_db $flow_dir/route.odb
+# ROUND
+# Round 1 starts from the routed database and each later round from the one before it, each with
+# that database's own extraction.
+set round [setting ECO_ROUND 1]
+set rounds [setting ECO_ROUNDS 3]
+set start [expr {$round == 1 ? "route" : "eco_[expr {$round - 1}]"}]
+read_db $flow_dir/$start.odb
 read_corners {slow fast}
 source $cells_dir/dont_use.tcl
 read_flow_constraints
@@ -51,35 +57,111 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # PARASITICS
-# The routed database's own extraction, one session a corner (flow/extract.tcl). Extraction is
+# The start database's own extraction, one session a corner (flow/extract.tcl). Extraction is
 # never run in this session, because it would drop the router's patches from the database. Nets
 # that the repair changes fall back to the placement estimate, which is read first.
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/route_$corner.spef
+  read_spef -corner $corner $flow_dir/${start}_$corner.spef
 }
 report_stage
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 proc report_own_timing {label} {
-  puts [format "eco: %s, setup at slow %.3f ns, hold at fast %.3f ns" $label \
+  puts [format "eco: round %d, %s, setup at slow %+.3f ns, hold at fast %+.3f ns" $::round $label \
     [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
 }
-report_own_timing "before repair"
+report_own_timing "$start.odb on its own extraction"
+
+# TARGETS
+# Timed on its own extraction, a database passes at +0.1 ns of setup at slow and +0.03 ns of hold
+# at fast, on top of the SDC's uncertainty and derates. The repair aims 0.02 ns above both, so
+# that the touched nets, which it times on estimates, can lose that much in routing.
+set setup_target 0.1
+set hold_target 0.03
+set setup_slack [sta::worst_slack -corner slow -max]
+set hold_slack [sta::worst_slack -corner fast -min]
+if {$round > 1 && $setup_slack >= $setup_target && $hold_slack >= $hold_target} {
+  puts "eco: $start.odb meets both targets and becomes eco.odb"
+  exit
+}
+
+# SHORTFALL
+# After the last round the stage fails, naming the worst path and its longest stage.
+proc report_shortfall {label corner path_delay slack target} {
+  report_checks -path_delay $path_delay -corner $corner -fields {slew cap fanout} -digits 3
+  set path [lindex [find_timing_paths -path_delay $path_delay -corner $corner -sort_by_slack] 0]
+  set longest 0
+  set longest_pin ""
+  set previous ""
+  foreach point [get_property $path points] {
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && $arrival - $previous > $longest} {
+      set longest [expr {$arrival - $previous}]
+      set longest_pin [get_property $point pin]
+    }
+    set previous $arrival
+  }
+  set stage "none"
+  if {$longest_pin ne ""} {
+    set stage [get_full_name $longest_pin]
+    set instance [get_cells -quiet -of_objects $longest_pin]
+    if {$instance ne ""} { append stage " ([get_property $instance ref_name])" }
+  }
+  puts [format "eco: %s at %s %+.3f ns, %.3f ns short of %+.3f ns, from %s to %s, longest stage %.3f ns to %s" \
+    $label $corner $slack [expr {$target - $slack}] $target \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+    $longest $stage]
+}
+if {$round > $rounds} {
+  if {$setup_slack < $setup_target} { report_shortfall setup slow max $setup_slack $setup_target }
+  if {$hold_slack < $hold_target} { report_shortfall hold fast min $hold_slack $hold_target }
+  error "eco: $start.odb misses its target after $rounds rounds"
+}
+
+# SPARE CELLS
+# Spare gates and tie cells come dont_touch. Spare flops do not, since a dont_touch flop stops the
+# tree builder, so this session holds them, and every net that joins spare cells only, and locks
+# every spare against legalization and diode placement. All of it is released before writing.
+set spares {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  lappend spares [list $inst [$inst isDoNotTouch] [$inst getPlacementStatus]]
+  $inst setDoNotTouch 1
+  $inst setPlacementStatus LOCKED
+}
+set spare_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+  set iterms [$net getITerms]
+  if {![llength $iterms]} continue
+  set spare_only 1
+  foreach iterm $iterms {
+    if {![string match spare_* [[$iterm getInst] getName]]} { set spare_only 0; break }
+  }
+  if {!$spare_only} continue
+  $net setDoNotTouch 1
+  lappend spare_nets $net
+}
+puts "eco: [llength $spares] spare cells and [llength $spare_nets] nets of spares only held"
 
 # REPAIR
 # Slew, capacitance and fanout first, then setup with every move the resizer has, then the
 # electrical limits again for the buffers that setup repair added, then hold. Slew and
-# capacitance keep a 20% margin. Setup is repaired to +0.1 ns. The nets that the repair touches
-# are timed on placement estimates, and the SRAM pin buffers come after it, so on the release 1.0
-# layout this stage read +0.001 ns at slow where sign-off then read -0.074 ns.
+# capacitance keep a 20% margin. Hold repair keeps the setup margin, or it spends setup slack
+# down to zero.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -setup -setup_margin 0.12 -repair_tns 100
+
+# repair_timing switches the changed nets to global-route estimates. On a database that an earlier
+# round routed, repair_design then finds no tree in the guides that the detailed router saved
+# (RSZ-0074, run 18), so it goes back to placement estimates here.
+est::set_parasitics_src placement
 repair_design -slew_margin 20 -cap_margin 20
 
-repair_timing -hold -hold_margin 0.05
-report_own_timing "after repair"
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.12
+report_own_timing "after repair, touched nets on estimates"
 
 # CLOCK PINS
 # This step and the next come after the last repair, which cannot time a netlist changed under
@@ -95,10 +177,10 @@ foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
 }
 foreach iterm $slow_clock_pins {
   set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
   set net [$iterm getNet]
-  set buffer [odb::dbInst_create $block $clock_buffer "register_clock_buffer_$clock_buffers"]
-  set branch [odb::dbNet_create $block "register_clock_$clock_buffers"]
+  set buffer [odb::dbInst_create $block $clock_buffer "register_clock_buffer_${round}_$clock_buffers"]
+  set branch [odb::dbNet_create $block "register_clock_${round}_$clock_buffers"]
   $branch setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $branch
@@ -129,8 +211,8 @@ foreach macro [$block getInsts] {
       if {[$other isOutputSignal]} { set driver [$other getInst] }
     }
     if {$driver eq "" || [regexp {^sg13g2_(buf|tie)} [[$driver getMaster] getName]]} continue
-    set buffer [odb::dbInst_create $block $pin_buffer "sram_pin_buffer_$pin_buffers"]
-    set branch [odb::dbNet_create $block "sram_pin_$pin_buffers"]
+    set buffer [odb::dbInst_create $block $pin_buffer "sram_pin_buffer_${round}_$pin_buffers"]
+    set branch [odb::dbNet_create $block "sram_pin_${round}_$pin_buffers"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $branch
     $iterm disconnect
@@ -161,12 +243,15 @@ dict for {name status} $statuses {
 # TOUCHED NETS
 # The incremental global route plans only the nets whose connections it saw change, and the
 # detailed router routes only what it planned. A net whose cell moved or whose wire is removed
-# here has one pin taken off and put back, so that it is planned again as well.
+# here has one pin taken off and put back, so that it is planned again as well. That pin is never
+# on a dont_touch cell, whose connections can't change.
 proc touch_net {net} {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm eq ""} return
-  $iterm disconnect
-  $iterm connect $net
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isDoNotTouch]} continue
+    $iterm disconnect
+    $iterm connect $net
+    return
+  }
 }
 
 set rerouted 0
@@ -200,8 +285,8 @@ proc marked_nets {report} {
 
 global_route -end_incremental
 set previous {}
-for {set round 0} {$round < 3} {incr round} {
-  set drc_report $eco_dir/eco_drc_$round.rpt
+for {set pass 0} {$pass < 3} {incr pass} {
+  set drc_report $eco_dir/eco_${round}_drc_$pass.rpt
   detailed_route -output_drc $drc_report -droute_end_iter 20 -save_guide_updates
   set nets [lsort [marked_nets $drc_report]]
   if {![llength $nets]} break
@@ -209,7 +294,7 @@ for {set round 0} {$round < 3} {incr round} {
     error "eco: the router left markers on the same [llength $nets] nets twice, see $drc_report"
   }
   set previous $nets
-  puts "eco: round $round left markers on [llength $nets] nets, routing them again"
+  puts "eco: routing pass $pass left markers on [llength $nets] nets, routing them again"
   foreach name $nets {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial]} continue
@@ -217,20 +302,33 @@ for {set round 0} {$round < 3} {incr round} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
 }
+proc check_markers {report} {
+  set markers [llength [marked_nets $report]]
+  if {$markers} {
+    error "eco: $markers nets keep router markers, see $report"
+  }
+}
+check_markers $drc_report
 
 # ANTENNAS
-# Diode insertion takes the wires off the nets that it repairs, so a routing pass always follows.
-if {[check_antennas] > 0} {
+# Diode insertion takes the wires off the nets that it repairs, so a routing pass always follows,
+# and that pass can leave another net over the ratio (run 18), so the check runs after every pass.
+# The stage fails if the check is not clean after three rounds of diodes.
+set antenna_rounds 3
+set antenna_round 0
+while {[set antenna_nets [check_antennas]] > 0} {
+  if {$antenna_round == $antenna_rounds} {
+    error "eco: $antenna_nets nets over the antenna ratio after $antenna_rounds rounds of diodes"
+  }
+  incr antenna_round
+  puts "eco: antenna round $antenna_round for $antenna_nets nets over the ratio"
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
   global_connect
-  set drc_report $eco_dir/eco_drc_antenna.rpt
+  set drc_report $eco_dir/eco_${round}_drc_antenna_$antenna_round.rpt
   detailed_route -output_drc $drc_report -droute_end_iter 20 -save_guide_updates
+  check_markers $drc_report
 }
-set markers [llength [marked_nets $drc_report]]
-puts "eco: nets with router markers after the last round: $markers"
-if {$markers} {
-  error "eco: $markers nets keep router markers, see $drc_report"
-}
+puts "eco: antenna check clean after $antenna_round rounds of diodes"
 
 # A net with two pins or more and no wire was left open by the router.
 set open {}
@@ -247,4 +345,15 @@ check_placement
 report_own_timing "after routing, touched nets on estimates"
 report_stage
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-write_db $flow_dir/eco.odb
+
+# SPARE CELLS
+foreach net $spare_nets {
+  $net setDoNotTouch 0
+}
+foreach spare $spares {
+  lassign $spare inst dont_touch status
+  $inst setDoNotTouch $dont_touch
+  $inst setPlacementStatus $status
+}
+
+write_db $flow_dir/eco_$round.odb

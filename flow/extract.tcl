@@ -1,7 +1,8 @@
 source flow/back_setup.tcl
 
-# One corner a session, from the routed database, for the ECO stage's timing.
+# One corner a session, for the ECO stage's timing, from the routed database or an ECO round's.
+set stage [setting STAGE route]
 set corner [setting CORNER slow]
-read_db $flow_dir/route.odb
+read_db $flow_dir/$stage.odb
 read_corners [list $corner]
-write_corner_spef $corner $flow_dir/route_$corner.spef
+write_corner_spef $corner $flow_dir/${stage}_$corner.spef
