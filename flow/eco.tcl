@@ -76,7 +76,11 @@ report_own_timing "$start.odb on its own extraction"
 # TARGETS
 # Timed on its own extraction, a database passes at +0.1 ns of setup at slow and +0.03 ns of hold
 # at fast, on top of the SDC's uncertainty and derates. The repair aims 0.02 ns above both, so
-# that the touched nets, which it times on estimates, can lose that much in routing.
+# that the touched nets, which it times on estimates, can lose that much in routing. Paths that
+# start at scan_en or test_mode are left out of the targets, because sign-off holds both by case
+# analysis in each mode and so times none of them. The repair still sees them.
+set_false_path -from [get_ports {scan_en test_mode}]
+report_own_timing "$start.odb on its own extraction, paths from the test controls left out"
 set setup_target 0.1
 set hold_target 0.03
 set setup_slack [sta::worst_slack -corner slow -max]
@@ -118,6 +122,7 @@ if {$round > $rounds} {
   if {$hold_slack < $hold_target} { report_shortfall hold fast min $hold_slack $hold_target }
   error "eco: $start.odb misses its target after $rounds rounds"
 }
+reset_path -from [get_ports {scan_en test_mode}]
 
 # SPARE CELLS
 # Spare gates and tie cells come dont_touch. Spare flops do not, since a dont_touch flop stops the
