@@ -122,7 +122,7 @@ if {$round > $rounds} {
   if {$hold_slack < $hold_target} { report_shortfall hold fast min $hold_slack $hold_target }
   error "eco: $start.odb misses its target after $rounds rounds"
 }
-reset_path -from [get_ports {scan_en test_mode}]
+unset_path_exceptions -from [get_ports {scan_en test_mode}]
 
 # SPARE CELLS
 # Spare gates and tie cells come dont_touch. Spare flops do not, since a dont_touch flop stops the
