@@ -91,4 +91,94 @@ In run 18 the repair stopped at +0.011 ns (RSZ-0062) on a compositor path whose 
 first round's own extraction was tried on run 18's ECO database: it read -0.064 ns before its
 repair, as sign-off did, and repaired to +0.105 ns with one resize and two pin swaps, but its
 second ``repair_design`` stopped with RSZ-0074 (no tree from the global routes of a net that the
-first round had routed), so the flow has one round.
+first round had routed), so the flow kept one round until run 20.
+
+Rounds on the ECO's own extraction
+----------------------------------
+
+From run 20 on, the stage repairs in rounds. Round N reads the database before it (route.odb,
+then eco_N-1.odb) with that database's own slow and fast extraction, which flow/extract.tcl
+writes in one session a corner. It times that database, repairs, routes the touched nets, repairs
+antennas and writes eco_N.odb, and make then extracts it. A round that finds its start database
+on target writes nothing, and that database becomes eco.odb. The targets, on the database's own
+extraction, are:
+
+- setup at slow at least +0.1 ns;
+- hold at fast at least +0.03 ns, which covers the hold gaps of 0.009 ns and less above.
+
+Both sit on top of the SDC's uncertainty and 5% derates, as in sign-off. The repair aims at
++0.12 ns of setup and +0.05 ns of hold, so that the touched nets, which it times on placement
+estimates, can lose 0.02 ns in routing without another round. Hold repair is given the setup
+margin too, so that it does not spend setup slack below it. Paths that start at ``scan_en`` or
+``test_mode`` are left out of the targets but not out of the repair, because both modes hold
+those ports by case analysis. After three rounds the stage fails. It prints the shortfall, the worst path and the longest stage on it,
+and make prints the ``eco:`` lines of every round.
+
+Antenna repair repeats diode insertion and a routing pass until check_antennas is clean, and the
+stage fails after three rounds of diodes. Run 18's miss came from a single round.
+
+Before the second ``repair_design`` of each round the changed nets go back to placement
+estimates (``est::set_parasitics_src placement``), because ``repair_timing`` switches them to
+global-route estimates and run 18's second round then stopped in ``repair_design`` with
+RSZ-0074. Run 20's second round found no slew to repair there, with the line and in a trial
+without it, so whether the line prevents RSZ-0074 was not seen.
+
+Run 20 ran the stage at 4 threads on the base build's routed database of commit caafba1. Its two
+rounds ran with the first version of the check, which counted the paths from the test controls,
+and a third round was stopped. The check as committed was then run on each round's result, and
+sign-off's ``slack`` on each result after fill (``make finish``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run 20
+     - Round 1
+     - Round 2
+   * - start, own extraction, setup at slow (all paths)
+     - -0.132 ns (route.odb)
+     - +0.012 ns (eco_1.odb)
+   * - start, own extraction, setup at slow (test-control paths left out)
+     - -0.132 ns
+     - +0.120 ns, target met
+   * - start, own extraction, hold at fast
+     - +0.020 ns
+     - +0.053 ns
+   * - after repair, touched nets on estimates
+     - +0.128 ns, +0.062 ns
+     - +0.125 ns, +0.053 ns
+   * - cells added, nets routed again
+     - 121 (89 SRAM pin buffers), 269
+     - 6, 18
+   * - antenna rounds
+     - 1 (6 nets, then clean)
+     - 1 (2 nets, then clean)
+   * - time, repair session, then extraction
+     - 33 min, 20 s
+     - 30 min, 20 s
+   * - result, own extraction, test-control paths left out
+     - +0.120 ns, +0.053 ns
+     - +0.116 ns, +0.053 ns
+   * - sign-off, ``--only slack``, setup at slow and hold at fast (func)
+     - +0.120 ns, +0.053 ns
+     - +0.116 ns, +0.053 ns
+
+With the check as committed, the stage stops after round 1, and eco_1.odb is eco.odb. The check
+session on eco_1.odb took 1.5 minutes. The figure that drove round 2 was +0.012 ns from
+``scan_en`` into the SCE pin of the node datapath's tone clock gate. Without the test-control
+paths the own figures of both rounds' results equal sign-off's at three decimals at both corners,
+against gaps of 0.023 to 0.075 ns when the ECO judged itself after its repair. We keep the
+target at +0.1 ns, because two databases of one placement do not show how the gap spreads from
+build to build. The figures that the ECO prints after routing, with the
+touched nets on estimates, are not judged: round 1 printed -0.126 ns of hold there, and its
+extraction read +0.053 ns. Most of each round's time goes to the two detailed routing passes
+(touched nets, then diodes), about 11 to 17 minutes each at 4 threads, however small the change.
+
+The failure was seen with the committed check: with ``ECO_ROUNDS=0`` the first session timed
+route.odb and stopped with these lines and an error.
+
+.. code-block:: text
+
+   eco: setup at slow -0.132 ns, 0.232 ns short of +0.100 ns, from u_pixel_input/line_length_before[0]_reg/Q to u_regenerator/u_estimate_used_gate.u_gate/GATE, longest stage 0.901 ns to u_pixel_input/_0703_/Y (sg13g2_o21ai_1)
+   eco: hold at fast +0.020 ns, 0.010 ns short of +0.030 ns, from u_regenerator/u_node_datapath.lattice_write_data[4]_reg/Q to u_color_mapper/u_lattice3/u_macro/A_DIN[4], longest stage 0.134 ns to place11162/X (sg13g2_buf_2)
+
+The antenna limit of three rounds was not reached, so that failure was not seen. No spare cells were in this database, so their handling was not exercised.

@@ -180,6 +180,15 @@ the flow's own reports on estimated parasitics. Cell area is standard cells with
      - 0
      - pass (main rules)
      - 1,005,981 um2
+   * - 20, ECO rounds
+     - caafba1 (routed database), ECO in rounds
+     - ECO, sign-off slack only
+     - +0.120 ns
+     - 0
+     - +0.053 ns
+     - 
+     - 0 router markers
+     - 
 
 Run 5's whole sign-off run failed only ``slack`` (setup at the slow corner) and ``electrical``
 (SRAM read-data capacitance and slew); its figures are in runs/signoff.csv. Against run 3,
@@ -201,9 +210,10 @@ Liberty. Run 17 compared six netlists at placement, which skip synth's generic A
 different sets of units, and its row is the netlist that was kept. Runs 18 and 19 are ``make signoff``
 from clean checkouts with empty build folders. Run 18 missed setup by 0.064 ns and failed the
 antenna check on one net, and run 19 is release 1.1 (runs/release-1.1.rst). Run 17's placements
-ran at 4 threads, and runs 18 and 19 at 8.
+ran at 4 threads, and runs 18 and 19 at 8. Run 20 ran the ECO in rounds at 4 threads on a routed
+database of commit caafba1, and sign-off ran only ``slack`` and ``antenna`` on it (both pass).
 
 Records: first-pass.rst (runs 1 and 2), synthesis-slots.rst (slot count), capture-flops.rst
 (run 4), port-cones.rst (RTL changes after run 5), floorplan-arrangements.rst (runs 6 and 7),
-clock-tree.rst (runs 8 to 10 and 13), eco.rst (runs 9, 11, 15, 18 and 19), port-buffers.rst
+clock-tree.rst (runs 8 to 10 and 13), eco.rst (runs 9, 11, 15 and 18 to 20), port-buffers.rst
 (run 12), release.rst (run 15), liberty-revision.rst (runs 16 to 19), release-1.1.rst (run 19).

@@ -83,11 +83,14 @@ scaled by 1.12 and 0.88 for the slow and fast corners, so figures at those corne
 
 Weak points that the checks do not show:
 
-- Setup at slow has 0.072 ns to spare, and the ECO's own timing was 0.023 to 0.075 ns more
-  optimistic than sign-off's in the last three runs. In run 18 the repair stopped at +0.011 ns,
-  short of its target, and sign-off read -0.064 ns (runs/eco.rst).
-- The ECO checks antennas once after inserting diodes. In run 18 the routing pass after the
-  diodes left one net over the ratio; run 19 passed.
+- Setup at slow has 0.072 ns to spare, and release 1.1's ECO judged itself after its repair,
+  0.023 to 0.075 ns more optimistic than sign-off in runs 15, 18 and 19. In run 18 the repair
+  stopped at +0.011 ns, short of its target, and sign-off read -0.064 ns. The ECO now times each
+  round's result on its own extraction and repairs again until +0.1 ns, or fails after three
+  rounds. In run 20 its figure equalled sign-off's, +0.120 ns, after one round (runs/eco.rst).
+- Release 1.1's ECO checked antennas once after inserting diodes, and in run 18 the routing pass
+  after the diodes left one net over the ratio. The ECO now repeats diodes and routing until the
+  check is clean, or fails after three rounds; run 20 needed one.
 - The start-of-frame copy still reaches the shadow clock-gate enables from `in_sof` (design
   review F7).
 - The FIFO comparison is a random simulation, not a proof.
