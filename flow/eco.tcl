@@ -159,9 +159,9 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.12 -repair_tns 100
 
-# repair_timing switches the changed nets to global-route estimates. On a database that an earlier
-# round routed, repair_design then finds no tree in the guides that the detailed router saved
-# (RSZ-0074, run 18), so it goes back to placement estimates here.
+# repair_timing switches the changed nets to global-route estimates, and in run 18's second round
+# repair_design then stopped with RSZ-0074, finding no tree in the global routes of a net that
+# the first round had routed. The changed nets go back to placement estimates here.
 est::set_parasitics_src placement
 repair_design -slew_margin 20 -cap_margin 20
 
