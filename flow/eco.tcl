@@ -360,5 +360,7 @@ foreach spare $spares {
   $inst setDoNotTouch $dont_touch
   $inst setPlacementStatus $status
 }
+source flow/spare_check.tcl
+check_spare_cells $flow_dir/spares.tsv
 
 write_db $flow_dir/eco_$round.odb
