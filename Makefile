@@ -90,6 +90,7 @@ early: $(FLOW_DIR)/place.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/place.odb --out $(FLOW_DIR)/early
 
 include flow/back.mk
+include flow/trial.mk
 
 # CONTINUOUS INTEGRATION
 # Function checks with mutants, the flow through placement with its own checks, and the early
@@ -146,8 +147,12 @@ check-fifo:
 		--out $(BUILD)/fifo/wrong_pointer | tee $(BUILD)/fifo/wrong_pointer.log; \
 		grep -q "check_fifo: FAIL, seed [0-9]*: [0-9]* cycles where the two FIFOs differ" $(BUILD)/fifo/wrong_pointer.log
 
-# The sign-off run goes ahead when an own check fails, and make still fails at the end.
+# The sign-off run goes ahead when an own check fails, and make still fails at the end. The
+# metal-only ECO trial is built on the released layout and judged after the main run, so that it
+# never holds up the main verdict. Its run ends OPEN with exit 0 while every failure stands in
+# signoff/pending, and a FAIL, or a trial that can't be built, fails make at the end.
 signoff: finish views
 	status=0; $(MAKE) -k own-checks || status=1; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	$(MAKE) trial-signoff || status=1; \
 	exit $$status
