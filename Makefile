@@ -154,5 +154,6 @@ check-fifo:
 signoff: finish views
 	status=0; $(MAKE) -k own-checks || status=1; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	$(MAKE) trial || status=1; \
 	$(MAKE) trial-signoff || status=1; \
 	exit $$status

@@ -38,8 +38,13 @@ proc net_state {net} {
   return [lsort $pins]
 }
 set nets_before [dict create]
+set loaded_before [dict create]
 foreach net [$block getNets] {
-  if {![$net isSpecial]} { dict set nets_before [$net getName] [net_state $net] }
+  if {[$net isSpecial]} continue
+  dict set nets_before [$net getName] [net_state $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { dict set loaded_before [$net getName] 1 }
+  }
 }
 
 # REACH
@@ -101,7 +106,8 @@ proc is_free {inst} {
 }
 
 # Spare gates and tie cells are dont_touch, which also bars their pins from being reconnected.
-# The mark is lifted for the change and set again on every spare, used or not, before routing.
+# The mark is lifted for the change and set again on every spare, used or not, and on the gates
+# returned to the spares, before routing.
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 0 }
 }
@@ -134,9 +140,9 @@ proc take_spare {master anchor label reach} {
     }
   }
   if {$best eq "" || $best_distance > $reach} {
-    set where [format "(%.1f, %.1f) um" {*}$anchor]
+    set where [format "(%.1f, %.1f)" {*}$anchor]
     if {$best eq ""} {
-      error "metal_eco: no free $master is left for $label; the change needs a new cell, which a metal-only ECO cannot add"
+      error "metal_eco: no free $master within $reach um of $where for $label; the change needs a new cell, which a metal-only ECO cannot add"
     }
     error [format "metal_eco: the nearest free %s for %s is %s, %.1f um from the centre of its nets at %s, over the reach of %s um; the change needs a new cell, which a metal-only ECO cannot add" \
       $master $label [$best getName] $best_distance $where $reach]
@@ -376,7 +382,7 @@ foreach register $registers_new {
 # never taken.
 set freed {}
 set queue {}
-dict for {name state} $nets_before {
+dict for {name state} $loaded_before {
   set net [$block findNet $name]
   if {$net ne "NULL" && [llength [loads $net]] == 0 && [llength [$net getBTerms]] == 0} { lappend queue $net }
 }
@@ -405,20 +411,14 @@ while {[llength $queue]} {
   puts "metal_eco: [$inst getName] ([$master getName]) has no load left and returns to the spares, inputs tied to [lsort -unique $ties]"
 }
 
-# Nets left with no pin at all are removed.
+# Nets that the change leaves with no pin at all are removed.
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    if {[dict exists $nets_before [$net getName]]} { puts "metal_eco: net [$net getName] left empty, removed" }
-    odb::dbNet_destroy $net
-  }
+  if {[$net isSpecial] || [llength [$net getITerms]] || [llength [$net getBTerms]]} continue
+  set name [$net getName]
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_state $net]} continue
+  puts "metal_eco: net $name left empty, removed"
+  odb::dbNet_destroy $net
 }
-
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && ![string match *sdfrbpq* [[$inst getMaster] getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
-foreach inst $freed { $inst setDoNotTouch 1 }
 
 # CHECKS BEFORE ROUTING
 # Fanout, clock slew and hold of the changed registers on placement estimates. The clock limit is
@@ -469,6 +469,13 @@ foreach net [$block getNets] {
   lappend touched $name
 }
 puts "metal_eco: [llength $touched] nets to route again: $touched"
+
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match *sdfrbpq* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach inst $freed { $inst setDoNotTouch 1 }
 
 # ROUTE
 # The router's settings are the ECO stage's. Fillers stay where they are.

@@ -72,11 +72,11 @@ TRIAL_TIMING := $(foreach layout,base trial,$(foreach corner,slow fast,$(TRIAL_F
 
 $(TRIAL_FLOW)/timing_base_%.txt: $(call hashed,$(FLOW_DIR)/final.odb flow/trial_timing.tcl $(BACK_SETUP))
 	@mkdir -p $(TRIAL_FLOW)
-	LAYOUT=$(FLOW_DIR)/final.odb CORNER=$* REPORT=$@ $(OPENROAD) flow/trial_timing.tcl \
+	LABEL=base LAYOUT=$(FLOW_DIR)/final.odb CORNER=$* REPORT=$@ $(OPENROAD) flow/trial_timing.tcl \
 		> $(TRIAL_FLOW)/timing_base_$*.log 2>&1 || (tail -20 $(TRIAL_FLOW)/timing_base_$*.log; exit 1)
 
 $(TRIAL_FLOW)/timing_trial_%.txt: $(call hashed,$(TRIAL_FLOW)/final.odb flow/trial_timing.tcl $(BACK_SETUP))
-	LAYOUT=$(TRIAL_FLOW)/final.odb CORNER=$* REPORT=$@ $(OPENROAD) flow/trial_timing.tcl \
+	LABEL=trial LAYOUT=$(TRIAL_FLOW)/final.odb CORNER=$* REPORT=$@ $(OPENROAD) flow/trial_timing.tcl \
 		> $(TRIAL_FLOW)/timing_trial_$*.log 2>&1 || (tail -20 $(TRIAL_FLOW)/timing_trial_$*.log; exit 1)
 
 $(TRIAL_FLOW)/timing.txt: $(TRIAL_TIMING)

@@ -5,7 +5,7 @@ source flow/back_setup.tcl
 set corner [setting CORNER slow]
 set layout $::env(LAYOUT)
 set report $::env(REPORT)
-set label [expr {[string match *trial* $layout] ? "trial" : "base"}]
+set label [setting LABEL [file rootname [file tail $layout]]]
 
 read_db $layout
 read_corners [list $corner]
