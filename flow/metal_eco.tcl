@@ -568,13 +568,13 @@ if {[llength $differ]} {
 }
 puts "metal_eco: [dict size $cells_before] cells, every one with its master, place and orientation"
 
-# ROUTED LAYERS OF THE TOUCHED NETS
+# LAYERS OF THE TOUCHED NETS
 foreach name $touched {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
   set layers {}
   foreach guide [$net getGuides] { lappend layers [[$guide getLayer] getName] }
-  puts [format "metal_eco: routed %s, %.1f um on %s" $name [expr {[[$net getWire] getLength] / double($dbu)}] [lsort -unique $layers]]
+  puts "metal_eco: routed $name, [llength [$net getITerms]] pins, guides on [lsort -unique $layers]"
 }
 
 # FINAL DATABASE
@@ -586,3 +586,12 @@ write_verilog $trial_dir/final.v
 # GDS AND PICTURE
 exec klayout -zz -r flow/stream.py -rd def_file=$trial_dir/final.def -rd gds_file=$trial_dir/final.gds >@ stdout 2>@ stderr
 exec klayout -zz -r flow/picture.py -rd gds_file=$trial_dir/final.gds -rd png_file=$trial_dir/final.png >@ stdout 2>@ stderr
+
+# A second picture frames the cells of the change, 20 um around them.
+set points {}
+foreach inst [concat [dict values $placed] $touched_registers $freed] { lappend points [center $inst] }
+set xs [lsort -real [lmap point $points {lindex $point 0}]]
+set ys [lsort -real [lmap point $points {lindex $point 1}]]
+set frame [list [expr {[lindex $xs 0] - 20}] [expr {[lindex $ys 0] - 20}] [expr {[lindex $xs end] + 20}] [expr {[lindex $ys end] + 20}]]
+exec klayout -zz -r flow/picture.py -rd gds_file=$trial_dir/final.gds -rd png_file=$trial_dir/change.png \
+  -rd box=$frame >@ stdout 2>@ stderr

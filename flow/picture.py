@@ -8,4 +8,6 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.zoom_fit()
+if "box" in globals():
+    view.zoom_box(pya.DBox(*[float(value) for value in box.split()]))
 view.save_image(png_file, 1200, 820)
