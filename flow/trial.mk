@@ -18,6 +18,8 @@ trial: $(TRIAL_FLOW)/final.gds $(TRIAL_FLOW)/timing.txt
 
 $(call hashed,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v): $(FLOW_DIR)/final.gds
 $(call hashed,$(TRIAL_DIR)/src.sha256): $(TRIAL_DIR)/src.sha256
+$(call hashed,$(TRIAL_FLOW)/synth.v): $(TRIAL_FLOW)/synth.v
+$(call hashed,$(TRIAL_FLOW)/changes.json): $(TRIAL_FLOW)/changes.json
 $(call hashed,$(TRIAL_FLOW)/final.odb): $(TRIAL_FLOW)/final.gds
 
 # PATCHED COPY
