@@ -59,9 +59,14 @@ Results
 Stop on a missing spare
 -----------------------
 
-``ECO_HIDE_TYPE=sg13g2_nand2_2 make trial`` takes every spare NAND2 out of reach. The stage then
-stops at the first NAND2 of the change list, before any wire is touched, with a line of this
-form::
+The stage run by hand on the trial's change list with one type hidden takes every spare NAND2
+out of reach::
+
+   ECO_HIDE_TYPE=sg13g2_nand2_2 CHANGES=build/trial/flow/changes.json \
+     openroad -no_init -no_splash -exit flow/metal_eco.tcl
+
+It then stops at the first NAND2 of the change list, before any wire is touched and before any
+file is written, with a line of this form::
 
    metal_eco: no free sg13g2_nand2_2 within 150 um of (X, Y) for gate NAME; the change needs a
    new cell, which a metal-only ECO cannot add
