@@ -181,6 +181,11 @@ proc net_points {name} {
   return $points
 }
 
+# The change list names gates by cell and registers by cell without the kit's prefix.
+proc master_name {type} {
+  return [expr {[string match sg13g2_* $type] ? $type : "sg13g2_$type"}]
+}
+
 proc find_register {name} {
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} { error "metal_eco: register $name is not in the layout" }
@@ -256,7 +261,7 @@ set placed [dict create]
 foreach gate $gates {
   set name [dict get $gate name]
   set anchor [expr {[dict exists $anchors $name] ? [dict get $anchors $name] : $cone}]
-  set inst [take_spare [dict get $gate type] $anchor "gate $name" $reach_um]
+  set inst [take_spare [master_name [dict get $gate type]] $anchor "gate $name" $reach_um]
   dict set placed $name $inst
   dict for {pin net} [dict get $gate inputs] { connect_pin $inst $pin $net }
   dict for {pin net} [dict get $gate output] { connect_pin $inst $pin $net }
@@ -359,7 +364,7 @@ foreach register $registers_new {
     set net [change_net $net_name]
     foreach iterm [$net getITerms] { lappend points [center [$iterm getInst]] }
   }
-  set inst [take_spare sg13g2_[dict get $register cell] [centroid $points] "register $name" $reach_um]
+  set inst [take_spare [master_name [dict get $register cell]] [centroid $points] "register $name" $reach_um]
   dict set placed $name $inst
 
   set clock [choose_leaf [find_register [dict get $register clock_sibling]] CLK $inst $clock_reach_um]
@@ -395,7 +400,6 @@ while {[llength $queue]} {
   set master [$inst getMaster]
   if {[$master isSequential] || [$master isBlock] || [regexp {^sg13g2_(tie|lgcp|slgcp)} [$master getName]]} continue
   if {[[$source getNet] getSigType] eq "CLOCK" || [string match spare_* [$inst getName]]} continue
-  if {[dict exists $placed $inst]} continue
   $source disconnect
   set ties {}
   foreach iterm [$inst getITerms] {
