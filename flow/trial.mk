@@ -24,12 +24,16 @@ $(call hashed,$(TRIAL_FLOW)/final.odb): $(TRIAL_FLOW)/final.gds
 
 # PATCHED COPY
 # The copy is made afresh each time and hashed file by file, so that synthesis follows the
-# content of the patched sources and not the date of the copy.
-$(TRIAL_DIR)/src.sha256: $(call hashed,$(TRIAL_PATCH) $(TRIAL_COPIED))
+# content of the patched sources and not the date of the copy. Sign-off runs the bench from the
+# project's root, so the copy's bench is pointed at the copy's cases, which the patch may change.
+$(TRIAL_DIR)/src.sha256: $(call hashed,flow/trial.mk $(TRIAL_PATCH) $(TRIAL_COPIED))
 	rm -rf $(TRIAL_SRC)
 	mkdir -p $(TRIAL_SRC)
 	cp --parents $(TRIAL_COPIED) $(TRIAL_SRC)
 	patch -p1 --forward --no-backup-if-mismatch -d $(TRIAL_SRC) -i $(abspath $(TRIAL_PATCH))
+	grep -q '"tests/cases/"' $(TRIAL_SRC)/tb/renderer_tb.sv \
+		|| (echo "trial: the bench no longer names tests/cases/, so its cases can't be moved to the copy"; exit 1)
+	sed -i 's|"tests/cases/"|"$(TRIAL_SRC)/tests/cases/"|' $(TRIAL_SRC)/tb/renderer_tb.sv
 	cd $(TRIAL_SRC) && find . -type f | sort | xargs sha256sum > $(abspath $@)
 
 # Sign-off runs from the project's root, so the trial's design description names the copy's
