@@ -256,3 +256,91 @@ Release 1.0 was read against the requirements once it had passed the whole sign-
        resets and compares every output each cycle, and fails on
        tests/cases/fifo_wrong_pointer.patch.
      - ``make check-fifo`` in CI and in ``make signoff``
+
+Reading of release 1.1
+----------------------
+
+Release 1.1 was read against the requirements for a production block once it had signed off, and
+the spare cells and the metal-only ECO stage that followed were read in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R17
+     - The layout of release 1.1 holds no spare cell, so a change of function found after
+       tape-out needs every mask again.
+     - high
+     - Spare gates and reset scan flops stand in 60 clusters over the standard-cell area, with
+       their inputs tied low, placed after scan stitching and held by every later stage (plan,
+       Spare cells). A metal-only ECO stage uses them.
+     - ``make check-spares`` and the spare comparison at the end of each stage, release 1.2
+       (run 21)
+   * - R18
+     - In run 18 the routed ECO reached +0.011 ns at slow against its +0.1 ns target, and
+       sign-off read -0.064 ns, because the ECO judged its result on placement estimates for
+       the nets that it had touched.
+     - high
+     - The ECO extracts its own result, one session a corner, and repairs again until setup
+       reaches +0.1 ns at slow and hold +0.03 ns at fast, and fails the build after three
+       rounds otherwise.
+     - runs/eco.rst (run 20), ECO log of release 1.2 (run 21)
+   * - R19
+     - The routed ECO checked antennas once after its diode round, and run 18 left one net at
+       202.17 against 200.
+     - medium
+     - Diodes and routing repeat until the antenna check is clean, and the stage fails after
+       three rounds otherwise.
+     - ECO logs of runs 20 and 21
+   * - R20
+     - ``make ci`` printed no closing count, so a landing could not be seen to have run a test.
+     - medium
+     - ``make ci`` runs each check on its own and ends with ``ci: N passed, M failed`` from
+       their exit codes, and exits non-zero when one fails.
+     - tests/cases/README.rst (``make ci`` on the four-state case)
+   * - R21
+     - A spare flop is a scan flop. If scan stitching saw it, a chain would run through a cell
+       whose clock is tied, and scan would shift nothing past it. If the checks skipped more
+       than spares, an unstitched design flop would pass.
+     - high
+     - Spares are placed after stitching, and flow/scan.tcl, check_scan and check_floorplan skip
+       the ``spare_`` prefix and nothing else.
+     - tests/cases ``scan_unstitched_flop.v`` and ``floorplan_unstitched_flop.def``,
+       check_scan in release 1.2 (run 21)
+   * - R22
+     - The trial's sign-off configuration could compare the trial with its own start, or run
+       where ``lock`` finds no locked limits, and still pass.
+     - high
+     - signoff/renderer_trial.toml includes the same limits file, and its [frozen] start is the
+       released final database with the base layers, pins, outline and ports kept. It runs from
+       the project's root, where ``lock`` compares the locked limits.
+     - the trial's run in release 1.2 (runs/metal-eco-trial.rst)
+   * - R23
+     - A trial change written into the sources, or cases left from the unchanged model, would
+       ship the trial or let its bench pass without checking the change.
+     - high
+     - The change is eco/trial.patch, applied to a copy under the build folder. It changes the
+       specification, the model, the RTL, the bench and the cases regenerated from the changed
+       model, and the bench fails on the unchanged RTL with those cases (``short_blank``, word
+       2063).
+     - the trial's bench in release 1.2, runs/metal-eco-trial.rst
+   * - R24
+     - A used spare flop clocked from a crowded or distant clock net would break the fanout of 8
+       or the clock slew, and a flop fed from nearby logic could miss hold.
+     - medium
+     - The stage takes a leaf net of the sibling register's tree with fewer than eight loads
+       within 60 um, checks fanout, clock slew and hold on estimates, and stops with a message
+       when one fails. The trial's timing is read on its own extraction.
+     - runs/metal-eco-trial.rst
+   * - R25
+     - A trial that fails could go unseen if ``make signoff`` stopped at the main verdict, or
+       could hold up the main verdict if it ran first.
+     - medium
+     - ``make signoff`` runs the main configuration first, then builds and judges the trial,
+       and fails at the end when the trial fails or can't be built.
+     - release 1.2 (run 21)
