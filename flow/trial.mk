@@ -61,7 +61,7 @@ $(TRIAL_FLOW)/synth.v: $(TRIAL_DIR)/design.json $(call hashed,$(TRIAL_DIR)/src.s
 # CHANGE LIST
 $(TRIAL_FLOW)/changes.json: $(call hashed,$(FLOW_DIR)/final.v $(TRIAL_FLOW)/synth.v $(wildcard scripts/eco_patch))
 	@test -x scripts/eco_patch || (echo "trial: scripts/eco_patch is missing, so there is no change list"; exit 1)
-	scripts/eco_patch --base $(FLOW_DIR)/final.v --new $(TRIAL_FLOW)/synth.v --out $@ \
+	scripts/eco_patch --work $(TRIAL_FLOW)/eco_patch --base $(FLOW_DIR)/final.v --new $(TRIAL_FLOW)/synth.v --out $@ \
 		> $(TRIAL_FLOW)/eco_patch.log 2>&1 || (tail -20 $(TRIAL_FLOW)/eco_patch.log; exit 1)
 
 # METAL-ONLY CHANGE ON THE RELEASED LAYOUT
