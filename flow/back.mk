@@ -122,6 +122,13 @@ $(VIEWS_DIR)/$(TOP)_spares.tsv: $(FLOW_DIR)/final.gds scripts/check_spares flow/
 	@mkdir -p $(VIEWS_DIR)
 	scripts/check_spares $(FLOW_DIR)/final.def --out $@
 
+# The layout picture with the spare clusters marked, from the routed list.
+.PHONY: spare-picture
+spare-picture: $(FLOW_DIR)/spares.png
+
+$(FLOW_DIR)/spares.png: $(VIEWS_DIR)/$(TOP)_spares.tsv flow/spare_picture.py
+	klayout -zz -r flow/spare_picture.py -rd gds_file=$(FLOW_DIR)/final.gds -rd spare_list=$< -rd png_file=$@
+
 $(VIEWS_DIR)/cells/cell_list.py: scripts/cell_list.py
 	@mkdir -p $(@D)
 	cp $< $@
