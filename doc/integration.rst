@@ -7,17 +7,18 @@ pins, and TopMetal2 over the block belongs to the chip. These notes list what th
 place, supply, clock, constrain and test the block. The ports and their behaviour are specified in
 the Renderer interface.
 
-The figures are those of release 1.1 (run 19), built by ``make signoff THREADS=8`` from a clean
-checkout of commit 65ac933 with an empty build folder, so no stage was reused. Against release 1.0,
-synthesis keeps the gain filter and the node datapath's cells out of synth's generic ABC pass, and
-the ECO repairs setup to a target of +0.1 ns. Floorplan, pins, constraints and power grid are
+The figures are those of release 1.2 (run 21), built by ``make signoff THREADS=8`` from a clean
+checkout of commit 69d6095 with an empty build folder, so no stage was reused. Before the step of
+the metal-only ECO trial the checkout was moved to commit 0c2c95c, which changed only the trial's
+make rule and the trial's recorded figures. Against release 1.1, the layout adds 1,080 spare cells
+in 60 clusters (section Spare cells). Function, floorplan, pins, constraints and power grid are
 unchanged. Sign-off, the models, the views' flat timing and the own clock tree check all read the
 kit's standard-cell Liberty (revision 0.1.4) at all three corners. Release 1.0 (run 15) was signed
 off on an earlier revision (0.1.3).
 
 Every figure that depends on the layout names its run, and most of them stand in the pin table and
 the two tables of the section Figures. Figures named "views" were measured by ``make views`` and
-its check on that layout, figures named "sign-off" come from the whole ``signoff run`` of run 19,
+its check on that layout, figures named "sign-off" come from the whole ``signoff run`` of run 21,
 and figures named "own check" come from the project's own checks that ``make signoff`` runs before
 it.
 
@@ -93,7 +94,7 @@ edge, in um from the lower left corner. Within a bus the bits are not in order, 
    * - Edge
      - Layer
      - Ports
-     - Positions (run 19)
+     - Positions (run 21)
    * - west
      - Metal3
      - ``in_valid``, ``in_sof``, ``in_sol``, ``in_data[35:0]``, ``in_ready``
@@ -153,9 +154,9 @@ Static drop
 The limit is 3% of the supply on each rail, shared between the chip and the block. The block's own
 drop was measured by the sign-off run at the typical corner on the workload's power, with every
 TopMetal1 strap held ideal over its whole length (section Figures). The chip must therefore keep its
-own drop, from its supply to every point of every strap, within the rest of the 3%: 34.8 mV on
-``VDD`` and 34.5 mV on ``VSS`` at 1.20 V (run 19). The block draws about 48 mA on the workload
-(57.5 mW at 1.20 V, run 19).
+own drop, from its supply to every point of every strap, within the rest of the 3%: 34.7 mV on
+``VDD`` and 34.6 mV on ``VSS`` at 1.20 V (run 21). The block draws about 48 mA on the workload
+(57.5 mW at 1.20 V, run 21).
 
 Clocks
 ------
@@ -163,7 +164,7 @@ Clocks
 ``clk`` (140 MHz, 7.1428 ns) and ``reg_clk`` (25 MHz, 40 ns) are asynchronous. Both run at 20 MHz
 (50 ns) in scan shift. Each has one root at its north pin, and the block's tree starts there. The
 chip should drive each clock pin as strongly as ``sg13g2_buf_4`` or more: the models were written
-at the slew that this driver gives at the pin (0.22 ns rising at ``clk``, slow, run 19), and a
+at the slew that this driver gives at the pin (0.24 ns rising at ``clk``, slow, run 21), and a
 slower edge adds insertion delay that the models do not show.
 
 The port budgets count from the mean clock arrival at the block's registers. The chip's registers
@@ -256,7 +257,7 @@ Full scan has nine chains. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 
    * - Chains
      - Clock
-     - Registers (run 19)
+     - Registers (run 21)
    * - 0 to 7
      - ``clk``
      - 729 or 730 each, 5,837 in all
@@ -282,7 +283,9 @@ made in the metal layers alone. The view ``renderer_spares.tsv`` lists every spa
 cell, cluster, lower left corner in um from the block's origin and orientation, as DEF gives them.
 It is written by ``make views`` only when the routed spares match the plan (counts per cluster and
 a reach of 150 um from every standard cell to a cluster of each type, section Spare cells of the
-Renderer plan).
+Renderer plan). Release 1.2's list is committed as runs/spares-1.2.tsv, a copy of the view that
+scripts/check_spares wrote in run 21 (``make check-spares``), so the chip team can plan a change
+without a build.
 
 Each cluster holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, one each of
 ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux2_2``,
@@ -303,7 +306,9 @@ A chip-level ECO uses a spare as follows:
   tied low unless the chip's scan patterns are generated again, because a new register in a chain
   changes its length.
 - The spares are placed and fixed, so the change touches only wires and vias, on Metal1 to Metal5
-  like the rest of the block. The block's abstract and timing model must be written again from the
+  like the rest of the block. The block's own stage for such a change is flow/metal_eco.tcl
+  (``make trial``), which takes a change list from scripts/eco_patch and was run on a trial change
+  in run 21 (runs/metal-eco-trial.rst). The block's abstract and timing model must be written again from the
   changed layout.
 
 The block's own checks compare every spare that is not on the list of used spares with the list
@@ -352,10 +357,10 @@ slack than the flat analysis (slow corner, 0.07 ns at fast). The model has one c
 table for each edge, which serves the earliest path as well as the latest; we have not traced the
 difference further. The check allows 0.05 ns for setup and 0.12 ns for hold.
 
-In run 19 the largest setup difference is 0.022 ns and the largest hold difference 0.077 ns, both at
+In run 21 the largest setup difference is 0.027 ns and the largest hold difference 0.082 ns, both at
 the slow corner (section Figures). The largest hold difference of each corner is again at an output,
 ``scan_out[4]`` at all three. The check's log gives only the largest difference of each corner, so
-run 19's figure at the inputs alone is not known. The chip should keep 0.10 ns of hold margin on
+run 21's figure at the inputs alone is not known. The chip should keep 0.10 ns of hold margin on
 paths from the block's outputs, or time those paths flat with the netlist and SPEF.
 
 Estimates
@@ -374,7 +379,7 @@ Figures
 Slow and fast figures rest on the scaled extraction, and fast figures through the SRAMs on their
 -55 C Liberty, so they are estimates (section Estimates).
 
-Layout and supply, run 19:
+Layout and supply, run 21:
 
 .. list-table::
    :header-rows: 1
@@ -394,16 +399,16 @@ Layout and supply, run 19:
        ``VSS`` 25 at x = 23.68 + 75.6 k um, from y = 10.71 or 11.12 um to 1247.62 um (centres)
      - views
    * - block's own static drop, typical, 57.5 mW
-     - ``VDD`` 1.18 mV (0.10%), ``VSS`` 1.53 mV (0.13%)
+     - ``VDD`` 1.26 mV (0.10%), ``VSS`` 1.43 mV (0.12%)
      - sign-off
    * - drop left to the chip at the straps
-     - ``VDD`` 34.8 mV (2.90%), ``VSS`` 34.5 mV (2.87%)
+     - ``VDD`` 34.7 mV (2.90%), ``VSS`` 34.6 mV (2.88%)
      - from the line above
    * - scan chains
      - 0 to 7: 729 or 730 registers, 8: 86 registers
      - own check (scan shift)
 
-Clocks and timing, run 19:
+Clocks and timing, run 21:
 
 .. list-table::
    :header-rows: 1
@@ -414,69 +419,69 @@ Clocks and timing, run 19:
      - Fast
      - Source
    * - ``clk`` mean arrival at the registers, from the pin edge
-     - 1.724 ns
-     - 1.095 ns
-     - 0.740 ns
+     - 1.745 ns
+     - 1.108 ns
+     - 0.749 ns
      - sign-off
    * - ``reg_clk`` mean arrival at the registers
-     - 0.587 ns
-     - 0.371 ns
-     - 0.246 ns
+     - 0.582 ns
+     - 0.372 ns
+     - 0.251 ns
      - sign-off
    * - ``clk`` insertion in the model, minimum to maximum clock tree path (rise)
-     - 1.102 to 1.706 ns
-     - 0.704 to 1.096 ns
-     - 0.483 to 0.770 ns
+     - 1.107 to 1.715 ns
+     - 0.705 to 1.097 ns
+     - 0.483 to 0.775 ns
      - views
    * - ``reg_clk`` insertion in the model
-     - 0.467 to 0.509 ns
-     - 0.297 to 0.332 ns
-     - 0.200 to 0.231 ns
+     - 0.469 to 0.514 ns
+     - 0.298 to 0.342 ns
+     - 0.199 to 0.242 ns
      - views
    * - ``clk`` skew between registers
-     - 0.249 ns
-     - 0.164 ns
-     - 0.127 ns
+     - 0.256 ns
+     - 0.162 ns
+     - 0.128 ns
      - sign-off
    * - ``clk`` skew between registers, views' SPEF
-     - 0.269 ns
-     - 0.176 ns
-     - 0.138 ns
+     - 0.277 ns
+     - 0.175 ns
+     - 0.140 ns
      - own check (clock tree)
    * - skew of the registers on port paths
-     - 0.115 ns
-     - 0.079 ns
+     - 0.120 ns
+     - 0.080 ns
      - 0.054 ns
      - sign-off
    * - setup slack, functional
-     - +0.072 ns
-     - +1.745 ns
-     - +2.458 ns
+     - +0.117 ns
+     - +1.764 ns
+     - +2.462 ns
      - sign-off
    * - hold slack, functional
-     - +0.275 ns
-     - +0.129 ns
-     - +0.053 ns
+     - +0.292 ns
+     - +0.133 ns
+     - +0.046 ns
      - sign-off
    * - model against flat, largest setup difference
-     - +0.0224 ns
-     - +0.0194 ns
-     - +0.0175 ns
+     - +0.0270 ns
+     - +0.0227 ns
+     - +0.0189 ns
      - views check
    * - model against flat, largest hold difference
-     - +0.0768 ns
-     - +0.0586 ns
-     - +0.0498 ns
+     - +0.0816 ns
+     - +0.0622 ns
+     - +0.0513 ns
      - views check
 
 The insertion delays in the model start at the clock pin, after the pin's driver. The sign-off
-arrivals include the delay of the assumed driver into the pin, 0.18 ns for ``clk`` at slow in run
-19.
+arrivals include the delay of the assumed driver into the pin, 0.18 ns on the early and 0.19 ns on
+the late path for ``clk`` at slow in run 21.
 
-Run 19's sign-off run inside ``make signoff`` failed only on the record, which still held release
-1.0's figures (11,892 excepted endpoints against 11,890 recorded). ``signoff run --record`` then
-passed every check (SIGNOFF PASS, 30 checks), and ``signoff run --release`` on commit 781980e,
-which adds the record, passed with the record included (31 checks). The largest clock-pin slew is 80 ps at typical. The own clock tree check
-still fails. Its ``clk`` skew at slow is within 0.3 ns, but four lattice clocks lie outside 0.3 to
-0.5 ns ahead of the registers (0.153 to 0.506 ns, slow), so the block is not signed off as the
-project defines it.
+Run 21's sign-off run inside ``make signoff`` passed (SIGNOFF PASS, 31 checks passed, the record
+included), since every recorded figure stayed within the record's tolerance of release 1.1's
+figures (2%, of the period for the slacks). The sign-off figures here come from that run, not from
+a ``signoff run --release``. The largest clock-pin slew is 76 ps at typical. The own clock tree check
+still fails. Its ``clk`` skew at slow is within 0.3 ns, but three lattice clocks lie outside 0.3 to
+0.5 ns ahead of the registers (L3 0.173 ns, L7 0.168 ns and L6 0.513 ns, slow), so the block is not
+signed off as the project defines it.

@@ -182,3 +182,25 @@ route.odb and stopped with these lines and an error.
    eco: hold at fast +0.020 ns, 0.010 ns short of +0.030 ns, from u_regenerator/u_node_datapath.lattice_write_data[4]_reg/Q to u_color_mapper/u_lattice3/u_macro/A_DIN[4], longest stage 0.134 ns to place11162/X (sg13g2_buf_2)
 
 The antenna limit of three rounds was not reached, so that failure was not seen. No spare cells were in this database, so their handling was not exercised.
+
+Run 21, release 1.2
+-------------------
+
+The release run built the ECO with 1,080 spare cells in the routed database. The first round held
+them and the 240 nets that join only spares, and ``check_spare_cells`` found all 1,080 as listed
+before the round wrote eco_1.odb.
+
+.. code-block:: text
+
+   eco: round 1, route.odb on its own extraction, setup at slow -0.101 ns, hold at fast +0.010 ns
+   eco: 118 cells added in all, 246 nets to route again
+   eco: antenna round 1 for 2 nets over the ratio
+   eco: antenna round 2 for 1 nets over the ratio
+   eco: antenna check clean after 2 rounds of diodes
+   eco: round 2, eco_1.odb on its own extraction, paths from the test controls left out, setup at slow +0.117 ns, hold at fast +0.046 ns
+   eco: eco_1.odb meets both targets and becomes eco.odb
+
+The whole sign-off run then read +0.117 ns of setup at slow and +0.046 ns of hold at fast, the
+ECO's own figures to three decimals. This is the first build in which the antenna round repeated:
+the routing pass after the first diodes left one net over the ratio, and the second round cleared
+it. The three-round antenna limit was not reached.

@@ -28,45 +28,126 @@ How the stage works
 - Every instance keeps its master, place, orientation and status, which the stage checks before
   it writes the database.
 
-Results
--------
+The change
+----------
+
+eco/trial.patch makes ``LATE_SWAP`` in ``STATUS`` set at the second late start of frame after the
+last write-one-to-clear of bit 0, not at the first. A new register ``late_swap_once`` records the
+first, and the clear of bit 0 clears both. The patch changes the Renderer interface (``STATUS``
+and its write-one-to-clear rule), the reference model, the RTL of the register file, the bench's
+start-of-frame access test and the cases ``registers``, ``short_blank`` and ``tear``, which
+model/make_cases.py regenerated from the changed model. With those cases the bench fails on the
+unchanged RTL, first in ``short_blank`` at case word 2063 (``STATUS`` read 0x29 where the changed
+model expects 0x28).
+
+Run 21
+------
+
+``make signoff`` built the trial after the main layout, from the same build folder
+(runs/release-1.2.rst). scripts/eco_patch compared the released netlist with the copy's
+synthesis in 74 s. ABC's ``cec`` proved 19,627 points of the two netlists equal before the change
+and 19,631 after it in memory, and the random check on 4,096 patterns passed. The change list has
+one changed register (``u_registers/late_swap_reg``), one new register
+(``u_registers/late_swap_once_reg``) and five gates, which reuse three nets of the released layout
+(``late_swap_event``, ``u_registers/_2842_`` and ``u_registers/late_swap``).
+
+Spares used, with each one's distance from the centre of the cells on its nets (the cone sits at
+966.4, 754.6 um, beside clusters c50 and c51 at the register file):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare
+     - Distance
+   * - NAND2 into ``late_swap`` D
+     - ``spare_c50_nand2_2_1``
+     - 71.8 um
+   * - AOI21 of the event, the clear and the new flop
+     - ``spare_c50_a21oi_2_1``
+     - 76.9 um
+   * - inverter into the new flop's D
+     - ``spare_c50_inv_2_1``
+     - 100.4 um
+   * - NAND2 of the event and the new flop
+     - ``spare_c26_nand2_2_1``
+     - 111.3 um
+   * - NAND2 of the clear and ``late_swap``
+     - ``spare_c51_nand2_2_2``
+     - 66.8 um
+   * - new register ``late_swap_once``
+     - ``spare_c50_sdfrbpq_2_1``
+     - 35.3 um
+
+The new flop's clock joined the leaf net ``u_registers/delaynet_24_clk`` of the tree that clocks
+``late_swap_reg`` (3 loads before, its nearest pin 41.9 um away), and its reset joined the leaf
+net ``net10480`` of the ``core_rst_n`` tree (5 loads before). The old gate of the
+``late_swap`` input (``u_registers/_5414_``, an a21o) was left with no load and went back to the
+spares with its inputs tied low. The stage routed 18 nets again (sign-off's frozen check counts 22
+nets whose wires differ, since the router also moved neighbours), with guides on Metal1 to
+Metal3 for all 18 and on Metal4 for 6 of them. No antenna repair was needed, and the router ended
+with no marker.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release
+     - Release 1.2
      - Trial
-   * - setup at slow, worst
-     -
-     -
-   * - hold at fast, worst
-     -
-     -
-   * - spares used
-     -
-     -
-   * - nets routed again
-     -
-     -
-   * - antenna nets after routing
-     -
-     -
+   * - setup at slow, func, worst (sign-off)
+     - +0.117 ns
+     - +0.117 ns
+   * - hold at fast, func, worst (sign-off)
+     - +0.046 ns
+     - +0.046 ns
+   * - setup and hold at the changed and new registers (own extraction)
+     - 
+     - ``late_swap_reg`` +1.935 ns and +0.059 ns, new flop +1.623 ns and +0.308 ns
+   * - clock slew at the new flop, slow
+     - 
+     - 0.051 ns
+   * - cells added, removed, resized, moved (frozen)
+     - 
+     - 0, 0, 0, 0
+   * - spare cells left unused
+     - 1,080
+     - 1,074 (6 used, 1 design gate returned)
    * - sign-off verdict
-     -
-     -
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 31 passed
+
+The trial's own sign-off run (signoff/renderer_trial.toml) ran inside ``make signoff`` after the
+main run, from the clone's root, where ``lock`` compared the locked limits file. It gave
+``SIGNOFF PASS renderer_trial: 31 passed; not applicable: rebuilt, levels, faults``. Its frozen
+check read ``base_layers``, ``pins``, ``outline`` and ``ports`` with 0 changes against the
+released final.odb. Equivalence compared the copy's synthesis with the changed layout, and the
+bench, the RTL check and the gate-level simulations ran on the patched sources and their
+regenerated cases. Its record compared the figures that ``signoff run --record`` wrote for the
+trial from a development build of the same flow, whose trial DEF equals run 21's byte for byte.
+No item failed, so signoff/pending has no row for the trial.
+
+The worst setup and hold paths of the trial are those of the release. The changed register's D
+has 0.059 ns of hold at fast, which is now the worst hold of the shift mode (+0.059 ns against
+the release's +0.105 ns) and stays above the functional worst of +0.046 ns.
+
+What went unchecked: the stage's stop on a clock leaf out of reach, on a full tie net and on a
+hold miss at the changed registers were not seen on a bad input. Antenna repair by layer change
+was not exercised, because the trial's nets needed none. The scan chains were not run on the
+trial's layout, and the new flop is not on a chain.
+
 
 Stop on a missing spare
 -----------------------
 
-The stage run by hand on the trial's change list with one type hidden takes every spare NAND2
-out of reach::
+The stage was run by hand on the development build of the release flow (whose final DEF equals
+run 21's), with the trial's change list and every spare NAND2 taken out of reach::
 
-   ECO_HIDE_TYPE=sg13g2_nand2_2 CHANGES=build/trial/flow/changes.json \
+   ECO_HIDE_TYPE=sg13g2_nand2_2 TRIAL_FLOW=build/trial-hide CHANGES=build/trial/flow/changes.json \
      openroad -no_init -no_splash -exit flow/metal_eco.tcl
 
-It then stops at the first NAND2 of the change list, before any wire is touched and before any
-file is written, with a line of this form::
+It exited with status 1 before any wire was touched and wrote no database::
 
-   metal_eco: no free sg13g2_nand2_2 within 150 um of (X, Y) for gate NAME; the change needs a
-   new cell, which a metal-only ECO cannot add
+   metal_eco: sg13g2_nand2_2 taken out of reach (ECO_HIDE_TYPE)
+   metal_eco: the change's cone is centred at (966.4, 754.6) um
+   Error: metal_eco.tcl, 268 metal_eco: no free sg13g2_nand2_2 within 150 um of (966.4, 754.6) for
+   gate g0; the change needs a new cell, which a metal-only ECO cannot add

@@ -189,6 +189,15 @@ the flow's own reports on estimated parasitics. Cell area is standard cells with
      - 
      - 0 router markers
      - 
+   * - 21, release 1.2
+     - 69d6095 (flow)
+     - sign-off, and the metal-only ECO trial's sign-off
+     - +0.117 ns
+     - 0
+     - +0.046 ns
+     - 0
+     - pass (main rules)
+     - 1,020,732 um2 with 14,914 um2 of spares
 
 Run 5's whole sign-off run failed only ``slack`` (setup at the slow corner) and ``electrical``
 (SRAM read-data capacitance and slew); its figures are in runs/signoff.csv. Against run 3,
@@ -212,8 +221,11 @@ from clean checkouts with empty build folders. Run 18 missed setup by 0.064 ns a
 antenna check on one net, and run 19 is release 1.1 (runs/release-1.1.rst). Run 17's placements
 ran at 4 threads, and runs 18 and 19 at 8. Run 20 ran the ECO in rounds at 4 threads on a routed
 database of commit caafba1, and sign-off ran only ``slack`` and ``antenna`` on it (both pass).
+Run 21 is release 1.2 (runs/release-1.2.rst), ``make signoff`` at 8 threads from a clean checkout
+with the spare cells, the ECO in rounds and the metal-only ECO trial (runs/metal-eco-trial.rst).
 
 Records: first-pass.rst (runs 1 and 2), synthesis-slots.rst (slot count), capture-flops.rst
 (run 4), port-cones.rst (RTL changes after run 5), floorplan-arrangements.rst (runs 6 and 7),
-clock-tree.rst (runs 8 to 10 and 13), eco.rst (runs 9, 11, 15 and 18 to 20), port-buffers.rst
-(run 12), release.rst (run 15), liberty-revision.rst (runs 16 to 19), release-1.1.rst (run 19).
+clock-tree.rst (runs 8 to 10 and 13), eco.rst (runs 9, 11, 15 and 18 to 21), port-buffers.rst
+(run 12), release.rst (run 15), liberty-revision.rst (runs 16 to 19), release-1.1.rst (run 19), release-1.2.rst and
+metal-eco-trial.rst (run 21).
