@@ -480,8 +480,9 @@ the late path for ``clk`` at slow in run 21.
 
 Run 21's sign-off run inside ``make signoff`` passed (SIGNOFF PASS, 31 checks passed, the record
 included), since every recorded figure stayed within the record's tolerance of release 1.1's
-figures (2%, of the period for the slacks). The sign-off figures here come from that run, not from
-a ``signoff run --release``. The largest clock-pin slew is 76 ps at typical. The own clock tree check
+figures (2%, of the period for the slacks). The sign-off figures here come from that run.
+``signoff run --release`` on commit 3a1bf7f, which adds the records of run 21, then passed as
+well (SIGNOFF PASS, 31 checks). The largest clock-pin slew is 76 ps at typical. The own clock tree check
 still fails. Its ``clk`` skew at slow is within 0.3 ns, but three lattice clocks lie outside 0.3 to
 0.5 ns ahead of the registers (L3 0.173 ns, L7 0.168 ns and L6 0.513 ns, slow), so the block is not
 signed off as the project defines it.

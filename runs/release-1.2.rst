@@ -31,13 +31,20 @@ check_clock_tree failed, as it does in release 1.1 (signoff/pending).
      - SIGNOFF PASS, 31 passed
    * - the trial's sign-off run inside ``make signoff``
      - SIGNOFF PASS, 31 passed
-   * - ``signoff run --release``
-     - RELEASE_VERDICT
+   * - ``signoff run --release`` (3a1bf7f)
+     - SIGNOFF PASS, 31 passed (record included)
    * - own scripts in ``make signoff``
      - check_cells (synthesized, spare-stage, post-CTS, ECO and routed netlists, and the trial's
        netlists), check_spare_cells after the spare stage, the tree, routing, the ECO and fill,
        check_spares, check_scan, check_reset_x, check_tm2, check_equiv, check_fifo and
        check_views pass; check_clock_tree fails (three lattice clock leads, in both modes)
+
+``signoff run --release`` ran in the same clone, moved to commit 3a1bf7f, which adds the records
+of run 21 and changes only documents, runs/ and signoff/pending. Before it, ``make finish views``
+in that clone ran no synthesis, OpenROAD or KLayout step, only the hash checks and check_views, so
+the released database is the one that ``make signoff`` built. Its verdict line was
+``SIGNOFF PASS renderer: 31 passed; not applicable: rebuilt, levels, faults``, the same checks as
+the run inside ``make signoff`` with the same items.
 
 The block's verdict lines inside ``make signoff``:
 

@@ -190,7 +190,7 @@ the flow's own reports on estimated parasitics. Cell area is standard cells with
      - 0 router markers
      - 
    * - 21, release 1.2
-     - 69d6095 (flow)
+     - 69d6095 (flow), 3a1bf7f (release)
      - sign-off, and the metal-only ECO trial's sign-off
      - +0.117 ns
      - 0

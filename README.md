@@ -13,8 +13,8 @@ integration needs is in doc/integration.rst.
 
 ![Spare clusters of release 1.2, marked in red](runs/spares.png)
 
-**Release 1.2's layout gives SIGNOFF PASS (31 checks) in the whole sign-off run of `make signoff`
-on the kit's cell Liberty, revision 0.1.4, with 1,080 spare cells in the base layers** (run 21,
+**Release 1.2 is commit 3a1bf7f: `signoff run --release` gives SIGNOFF PASS (31 checks) on the
+kit's cell Liberty, revision 0.1.4, with 1,080 spare cells in the base layers** (run 21,
 runs/release-1.2.rst). Its layout was built by one `make signoff` from a clean checkout of commit
 69d6095, and the same run built the metal-only ECO trial on it, whose own configuration gave
 SIGNOFF PASS, 31 checks (runs/metal-eco-trial.rst). Release 1.1 (commit 781980e, run 19) had the same
@@ -29,7 +29,7 @@ script fails, the block is not signed off as the project defines it.
 
 ## Targets
 
-Measured on release 1.2 (run 21, flow commit 69d6095) by the whole
+Measured on release 1.2 (run 21, flow commit 69d6095, release commit 3a1bf7f) by the whole
 `signoff run` and the project's own checks, unless the row says otherwise.
 
 | Target | Specification | Measured | Met |
