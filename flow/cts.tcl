@@ -34,7 +34,10 @@ foreach inst [$block getInsts] {
 # spacing only adds buffer stages to the insertion delay. Levels are balanced across the clock
 # gates, so a register behind a gate sees as many stages as one on the free tree.
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set leaf_buffer [setting CTS_LEAF_BUFFER sg13g2_buf_16]
+set level_buffer [setting CTS_TREE_BUFFER sg13g2_buf_16]
 clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
+  -sink_clustering_buffer $leaf_buffer -tree_buf $level_buffer \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 200 -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
@@ -43,7 +46,7 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
 # root, which then drives every leaf buffer. Such a net is split into groups of at most 8 loads
 # by position, each behind a buffer of its own at the group's centre.
 set fanout_limit 8
-set split_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set split_buffer [[ord::get_db] findMaster [setting CTS_SPLIT_BUFFER sg13g2_buf_16]]
 set split 0
 proc split_loads {loads} {
   if {[llength $loads] <= $::fanout_limit} { return [list $loads] }
