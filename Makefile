@@ -121,7 +121,7 @@ ci:
 
 # SIGN-OFF
 # Every stage to GDS, the hand-off views, the whole sign-off run and the project's own checks.
-own-checks: check-cells-back check-scan check-reset-x check-clock-tree check-tm2 check-equiv check-fifo check-spares
+own-checks: check-cells-back check-scan check-reset-x check-clock-tree check-tm2 check-equiv check-fifo check-spares check-compare
 
 # EQUIVALENCE WITH THE FROZEN RTL
 # The register file and the pixel input were rewritten after the freeze without a change of
@@ -146,6 +146,18 @@ check-fifo:
 	scripts/check_fifo --old $(FROZEN_RTL) --patch tests/cases/fifo_wrong_pointer.patch --cycles 50000 \
 		--out $(BUILD)/fifo/wrong_pointer | tee $(BUILD)/fifo/wrong_pointer.log; \
 		grep -q "check_fifo: FAIL, seed [0-9]*: [0-9]* cycles where the two FIFOs differ" $(BUILD)/fifo/wrong_pointer.log
+
+# The whole block of release 1.2 and the current RTL run side by side on every bench case and on
+# random traffic, and their ports are compared in every cycle. The check must fail on a broken copy.
+RELEASE_RTL := 3a1bf7f
+.PHONY: check-compare
+check-compare:
+	@mkdir -p $(BUILD)/compare
+	scripts/check_compare --old $(RELEASE_RTL) -j $(THREADS) --out $(BUILD)/compare/current
+	scripts/check_compare --old $(RELEASE_RTL) -j $(THREADS) --patch tests/cases/compare_wrong_vertex.patch \
+		--out $(BUILD)/compare/wrong_vertex | tee $(BUILD)/compare/wrong_vertex.log; \
+		grep -q "check_compare: FAIL, [0-9]* of [0-9]* runs, first .*: [0-9]* cycles where the ports differ" \
+		$(BUILD)/compare/wrong_vertex.log
 
 # The sign-off run goes ahead when an own check fails, and make still fails at the end. The
 # metal-only ECO trial is built on the released layout and judged after the main run, so that it
