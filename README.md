@@ -61,6 +61,17 @@ all nine chains, the four-state reset check, the hand-off views check, the equiv
 rewritten units with the frozen RTL and the side-by-side run of the frozen and current output
 FIFOs pass.
 
+`make check-compare` runs the whole block of release 1.2 (commit 3a1bf7f) and the current RTL side
+by side in one Verilator model. Both copies get the same inputs in every cycle: each bench case's
+stimulus, once with `out_ready` high and once under random backpressure, and three seeds of 200,000
+cycles of random traffic with resets. Every output port is compared at every falling `clk` edge,
+except `out_data` while `out_valid` is low, which the interface does not specify. `reg_rdata` is
+compared in every cycle, since both copies hold it between accesses. The check stands in for a
+proof of the coming clock gating of the pixel ranks and four-of-eight lattice read enable. Run as
+`make check-compare THREADS=2` on commit 424dfb0, whose RTL is the release's, it passed with
+1,710,086 cycles and 275,737 pixels out in 45 s, and it failed on
+tests/cases/compare_wrong_vertex.patch. It runs in `make signoff`, not in `make ci`.
+
 ## Closed and open
 
 Closed in release 1.2:
@@ -101,7 +112,8 @@ Weak points that the checks do not show:
   cell and a buffer chain would need more spares than a cluster holds.
 - The start-of-frame copy still reaches the shadow clock-gate enables from `in_sof` (design
   review F7).
-- The FIFO comparison is a random simulation, not a proof.
+- The FIFO comparison and the release comparison are simulations, not proofs. The release
+  comparison holds `scan_en` and `test_mode` low.
 
 ## Use
 
