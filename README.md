@@ -69,7 +69,7 @@ except `out_data` while `out_valid` is low, which the interface does not specify
 compared in every cycle, since both copies hold it between accesses. The check stands in for a
 proof of the coming clock gating of the pixel ranks and four-of-eight lattice read enable. Run as
 `make check-compare THREADS=2` on commit 424dfb0, whose RTL is the release's, it passed with
-1,710,086 cycles and 275,737 pixels out in 45 s, and it failed on
+1,710,086 cycles and 275,737 pixels out, taking 45 s, and it failed on
 tests/cases/compare_wrong_vertex.patch. It runs in `make signoff`, not in `make ci`.
 
 ## Closed and open
