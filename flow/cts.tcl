@@ -33,9 +33,13 @@ foreach inst [$block getInsts] {
 # on Metal4 and Metal5 a 200 um segment adds about 35 fF and 2 ps of wire delay, so a shorter
 # spacing only adds buffer stages to the insertion delay. Levels are balanced across the clock
 # gates, so a register behind a gate sees as many stages as one on the free tree.
+# Left to choose, the builder put sg13g2_buf_16 at every leaf and level: a third of the block's
+# power at release 1.2. A leaf drives at most eight flops within 60 um, which sg13g2_buf_4 does
+# with a slew under the limit, and sg13g2_buf_8 drives eight leaves 200 um apart. With
+# sg13g2_buf_4 at the levels as well, the insertion delay grew by 0.45 ns for no further saving.
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set leaf_buffer [setting CTS_LEAF_BUFFER sg13g2_buf_16]
-set level_buffer [setting CTS_TREE_BUFFER sg13g2_buf_16]
+set leaf_buffer [setting CTS_LEAF_BUFFER sg13g2_buf_4]
+set level_buffer [setting CTS_TREE_BUFFER sg13g2_buf_8]
 clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
   -sink_clustering_buffer $leaf_buffer -tree_buf $level_buffer \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
@@ -46,7 +50,7 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
 # root, which then drives every leaf buffer. Such a net is split into groups of at most 8 loads
 # by position, each behind a buffer of its own at the group's centre.
 set fanout_limit 8
-set split_buffer [[ord::get_db] findMaster [setting CTS_SPLIT_BUFFER sg13g2_buf_16]]
+set split_buffer [[ord::get_db] findMaster [setting CTS_SPLIT_BUFFER sg13g2_buf_8]]
 set split 0
 proc split_loads {loads} {
   if {[llength $loads] <= $::fanout_limit} { return [list $loads] }

@@ -101,3 +101,9 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_reg_front.reg_ack_reg"]
 reason = "reg_ack's output flop samples the raw core reset so that reg_ack falls at the first reg_clk edge of a core reset and cannot rise before the synchronizer has seen it; only the host reads this flop"
+
+# GOALS
+# Release 1.3 recovers power on the workload at the typical corner, about 15% under release 1.2's 57.46 mW.
+[[goal]]
+figure = "power_mw"
+max = 49.0

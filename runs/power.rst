@@ -1,0 +1,172 @@
+Power
+=====
+
+Release 1.2 signs off at 57.46 mW on the workload at the typical corner. The block is always on
+in the cluster, so we broke that figure down before changing anything, estimated each measure
+from the breakdown, and built only those worth 1 mW or more. The tables below come from
+``scripts/power_report`` on the sign-off run's own files (``power/instances.tsv``,
+``report.json`` and the workload's ``activity/activity.tcl``).
+
+Release 1.2 breakdown
+---------------------
+
+Source: release 1.2, commit 3a1bf7f, run 21, ``build/signoff/renderer`` of the clean
+``make signoff`` (``scripts/power_report build/signoff/renderer``).
+
+Workload profile
+~~~~~~~~~~~~~~~~
+
+The workload case is six frames of 192 x 72 pixels with 24 idle cycles after each line, a
+rebuild blanking after each frame, and its register traffic. From its activity:
+
+=====================================  ==============
+Share of the 138,896 cycles            Value
+=====================================  ==============
+valid pixel at the input port          0.597
+valid at each of the 13 ranks          0.597
+valid at the output port               0.597
+line blanking (432 lines x 24 cycles)  0.075
+vertical blanking and register setup   0.328
+lattice rebuilds                       7 (one per 19,800 cycles)
+lattice L0 to L7 reads a cycle         0.597 each
+lattice L0 to L7 writes a cycle        0.0032 to 0.0063
+glyph G0 reads, writes a cycle         0.0041, 0.0007
+glyph G1 reads, writes a cycle         0.0032, 0.0006
+=====================================  ==============
+
+Line blanking and vertical blanking are taken from the case's geometry, the rest from the
+activity. Every valid pixel reads all eight lattice macros.
+
+By component
+~~~~~~~~~~~~
+
+=============  =====
+Component      mW
+=============  =====
+total          57.46
+internal       46.40
+switching      11.05
+leakage        0.02
+clock          17.91
+sequential     15.37
+combinational  6.40
+macro          17.78
+=============  =====
+
+By unit
+~~~~~~~
+
+Synthesis flattens the hierarchy, so a unit's row holds the cells that kept its name: its
+registers, macros, clock gates and most of its logic. The interpolator's logic carries the colour
+mapper's name, and only its registers have a row of their own. Clock buffers and every clock
+gate are one row.
+
+The panel column scales the workload's figures to the 1920 x 720 panel at 60 Hz: pixel units
+by the valid share (0.592 on the panel), the regenerator and the lattice writes by the rebuild
+rate (one a frame, 0.0085 of the workload's rate), and the rest not at all.
+
+=============================  =========  ========  =========  ===========  ========
+Unit                           Instances  Internal  Switching  Workload mW  Panel mW
+=============================  =========  ========  =========  ===========  ========
+clock buffers and gates        1,673      11.802    6.106      17.910       17.910
+colour mapper, lattice macros  904        17.655    0.008      17.664       17.391
+colour mapper                  11,019     4.566     2.744      7.312        7.254
+compositor                     9,683      4.177     1.096      5.275        5.233
+power estimator                3,872      1.743     0.460      2.204        2.187
+gain filter                    4,335      1.575     0.002      1.577        1.577
+pixel input                    1,085      1.018     0.074      1.093        1.084
+regenerator and node datapath  5,870      0.827     0.255      1.084        0.009
+interpolator registers         128        0.981     0.049      1.031        1.023
+output FIFO                    2,922      0.949     0.078      1.028        1.020
+register port                  1,021      0.591     0.003      0.595        0.595
+dither                         172        0.256     0.041      0.298        0.295
+compositor, glyph macros       228        0.117     0.000      0.117        0.116
+top-level buffers, ties, fill  74,905     0.030     0.078      0.108        0.108
+hold buffers                   1,078      0.041     0.037      0.078        0.078
+registers                      9,901      0.054     0.007      0.064        0.064
+SRAM pin buffers               414        0.015     0.006      0.022        0.022
+spares                         1,080      0.000     0.000      0.000        0.000
+total                          130,290                         57.459       55.968
+=============================  =========  ========  =========  ===========  ========
+
+What the breakdown shows:
+
+- The lattice macros take 17.66 mW, 26.2 pJ a read at 0.597 reads a cycle each. Half of these
+  reads return a word that S7 never selects.
+- The clock tree takes 17.91 mW. Every tree and leaf buffer is ``sg13g2_buf_16``: 344 leaf buffers
+  of the register tree alone take 9.16 mW, about 27 uW each, to drive at most eight flops.
+- A clocked ``sg13g2_sdfrbp_2`` whose output never moves still takes about 6.1 uW (the mean of the
+  222 flops of run 21 whose Q never toggled), so the clock pins of the pixel ranks cost power in
+  the 40% of cycles that hold no pixel.
+- The regenerator is 1.08 mW on the workload and nearly nothing on the panel, because the workload
+  rebuilds the lattice 117 times as often as the panel does. None of the measures relies on it.
+- The workload's input holds its data in empty cycles (``in_data`` toggles about 0.5 times a bit
+  in each valid cycle and not in between), so no rank's logic toggles in an empty cycle once the
+  rank before it holds.
+
+Measures
+--------
+
+Each expected saving was computed from the figures above before the measure was built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Measure
+     - Expected saving
+     - Basis
+     - Built
+   * - P1
+     - Four of eight lattice macros enabled a pixel
+     - 8.7 mW
+     - 17.53 mW of lattice reads, half of them unused
+     - yes
+   * - P2
+     - Clock tree leaves on ``sg13g2_buf_4``, tree levels on ``sg13g2_buf_8``
+     - 8.1 mW
+     - clock-tree stage on release 1.2's placement with run 21's activity (run 22): 57.5 mW
+       with the 1.2 tree, 49.4 mW with these buffers
+     - yes
+   * - P3
+     - Clock gates on the pixel data ranks, enable = valid of the rank before
+     - 2.5 to 3 mW
+     - about 1,020 data flops outside the valid chain and the SRAM capture flops, 6.1 uW each,
+       idle 40% of cycles, plus the gated leaf buffers
+     - yes
+   * - P4
+     - Held multiplier and interpolator operands in an empty rank
+     - under 0.1 mW beyond P3
+     - with S7 gated the operands hold; the workload's input holds in empty cycles anyway
+     - by P3 only
+   * - P5
+     - Downsizing off the critical paths in the routed ECO
+     - under 0.3 mW
+     - the approved list has no drive 1, so most logic is already at its smallest; only
+       ``sg13g2_buf_8`` and ``sg13g2_buf_4`` logic cells (0.23 mW together) can shrink
+     - no, under 1 mW
+
+Expected total: 57.46 - 8.7 - 8.1 - 2.5 = about 38 mW against the goal of 49.0 mW.
+
+Clock tree buffers (run 22)
+---------------------------
+
+We ran the clock-tree stage (``flow/cts.tcl``) on release 1.2's spare-cell database with
+different tree buffers, and estimated the power of each result with OpenSTA on placement
+parasitics and run 21's activity. The same estimate on release 1.2's own ``cts.odb`` gives 57.5 mW,
+within 0.1 mW of sign-off's 57.46 mW on the routed layout.
+
+====================  ===========  =============  =====================  ==================  ===============
+Leaf, level buffers   Power (est)  Clock buffers  Mean register arrival  Setup after repair  Design area um2
+====================  ===========  =============  =====================  ==================  ===============
+buf_16, buf_16 (1.2)  57.5 mW      17.5 mW        1.70 ns                +0.10 ns            1,513,260
+buf_4, buf_16         50.7 mW      10.8 mW        1.80 ns                +0.01 ns            1,501,286
+buf_4, buf_8          49.4 mW      9.5 mW         1.88 ns                +0.04 ns            1,494,971
+buf_4, buf_4          49.4 mW      9.4 mW         2.33 ns                +0.01 ns            1,504,880
+====================  ===========  =============  =====================  ==================  ===============
+
+Design area is the stage's ``report_design_area``, macros included. Clock buffer power counts every
+instance named for the clock tree. The leaf and level buffers are set in ``flow/cts.tcl``
+(``CTS_LEAF_BUFFER``, ``CTS_TREE_BUFFER``, ``CTS_SPLIT_BUFFER``). We took ``sg13g2_buf_4`` at the
+leaves and ``sg13g2_buf_8`` at the levels, because ``sg13g2_buf_4`` at the levels as well saved
+nothing more and added 0.45 ns of insertion delay against the plan's 2.5 ns.
