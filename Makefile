@@ -105,7 +105,7 @@ function-check:
 
 # Each check runs on its own, and the closing line counts them by their exit codes, so a
 # failing check neither hides the others nor lets the run end without a count.
-CI_CHECKS := reference-model function-check place check_floorplan check-reset-x check-fifo early-check
+CI_CHECKS := reference-model function-check place check_floorplan check-reset-x check-fifo check-compare early-check
 
 early-check: $(FLOW_DIR)/place.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/place.odb -j $(THREADS) --out $(BUILD)/signoff/ci-early
