@@ -163,9 +163,13 @@ check-compare:
 # metal-only ECO trial is built on the released layout and judged after the main run, so that it
 # never holds up the main verdict. Its run ends OPEN with exit 0 while every failure stands in
 # signoff/pending, and a FAIL, or a trial that can't be built, fails make at the end.
+# SIGNOFF_FLAGS=--record writes both runs' figures to runs/signoff.csv, from a development build of
+# the commit that a clean run then reproduces.
+SIGNOFF_FLAGS :=
+export SIGNOFF_FLAGS
 signoff: finish views
 	status=0; $(MAKE) -k own-checks || status=1; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) trial || status=1; \
 	$(MAKE) trial-signoff || status=1; \
 	exit $$status

@@ -92,4 +92,4 @@ trial-timing: $(TRIAL_FLOW)/timing.txt
 
 # SIGN-OFF OF THE TRIAL
 trial-signoff: $(TRIAL_DIR)/design.json $(TRIAL_FLOW)/final.gds
-	signoff run signoff/$(TOP)_trial.toml -j $(THREADS)
+	signoff run signoff/$(TOP)_trial.toml -j $(THREADS) $(SIGNOFF_FLAGS)
