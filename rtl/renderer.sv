@@ -333,6 +333,7 @@ module renderer #(
   renderer_dither u_dither (
       .clk           (clk),
       .core_rst_n    (core_rst_n),
+      .scan_en       (scan_en),
       .dither_enable (dither_enable),
       .s9_valid      (s9_valid),
       .s9_sof        (s9_sof),
@@ -369,6 +370,7 @@ module renderer #(
   renderer_power_estimator u_power_estimator (
       .clk               (clk),
       .core_rst_n        (core_rst_n),
+      .scan_en           (scan_en),
       .power_knots       (power_knots),
       .s10_valid         (s10_valid),
       .s10_sof           (s10_sof),

@@ -77,23 +77,41 @@ module renderer_compositor #(
   logic [N-1:0][7:0] s1_word;
   logic [N-1:0][3:0] s1_pixel;
 
+  // The hits stay on the free clock because the fetch decision reads them in every cycle. Held
+  // hits would start fetches in empty cycles and hold off register accesses to the glyph macros.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       s1_valid <= 1'b0;
       s1_sof   <= 1'b0;
       s1_sol   <= 1'b0;
       s1_phase <= '0;
-      s1_data  <= '0;
       s1_hit   <= '0;
-      s1_word  <= '0;
-      s1_pixel <= '0;
     end else begin
       s1_valid <= s0_valid;
       s1_sof   <= s0_sof;
       s1_sol   <= s0_sol;
       s1_phase <= {s0_y[0], s0_x[0]};
-      s1_data  <= s0_data;
       s1_hit   <= hit_test;
+    end
+  end
+
+  // S1 data
+  logic s1_clock;
+
+  renderer_clock_gate u_s1_gate (
+      .clk     (clk),
+      .enable  (s0_valid),
+      .scan_en (scan_en),
+      .gclk    (s1_clock)
+  );
+
+  always_ff @(posedge s1_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      s1_data  <= '0;
+      s1_word  <= '0;
+      s1_pixel <= '0;
+    end else begin
+      s1_data  <= s0_data;
       s1_word  <= word_test;
       s1_pixel <= pixel_test;
     end
@@ -228,32 +246,51 @@ module renderer_compositor #(
   logic [1:0][3:0]   s2_pixel;
   logic [1:0]        s2_fetch;
 
+  // The fetch flags enable the word gates, so they must clear in an empty cycle.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      s2_valid  <= 1'b0;
-      s2_sof    <= 1'b0;
-      s2_sol    <= 1'b0;
-      s2_phase  <= '0;
+      s2_valid <= 1'b0;
+      s2_sof   <= 1'b0;
+      s2_sol   <= 1'b0;
+      s2_phase <= '0;
+      s2_fetch <= '0;
+    end else begin
+      s2_valid <= s1_valid;
+      s2_sof   <= s1_sof;
+      s2_sol   <= s1_sol;
+      s2_phase <= s1_phase;
+      s2_fetch <= fetch;
+    end
+  end
+
+  // S2 data
+  logic s2_clock;
+
+  renderer_clock_gate u_s2_gate (
+      .clk     (clk),
+      .enable  (s1_valid),
+      .scan_en (scan_en),
+      .gclk    (s2_clock)
+  );
+
+  always_ff @(posedge s2_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       s2_data   <= '0;
       s2_winner <= '0;
       s2_found  <= '0;
       s2_pixel  <= '0;
-      s2_fetch  <= '0;
     end else begin
-      s2_valid  <= s1_valid;
-      s2_sof    <= s1_sof;
-      s2_sol    <= s1_sol;
-      s2_phase  <= s1_phase;
       s2_data   <= s1_data;
       s2_winner <= winner;
       s2_found  <= winner_found;
       s2_pixel  <= winner_pixel;
-      s2_fetch  <= fetch;
     end
   end
 
   // S3 GLYPH CAPTURE
   // Word flops load only after a fetch, so they keep the last word read for pixels that reuse it.
+  // They must not load on every valid pixel: a register access can take the macro in the cycle
+  // of a reusing pixel's fetch decision, and the macro output then holds the access's word.
   logic [1:0]        word_clock;
   logic [31:0]       s3_word0;
   logic [31:0]       s3_word1;
@@ -354,10 +391,30 @@ module renderer_compositor #(
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      s3_valid         <= 1'b0;
-      s3_sof           <= 1'b0;
-      s3_sol           <= 1'b0;
-      s3_phase         <= '0;
+      s3_valid <= 1'b0;
+      s3_sof   <= 1'b0;
+      s3_sol   <= 1'b0;
+      s3_phase <= '0;
+    end else begin
+      s3_valid <= s2_valid;
+      s3_sof   <= s2_sof;
+      s3_sol   <= s2_sol;
+      s3_phase <= s2_phase;
+    end
+  end
+
+  // S3 data
+  logic s3_clock;
+
+  renderer_clock_gate u_s3_gate (
+      .clk     (clk),
+      .enable  (s2_valid),
+      .scan_en (scan_en),
+      .gclk    (s3_clock)
+  );
+
+  always_ff @(posedge s3_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       s3_pixel         <= '0;
       s3_lower_color   <= '0;
       s3_upper_color   <= '0;
@@ -367,10 +424,6 @@ module renderer_compositor #(
       s3_upper_heavy   <= '0;
       s3_select        <= '0;
     end else begin
-      s3_valid         <= s2_valid;
-      s3_sof           <= s2_sof;
-      s3_sol           <= s2_sol;
-      s3_phase         <= s2_phase;
       s3_pixel         <= s2_data;
       s3_lower_color   <= winner_color[0];
       s3_upper_color   <= winner_color[1];
@@ -451,13 +504,29 @@ module renderer_compositor #(
       s4_sof   <= 1'b0;
       s4_sol   <= 1'b0;
       s4_phase <= '0;
-      s4_data  <= '0;
     end else begin
       s4_valid <= s3_valid;
       s4_sof   <= s3_sof;
       s4_sol   <= s3_sol;
       s4_phase <= s3_phase;
-      s4_data  <= blended;
+    end
+  end
+
+  // S4 data
+  logic s4_clock;
+
+  renderer_clock_gate u_s4_gate (
+      .clk     (clk),
+      .enable  (s3_valid),
+      .scan_en (scan_en),
+      .gclk    (s4_clock)
+  );
+
+  always_ff @(posedge s4_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      s4_data <= '0;
+    end else begin
+      s4_data <= blended;
     end
   end
 

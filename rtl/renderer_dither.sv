@@ -2,6 +2,7 @@
 module renderer_dither (
     input  logic        clk,
     input  logic        core_rst_n,
+    input  logic        scan_en,
     input  logic        dither_enable,
 
     input  logic        s9_valid,
@@ -47,12 +48,28 @@ module renderer_dither (
       s10_valid <= 1'b0;
       s10_sof   <= 1'b0;
       s10_sol   <= 1'b0;
-      s10_data  <= '0;
     end else begin
       s10_valid <= s9_valid;
       s10_sof   <= s9_sof;
       s10_sol   <= s9_sol;
-      s10_data  <= rounded;
+    end
+  end
+
+  // S10 data
+  logic s10_clock;
+
+  renderer_clock_gate u_s10_gate (
+      .clk     (clk),
+      .enable  (s9_valid),
+      .scan_en (scan_en),
+      .gclk    (s10_clock)
+  );
+
+  always_ff @(posedge s10_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      s10_data <= '0;
+    end else begin
+      s10_data <= rounded;
     end
   end
 

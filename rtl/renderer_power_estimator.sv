@@ -2,6 +2,7 @@
 module renderer_power_estimator (
     input  logic         clk,
     input  logic         core_rst_n,
+    input  logic         scan_en,
     input  logic [323:0] power_knots,
 
     input  logic         s10_valid,
@@ -45,14 +46,30 @@ module renderer_power_estimator (
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      e1_valid     <= 1'b0;
-      e1_sof       <= 1'b0;
+      e1_valid <= 1'b0;
+      e1_sof   <= 1'b0;
+    end else begin
+      e1_valid <= s10_valid;
+      e1_sof   <= s10_sof;
+    end
+  end
+
+  // E1 data
+  logic e1_clock;
+
+  renderer_clock_gate u_e1_gate (
+      .clk     (clk),
+      .enable  (s10_valid),
+      .scan_en (scan_en),
+      .gclk    (e1_clock)
+  );
+
+  always_ff @(posedge e1_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       e1_knot_low  <= '0;
       e1_knot_step <= '0;
       e1_fraction  <= '0;
     end else begin
-      e1_valid     <= s10_valid;
-      e1_sof       <= s10_sof;
       e1_knot_low  <= knot_low;
       e1_knot_step <= knot_step;
       e1_fraction  <= fraction;
@@ -81,15 +98,33 @@ module renderer_power_estimator (
     if (!core_rst_n) begin
       e2_valid <= 1'b0;
       e2_sof   <= 1'b0;
-      e2_cost  <= '0;
     end else begin
       e2_valid <= e1_valid;
       e2_sof   <= e1_sof;
-      e2_cost  <= channel_cost;
+    end
+  end
+
+  // E2 data
+  logic e2_clock;
+
+  renderer_clock_gate u_e2_gate (
+      .clk     (clk),
+      .enable  (e1_valid),
+      .scan_en (scan_en),
+      .gclk    (e2_clock)
+  );
+
+  always_ff @(posedge e2_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      e2_cost <= '0;
+    end else begin
+      e2_cost <= channel_cost;
     end
   end
 
   // FRAME ACCUMULATOR
+  // The accumulator stays on the free clock because its high half settles in the cycle after the
+  // last count, which is an empty cycle at a frame's end.
   logic [13:0] pixel_cost;
 
   assign pixel_cost = {2'd0, e2_cost[0]} + {2'd0, e2_cost[1]} + {2'd0, e2_cost[2]};
