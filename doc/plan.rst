@@ -296,7 +296,23 @@ end, 85 flops. The two are asynchronous, and every path between them ends in a t
 synchronizer or in a held word that a synchronized request qualifies. Those paths are bounded to
 one core period (7.0 ns) without a hold check. Clock gates (``sg13g2_slgcp_1``, scan enable on
 ``scan_en``) sit on each working register, on the shadow groups, on the regenerator's copies and
-datapath, on the glyph word registers and on each FIFO entry.
+datapath, on the glyph word registers, on each FIFO entry and on the data flops of the pixel ranks.
+
+The data flops of pixel ranks S1 to S4 and S10, and of the power estimator's two ranks, load on
+one gate per rank and unit. Its enable is the valid register of the rank before, with no logic of
+its own, so a rank's data flops hold in empty cycles. Registers that move or are read in an empty
+cycle stay on the free tree:
+
+- the valid, start-of-frame, start-of-line and phase flops of every rank;
+- the compositor's S1 hits, which the glyph fetch decision reads in every cycle, and its S2 fetch
+  flags, which enable the glyph word gates;
+- the glyph last-word, register access and read-word state;
+- the power estimator's frame sum, whose high half settles in the cycle after the last count;
+- the pixel input's counters and credit and the output FIFO's pointers and output register.
+
+The glyph word flops keep their gates on the S2 fetch flags. A register access can take a macro in
+the very cycle in which a pixel decides to reuse that macro's last word. A gate on S2's valid would
+then load the access's word for that pixel, and its coverage would come from the wrong word.
 
 The tree is built from the approved list, buffers ``sg13g2_buf_4`` to ``sg13g2_buf_16``, with a
 fanout of at most 8 at every level (the kit's limit). It is planned from the rows floorplan:
@@ -304,7 +320,7 @@ fanout of at most 8 at every level (the kit's limit). It is planned from the row
 - The ``clk`` pin stands at the middle of the north port gap, straight above the core centre, and
   the root buffer sits near the centre, so no register is more than about 1,550 um of wire from
   it.
-- About 2,100 registers hang on the free tree and 126 clock gates carry the rest, each with a tree
+- About 1,500 registers hang on the free tree and 133 clock gates carry the rest, each with a tree
   of its own. Registers are clustered in eights within 60 um. The H-tree above them has a buffer
   every 200 um, because a 200 um segment on Metal4 and Metal5 adds only about 35 fF and 2 ps of
   wire, and its levels are balanced across the clock gates. A net that the tree builder leaves
