@@ -47,6 +47,53 @@ module renderer_color_mapper (
   assign green_ge_blue = fraction[1] >= fraction[2];
   assign red_ge_blue   = fraction[0] >= fraction[2];
 
+  // PATH ORDER
+  // Corner offsets carry R in bit 2, G in bit 1 and B in bit 0, like the class number. The path
+  // is decoded once, for the macro enables in this cycle and, registered, for the S6 selects, so
+  // a tie goes the same way in both and no unread word is ever selected.
+  logic [2:0] first_corner;
+  logic [2:0] second_corner;
+
+  always_comb begin
+    if (red_ge_green) begin
+      if (green_ge_blue) begin
+        first_corner  = 3'b100;
+        second_corner = 3'b110;
+      end else if (red_ge_blue) begin
+        first_corner  = 3'b100;
+        second_corner = 3'b101;
+      end else begin
+        first_corner  = 3'b001;
+        second_corner = 3'b101;
+      end
+    end else begin
+      if (red_ge_blue) begin
+        first_corner  = 3'b010;
+        second_corner = 3'b110;
+      end else if (green_ge_blue) begin
+        first_corner  = 3'b010;
+        second_corner = 3'b011;
+      end else begin
+        first_corner  = 3'b001;
+        second_corner = 3'b011;
+      end
+    end
+  end
+
+  // CORNER READS
+  // Corner offset o of the cube is held by macro o ^ parity.
+  logic [2:0] parity;  // class of corner 000
+  logic [7:0] read_select;
+
+  assign parity = {node_index[0][0], node_index[1][0], node_index[2][0]};
+
+  for (genvar p = 0; p < 8; p++) begin : g_read
+    logic [2:0] offset;
+
+    assign offset = 3'(p) ^ parity;
+    assign read_select[p] = (offset == 3'b000) | (offset == first_corner) | (offset == second_corner) | (offset == 3'b111);
+  end
+
   // CORNER ADDRESSES
   logic [7:0][7:0] read_address;
 
@@ -59,7 +106,8 @@ module renderer_color_mapper (
   );
 
   // LATTICE PORT
-  // A pixel read takes every macro, so the held regenerator write goes in the next idle cycle.
+  // A pixel read takes the port of every macro, and enables the four that hold its corners.
+  // The held regenerator write goes in the next idle cycle.
   logic [7:0]       write_select;
   logic [7:0]       macro_enable;
   logic [7:0]       macro_write;
@@ -72,8 +120,8 @@ module renderer_color_mapper (
 
   for (genvar p = 0; p < 8; p++) begin : g_port
     assign write_select[p]  = lattice_write_valid & (lattice_write_class == 3'(p));
-    assign macro_enable[p]  = s4_valid | write_select[p];
     assign macro_write[p]   = ~s4_valid & write_select[p];
+    assign macro_enable[p]  = (s4_valid & read_select[p]) | macro_write[p];
     assign macro_address[p] = s4_valid ? read_address[p] : lattice_write_addr;
   end
 
@@ -166,10 +214,9 @@ module renderer_color_mapper (
   logic [10:0] s5_red_fraction;
   logic [10:0] s5_green_fraction;
   logic [10:0] s5_blue_fraction;
-  logic [2:0]  s5_parity;  // class of corner 000
-  logic        s5_red_ge_green;
-  logic        s5_green_ge_blue;
-  logic        s5_red_ge_blue;
+  logic [2:0]  s5_parity;
+  logic [2:0]  s5_first_corner;
+  logic [2:0]  s5_second_corner;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -181,9 +228,8 @@ module renderer_color_mapper (
       s5_green_fraction <= '0;
       s5_blue_fraction  <= '0;
       s5_parity         <= '0;
-      s5_red_ge_green   <= 1'b0;
-      s5_green_ge_blue  <= 1'b0;
-      s5_red_ge_blue    <= 1'b0;
+      s5_first_corner   <= '0;
+      s5_second_corner  <= '0;
     end else begin
       s5_valid          <= s4_valid;
       s5_sof            <= s4_sof;
@@ -192,73 +238,35 @@ module renderer_color_mapper (
       s5_red_fraction   <= fraction[0];
       s5_green_fraction <= fraction[1];
       s5_blue_fraction  <= fraction[2];
-      s5_parity         <= {node_index[0][0], node_index[1][0], node_index[2][0]};
-      s5_red_ge_green   <= red_ge_green;
-      s5_green_ge_blue  <= green_ge_blue;
-      s5_red_ge_blue    <= red_ge_blue;
+      s5_parity         <= parity;
+      s5_first_corner   <= first_corner;
+      s5_second_corner  <= second_corner;
     end
   end
 
-  // PATH ORDER (S6)
-  // Corner offsets carry R in bit 2, G in bit 1 and B in bit 0, like the class number.
-  logic [2:0]  first_corner;
-  logic [2:0]  second_corner;
-  logic [10:0] first_weight;
-  logic [10:0] second_weight;
-  logic [10:0] third_weight;
+  // WEIGHT ORDER (S6)
+  // Each step's weight is the fraction of the axis that its corner adds, largest first.
+  logic [2:0][2:0]  step_axis;
+  logic [2:0][10:0] step_weight;
 
-  always_comb begin
-    if (s5_red_ge_green) begin
-      if (s5_green_ge_blue) begin
-        first_corner  = 3'b100;
-        second_corner = 3'b110;
-        first_weight  = s5_red_fraction;
-        second_weight = s5_green_fraction;
-        third_weight  = s5_blue_fraction;
-      end else if (s5_red_ge_blue) begin
-        first_corner  = 3'b100;
-        second_corner = 3'b101;
-        first_weight  = s5_red_fraction;
-        second_weight = s5_blue_fraction;
-        third_weight  = s5_green_fraction;
-      end else begin
-        first_corner  = 3'b001;
-        second_corner = 3'b101;
-        first_weight  = s5_blue_fraction;
-        second_weight = s5_red_fraction;
-        third_weight  = s5_green_fraction;
-      end
-    end else begin
-      if (s5_red_ge_blue) begin
-        first_corner  = 3'b010;
-        second_corner = 3'b110;
-        first_weight  = s5_green_fraction;
-        second_weight = s5_red_fraction;
-        third_weight  = s5_blue_fraction;
-      end else if (s5_green_ge_blue) begin
-        first_corner  = 3'b010;
-        second_corner = 3'b011;
-        first_weight  = s5_green_fraction;
-        second_weight = s5_blue_fraction;
-        third_weight  = s5_red_fraction;
-      end else begin
-        first_corner  = 3'b001;
-        second_corner = 3'b011;
-        first_weight  = s5_blue_fraction;
-        second_weight = s5_green_fraction;
-        third_weight  = s5_red_fraction;
-      end
-    end
+  assign step_axis[0] = s5_first_corner;
+  assign step_axis[1] = s5_second_corner & ~s5_first_corner;
+  assign step_axis[2] = ~s5_second_corner;
+
+  for (genvar m = 0; m < 3; m++) begin : g_order
+    assign step_weight[m] = ({11{step_axis[m][2]}} & s5_red_fraction)
+                          | ({11{step_axis[m][1]}} & s5_green_fraction)
+                          | ({11{step_axis[m][0]}} & s5_blue_fraction);
   end
 
   // VERTEX SELECTS
-  // Corner offset o of the cube is held by macro o ^ parity. Selects are one-hot.
+  // Selects are one-hot, and each picks a macro that the read enabled.
   logic [3:0][7:0] vertex_select;
 
   for (genvar p = 0; p < 8; p++) begin : g_select
     assign vertex_select[0][p] = (3'(p) == s5_parity);
-    assign vertex_select[1][p] = (3'(p) == (first_corner ^ s5_parity));
-    assign vertex_select[2][p] = (3'(p) == (second_corner ^ s5_parity));
+    assign vertex_select[1][p] = (3'(p) == (s5_first_corner ^ s5_parity));
+    assign vertex_select[2][p] = (3'(p) == (s5_second_corner ^ s5_parity));
     assign vertex_select[3][p] = (3'(p) == ~s5_parity);
   end
 
@@ -295,7 +303,7 @@ module renderer_color_mapper (
       s6_corner[6]     <= macro_rdata[6][29:0];
       s6_corner[7]     <= macro_rdata[7][29:0];
       s6_vertex_select <= vertex_select;
-      s6_weight        <= {third_weight, second_weight, first_weight};
+      s6_weight        <= step_weight;
     end
   end
 
