@@ -206,11 +206,118 @@ module renderer_color_mapper (
       .rdata   (macro_rdata[7])
   );
 
+  // SIDEBAND
+  // The valid, marker and phase chain stays on the free clock, since its valids enable the
+  // rank clocks below.
+  logic       s5_valid;
+  logic       s5_sof;
+  logic       s5_sol;
+  logic [1:0] s5_phase;
+  logic       s6_valid;
+  logic       s6_sof;
+  logic       s6_sol;
+  logic [1:0] s6_phase;
+  logic       s7_valid;
+  logic       s7_sof;
+  logic       s7_sol;
+  logic [1:0] s7_phase;
+  logic       s8_valid;
+  logic       s8_sof;
+  logic       s8_sol;
+  logic [1:0] s8_phase;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      s5_valid <= 1'b0;
+      s5_sof   <= 1'b0;
+      s5_sol   <= 1'b0;
+      s5_phase <= '0;
+      s6_valid <= 1'b0;
+      s6_sof   <= 1'b0;
+      s6_sol   <= 1'b0;
+      s6_phase <= '0;
+      s7_valid <= 1'b0;
+      s7_sof   <= 1'b0;
+      s7_sol   <= 1'b0;
+      s7_phase <= '0;
+      s8_valid <= 1'b0;
+      s8_sof   <= 1'b0;
+      s8_sol   <= 1'b0;
+      s8_phase <= '0;
+      s9_valid <= 1'b0;
+      s9_sof   <= 1'b0;
+      s9_sol   <= 1'b0;
+      s9_phase <= '0;
+    end else begin
+      s5_valid <= s4_valid;
+      s5_sof   <= s4_sof;
+      s5_sol   <= s4_sol;
+      s5_phase <= s4_phase;
+      s6_valid <= s5_valid;
+      s6_sof   <= s5_sof;
+      s6_sol   <= s5_sol;
+      s6_phase <= s5_phase;
+      s7_valid <= s6_valid;
+      s7_sof   <= s6_sof;
+      s7_sol   <= s6_sol;
+      s7_phase <= s6_phase;
+      s8_valid <= s7_valid;
+      s8_sof   <= s7_sof;
+      s8_sol   <= s7_sol;
+      s8_phase <= s7_phase;
+      s9_valid <= s8_valid;
+      s9_sof   <= s8_sof;
+      s9_sol   <= s8_sol;
+      s9_phase <= s8_phase;
+    end
+  end
+
+  // RANK CLOCKS
+  // The data of rank k load on the valid register of rank k - 1, one gate a rank, and the S8 and
+  // S9 gates serve all three interpolators. Each enable is the valid register alone, so a gate
+  // adds no control logic of its own.
+  logic s5_clk;
+  logic s6_clk;
+  logic s7_clk;
+  logic s8_clk;
+  logic s9_clk;
+
+  renderer_clock_gate u_s5_gate (
+      .clk     (clk),
+      .enable  (s4_valid),
+      .scan_en (scan_en),
+      .gclk    (s5_clk)
+  );
+
+  renderer_clock_gate u_s6_gate (
+      .clk     (clk),
+      .enable  (s5_valid),
+      .scan_en (scan_en),
+      .gclk    (s6_clk)
+  );
+
+  renderer_clock_gate u_s7_gate (
+      .clk     (clk),
+      .enable  (s6_valid),
+      .scan_en (scan_en),
+      .gclk    (s7_clk)
+  );
+
+  renderer_clock_gate u_s8_gate (
+      .clk     (clk),
+      .enable  (s7_valid),
+      .scan_en (scan_en),
+      .gclk    (s8_clk)
+  );
+
+  renderer_clock_gate u_s9_gate (
+      .clk     (clk),
+      .enable  (s8_valid),
+      .scan_en (scan_en),
+      .gclk    (s9_clk)
+  );
+
   // S5 REGISTERS
-  logic        s5_valid;
-  logic        s5_sof;
-  logic        s5_sol;
-  logic [1:0]  s5_phase;
   logic [10:0] s5_red_fraction;
   logic [10:0] s5_green_fraction;
   logic [10:0] s5_blue_fraction;
@@ -218,12 +325,8 @@ module renderer_color_mapper (
   logic [2:0]  s5_first_corner;
   logic [2:0]  s5_second_corner;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge s5_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      s5_valid          <= 1'b0;
-      s5_sof            <= 1'b0;
-      s5_sol            <= 1'b0;
-      s5_phase          <= '0;
       s5_red_fraction   <= '0;
       s5_green_fraction <= '0;
       s5_blue_fraction  <= '0;
@@ -231,10 +334,6 @@ module renderer_color_mapper (
       s5_first_corner   <= '0;
       s5_second_corner  <= '0;
     end else begin
-      s5_valid          <= s4_valid;
-      s5_sof            <= s4_sof;
-      s5_sol            <= s4_sol;
-      s5_phase          <= s4_phase;
       s5_red_fraction   <= fraction[0];
       s5_green_fraction <= fraction[1];
       s5_blue_fraction  <= fraction[2];
@@ -271,37 +370,34 @@ module renderer_color_mapper (
   end
 
   // S6 REGISTERS
-  // The corner words go straight from the macro pins into these flops.
-  logic             s6_valid;
-  logic             s6_sof;
-  logic             s6_sol;
-  logic [1:0]       s6_phase;
+  // The corner words go straight from the macro pins into s6_corner, which stays on the free
+  // clock. These flops sit at the pins on the most critical read path, timed against the SRAM
+  // clock lead, and a gate would shift their clock and need one gate in front of each macro. A
+  // macro that is not read holds its output, so they see no data toggles in an empty cycle.
   logic [7:0][29:0] s6_corner;
   logic [3:0][7:0]  s6_vertex_select;
   logic [2:0][10:0] s6_weight;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      s6_valid         <= 1'b0;
-      s6_sof           <= 1'b0;
-      s6_sol           <= 1'b0;
-      s6_phase         <= '0;
-      s6_corner        <= '0;
+      s6_corner <= '0;
+    end else begin
+      s6_corner[0] <= macro_rdata[0][29:0];
+      s6_corner[1] <= macro_rdata[1][29:0];
+      s6_corner[2] <= macro_rdata[2][29:0];
+      s6_corner[3] <= macro_rdata[3][29:0];
+      s6_corner[4] <= macro_rdata[4][29:0];
+      s6_corner[5] <= macro_rdata[5][29:0];
+      s6_corner[6] <= macro_rdata[6][29:0];
+      s6_corner[7] <= macro_rdata[7][29:0];
+    end
+  end
+
+  always_ff @(posedge s6_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       s6_vertex_select <= '0;
       s6_weight        <= '0;
     end else begin
-      s6_valid         <= s5_valid;
-      s6_sof           <= s5_sof;
-      s6_sol           <= s5_sol;
-      s6_phase         <= s5_phase;
-      s6_corner[0]     <= macro_rdata[0][29:0];
-      s6_corner[1]     <= macro_rdata[1][29:0];
-      s6_corner[2]     <= macro_rdata[2][29:0];
-      s6_corner[3]     <= macro_rdata[3][29:0];
-      s6_corner[4]     <= macro_rdata[4][29:0];
-      s6_corner[5]     <= macro_rdata[5][29:0];
-      s6_corner[6]     <= macro_rdata[6][29:0];
-      s6_corner[7]     <= macro_rdata[7][29:0];
       s6_vertex_select <= vertex_select;
       s6_weight        <= step_weight;
     end
@@ -355,32 +451,20 @@ module renderer_color_mapper (
   end
 
   // S7 REGISTERS
-  logic                  s7_valid;
-  logic                  s7_sof;
-  logic                  s7_sol;
-  logic [1:0]            s7_phase;
   logic [2:0][9:0]       s7_base;
   logic [2:0][2:0][10:0] s7_difference;
   logic [2:0][5:0]       s7_booth_one;
   logic [2:0][5:0]       s7_booth_two;
   logic [2:0][5:0]       s7_booth_negative;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge s7_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      s7_valid          <= 1'b0;
-      s7_sof            <= 1'b0;
-      s7_sol            <= 1'b0;
-      s7_phase          <= '0;
       s7_base           <= '0;
       s7_difference     <= '0;
       s7_booth_one      <= '0;
       s7_booth_two      <= '0;
       s7_booth_negative <= '0;
     end else begin
-      s7_valid          <= s6_valid;
-      s7_sof            <= s6_sof;
-      s7_sol            <= s6_sol;
-      s7_phase          <= s6_phase;
       s7_base           <= channel_base;
       s7_difference     <= channel_difference;
       s7_booth_one      <= booth_one;
@@ -390,11 +474,13 @@ module renderer_color_mapper (
   end
 
   // PRODUCTS AND SUMS (S8, S9)
+  // The products take only S7 registers and a constant, so they hold while S7 is empty.
   logic [2:0][11:0] channel_result;
 
   for (genvar c = 0; c < 3; c++) begin : g_channel
     renderer_interpolator u_interpolator (
-        .clk            (clk),
+        .s8_clk         (s8_clk),
+        .s9_clk         (s9_clk),
         .core_rst_n     (core_rst_n),
         .booth_one      (s7_booth_one),
         .booth_two      (s7_booth_two),
@@ -405,34 +491,6 @@ module renderer_color_mapper (
     );
 
     assign s9_data[(2-c)*12 +: 12] = channel_result[c];
-  end
-
-  // SIDEBAND
-  logic       s8_valid;
-  logic       s8_sof;
-  logic       s8_sol;
-  logic [1:0] s8_phase;
-
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      s8_valid <= 1'b0;
-      s8_sof   <= 1'b0;
-      s8_sol   <= 1'b0;
-      s8_phase <= '0;
-      s9_valid <= 1'b0;
-      s9_sof   <= 1'b0;
-      s9_sol   <= 1'b0;
-      s9_phase <= '0;
-    end else begin
-      s8_valid <= s7_valid;
-      s8_sof   <= s7_sof;
-      s8_sol   <= s7_sol;
-      s8_phase <= s7_phase;
-      s9_valid <= s8_valid;
-      s9_sof   <= s8_sof;
-      s9_sol   <= s8_sol;
-      s9_phase <= s8_phase;
-    end
   end
 
 endmodule

@@ -1,6 +1,7 @@
 // One output channel of the tetrahedral interpolation, products at S8 and rounded sum at S9.
 module renderer_interpolator (
-    input  logic             clk,
+    input  logic             s8_clk,          // gated on s7_valid
+    input  logic             s9_clk,          // gated on s8_valid
     input  logic             core_rst_n,
     input  logic [2:0][5:0]  booth_one,       // radix-4 digits of w1, w2, w3
     input  logic [2:0][5:0]  booth_two,
@@ -60,7 +61,7 @@ module renderer_interpolator (
 
   logic [2:0][19:0] s8_rows;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge s8_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       s8_rows <= '0;
     end else begin
@@ -76,7 +77,7 @@ module renderer_interpolator (
 
   assign rounded = 12'((final_rows[0] + final_rows[1]) >> 8);
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge s9_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       result <= '0;
     end else begin
