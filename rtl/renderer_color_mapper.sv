@@ -25,6 +25,7 @@ module renderer_color_mapper (
   // Channel c is 0 for R, 1 for G, 2 for B.
   logic [2:0][2:0]  node_index;
   logic [2:0][10:0] fraction;
+  logic [2:0][9:0]  fraction_rank;
 
   for (genvar c = 0; c < 3; c++) begin : g_split
     logic [11:0] value;
@@ -36,6 +37,10 @@ module renderer_color_mapper (
 
     // u = 2v keeps the index in v[11:9]. Only 4095 steps to fraction 1024.
     assign fraction[c] = full_scale ? 11'd1024 : {1'b0, value[8:0], 1'b0};
+
+    // Orders exactly as the fraction. The comparators drive the macro enables, and this keeps
+    // the 12-bit AND on their top bit only, off the fraction mux.
+    assign fraction_rank[c] = {full_scale, value[8:0]};
   end
 
   // TETRAHEDRON CODE
@@ -43,9 +48,9 @@ module renderer_color_mapper (
   logic green_ge_blue;
   logic red_ge_blue;
 
-  assign red_ge_green  = fraction[0] >= fraction[1];
-  assign green_ge_blue = fraction[1] >= fraction[2];
-  assign red_ge_blue   = fraction[0] >= fraction[2];
+  assign red_ge_green  = fraction_rank[0] >= fraction_rank[1];
+  assign green_ge_blue = fraction_rank[1] >= fraction_rank[2];
+  assign red_ge_blue   = fraction_rank[0] >= fraction_rank[2];
 
   // PATH ORDER
   // Corner offsets carry R in bit 2, G in bit 1 and B in bit 0, like the class number. The path
