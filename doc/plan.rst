@@ -164,7 +164,7 @@ exactly 12 register ranks and none is spare.
      - coverage select, blend of G0 then G1
    * - S5
      - colour mapper
-     - index and fraction, parity permutation, eight addresses taken by L0 to L7
+     - index and fraction, path order, eight addresses, the four macros of the path enabled
    * - S6
      - colour mapper
      - eight corner words captured at the macro pins
@@ -285,8 +285,12 @@ ties the BIST and bit-mask inputs off and drops ``A_MEN`` while ``scan_en`` is h
      - register port, in a cycle without a fetch
    * - L0 to L7
      - ``u_color_mapper/u_lattice0`` to ``u_lattice7``
-     - colour mapper, every valid pixel, active bank
+     - colour mapper, the four corners of each valid pixel's tetrahedron, active bank
      - regenerator, shadow bank, in cycles without a read
+
+A pixel enables only the four lattice macros that hold its path corners. The path order is decoded
+once in S5 from the fraction comparisons. It drives the macro enables and is registered for the
+vertex selects of S6, so even at a tie no macro that was not read is selected.
 
 Clocks and resets
 -----------------
