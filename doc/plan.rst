@@ -302,8 +302,9 @@ one core period (7.0 ns) without a hold check. Clock gates (``sg13g2_slgcp_1``, 
 ``scan_en``) sit on each working register, on the shadow groups, on the regenerator's copies and
 datapath, on the glyph word registers, on each FIFO entry and on the data flops of the pixel ranks.
 
-The data flops of pixel ranks S1 to S4 and S10, and of the power estimator's two ranks, load on
-one gate per rank and unit. Its enable is the valid register of the rank before, with no logic of
+The data flops of pixel ranks S1 to S10 (the S6 corner capture flops excepted), and of the power
+estimator's two ranks, load on one gate per rank and unit, twelve gates in all. The interpolators
+of the three channels share the S8 and S9 gates. Its enable is the valid register of the rank before, with no logic of
 its own, so a rank's data flops hold in empty cycles. Registers that move or are read in an empty
 cycle stay on the free tree:
 
@@ -312,19 +313,23 @@ cycle stay on the free tree:
   flags, which enable the glyph word gates;
 - the glyph last-word, register access and read-word state;
 - the power estimator's frame sum, whose high half settles in the cycle after the last count;
-- the pixel input's counters and credit and the output FIFO's pointers and output register.
+- the pixel input's counters and credit and the output FIFO's pointers and output register;
+- the 240 S6 corner capture flops at the lattice macro pins, which close the read path against
+  the early macro clocks, and whose data moves only when their macro is read.
 
 The glyph word flops keep their gates on the S2 fetch flags. A register access can take a macro in
 the very cycle in which a pixel decides to reuse that macro's last word. A gate on S2's valid would
 then load the access's word for that pixel, and its coverage would come from the wrong word.
 
-The tree is built from the approved list, buffers ``sg13g2_buf_4`` to ``sg13g2_buf_16``, with a
-fanout of at most 8 at every level (the kit's limit). It is planned from the rows floorplan:
+The tree is built from the approved list with a fanout of at most 8 at every level (the kit's
+limit): ``sg13g2_buf_4`` at the leaves, ``sg13g2_buf_8`` at the levels and ``sg13g2_buf_16`` at
+the root. Release 1.2 had ``sg13g2_buf_16`` everywhere, which took a third of the block's power
+(runs/power.rst). It is planned from the rows floorplan:
 
 - The ``clk`` pin stands at the middle of the north port gap, straight above the core centre, and
   the root buffer sits near the centre, so no register is more than about 1,550 um of wire from
   it.
-- About 1,500 registers hang on the free tree and 133 clock gates carry the rest, each with a tree
+- About 1,100 registers hang on the free tree and 138 clock gates carry the rest, each with a tree
   of its own. Registers are clustered in eights within 60 um. The H-tree above them has a buffer
   every 200 um, because a 200 um segment on Metal4 and Metal5 adds only about 35 fF and 2 ps of
   wire, and its levels are balanced across the clock gates. A net that the tree builder leaves
