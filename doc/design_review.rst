@@ -344,3 +344,111 @@ the spare cells and the metal-only ECO stage that followed were read in the same
      - ``make signoff`` runs the main configuration first, then builds and judges the trial,
        and fails at the end when the trial fails or can't be built.
      - release 1.2 (run 21)
+
+Reading of release 1.2
+----------------------
+
+Release 1.2 was read once it had signed off, and the power recovery of release 1.3 was reviewed
+before it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R26
+     - The release checkout was moved to a later commit while ``make signoff`` ran, before its
+       trial step, and the trial's figures were recorded from a development build, so the
+       release was not the product of one commit's build.
+     - medium
+     - Both configurations are recorded from a full development build of the release commit
+       (``make signoff SIGNOFF_FLAGS=--record``). The clean ``make signoff`` then builds that one
+       commit throughout and must reproduce each figure within the record's tolerance. If the
+       commit has to change, the clean run starts again with an empty build folder.
+     - the clean ``make signoff`` of release 1.3
+   * - R27
+     - The metal-only ECO's stops on a clock leaf out of reach, a full tie net and a hold miss,
+       its jumper-only antenna repair and the routed ECO's three-round antenna limit had never
+       been seen to act.
+     - medium
+     - Each is provoked once by a setting or a case on a copy of the database.
+     - runs/metal-eco-trial.rst, runs/eco.rst
+   * - R28
+     - The trial's bench check of its changed function had not been seen to fail on a mutant of
+       the trial's own RTL.
+     - low
+     - A mutant patch on top of the trial patch, run through the trial's bench.
+     - tests/cases/README.rst
+   * - R29
+     - flow/metal_eco.tcl repeated the routed ECO's marked-net procedure and routing loop, and
+       checked the spares itself instead of with ``check_spare_cells`` and its used list.
+     - low
+     - Both stages source one file of shared procedures, and the metal-only stage calls
+       ``check_spare_cells`` with the spares that it used.
+     - the trial in the clean run of release 1.3
+   * - R30
+     - The kit's DRC deck with its extra rules had not run since run 3, because a release run
+       of this size leaves them out.
+     - low
+     - One run of signoff/renderer_drc.toml (``--only drc``, its own output folder) on the
+       release GDS, each marker fixed or listed.
+     - runs/release-1.3.rst
+   * - K1
+     - Gating every register of a rank on its valid would freeze registers that must move in
+       empty cycles: the valid itself, the pixel input's idle and blanking counters (no frame
+       end, so no rebuild), and the power estimator's running sum after the frame's last pixel.
+     - high
+     - Only the data flops of rank k load on the valid of rank k-1. The valid and marker chain,
+       the counters and credit, the FIFO control, the estimator's sum, the compositor's hits,
+       fetch flags and glyph state stay on the free clock (plan, Clocks and resets).
+     - locked bench cases frame_end, short_blank, power_cap and the backpressure runs,
+       ``make check-compare``
+   * - K2
+     - The floorplan check holds 56.0 +/- 0.5% on the fixed die and release 1.2 stands at
+       56.35%, so about 3,400 um2 is left for every added cell. A gate for each cluster of eight
+       registers would take 5,900 to 8,100 um2.
+     - medium
+     - One gate a rank and unit (twelve in all) and a decode of the four corners, counted at
+       the first synthesis.
+     - check_floorplan in CI, runs/power.rst
+   * - K3
+     - ``make signoff`` runs without ``--record``, so a power figure 10% under the record fails
+       ``record`` (2% tolerance) in the clean run.
+     - medium
+     - The figures are recorded from a development build of the release commit first, and the
+       clean run reproduces them (R26).
+     - record in the clean run
+   * - K4
+     - The clock tree step already picks each SRAM branch's tap on estimates, gating thins the
+       free tree, the ECO's downsizing can resize a branch buffer after the lead is set, and one
+       pending row for the whole clock-tree check would hide a skew miss.
+     - medium
+     - The lead is set again on the routed and extracted layout, after the power changes, with
+       the branch buffers kept out of resizing. check_clock_tree judges skew, insertion, lead,
+       fanout and slew apart, and a pending row excuses only the result that it names.
+     - check_clock_tree in the clean run, runs/clock-tree.rst
+   * - K5
+     - A gate enable written as its own expression adds control mutants that change no port,
+       so that survivors could sink the mutant bar of the locked bench.
+     - medium
+     - Each gate enable is a valid register itself, with no logic of its own.
+     - mutants in CI
+   * - K6
+     - Every valid pixel enables all eight lattice macros while the tetrahedron uses four, about
+       8.7 mW of the workload's 57.5 mW. An enable that disagrees with the S6 selection at a tie
+       would select a word that was never read.
+     - medium
+     - The path is decoded once in S5 from the comparisons, drives the four enables, and is
+       registered for S6's selects, so a tie goes the same way in both.
+     - locked bench case nodes and the workload, ``make check-compare``, the power goal
+   * - K7
+     - The workload rebuilds the lattice far more often than the panel, so a saving in the
+       regenerator would show on the bench and not in the car.
+     - low
+     - The power is also given on the panel's profile, scaled from the per-unit figures. The
+       workload rebuilds 117 times as often as the panel; no measure relies on the regenerator.
+     - runs/power.rst
