@@ -56,7 +56,8 @@ $(FLOW_DIR)/route_%.spef: $(call hashed,$(FLOW_DIR)/route.odb flow/extract.tcl $
 	CORNER=$* $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/extract_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/extract_$*.log; exit 1)
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route_slow.spef $(FLOW_DIR)/route_fast.spef \
-		$(call hashed,$(FLOW_DIR)/route.odb flow/eco.tcl flow/extract.tcl flow/spare_check.tcl $(BACK_SETUP))
+		$(call hashed,$(FLOW_DIR)/route.odb flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl flow/spare_check.tcl \
+		$(BACK_SETUP))
 	@mkdir -p $(ECO_DIR)
 	rm -f $@ $(FLOW_DIR)/eco_[0-9]*
 	round=1; while true; do \

@@ -1,4 +1,5 @@
 source flow/back_setup.tcl
+source flow/eco_procs.tcl
 
 set eco_dir [setting ECO_DIR $flow_dir/eco]
 file mkdir $eco_dir
@@ -50,11 +51,7 @@ foreach net [$block getNets] {
 # The routed database keeps the routing stage's guides, so only the nets that the repair touches
 # are routed again, globally and then in detail. A fresh global route of every net first (run 9)
 # left about 20 router markers that no round of detailed routing cleared.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_eco_routing_layers
 
 # PARASITICS
 # The start database's own extraction, one session a corner (flow/extract.tcl). Extraction is
@@ -246,19 +243,6 @@ dict for {name status} $statuses {
 }
 
 # TOUCHED NETS
-# The incremental global route plans only the nets whose connections it saw change, and the
-# detailed router routes only what it planned. A net whose cell moved or whose wire is removed
-# here has one pin taken off and put back, so that it is planned again as well. That pin is never
-# on a dont_touch cell, whose connections can't change.
-proc touch_net {net} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] isDoNotTouch]} continue
-    $iterm disconnect
-    $iterm connect $net
-    return
-  }
-}
-
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -272,48 +256,8 @@ foreach net [$block getNets] {
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added in all, $rerouted nets to route again"
 
 # ROUTE
-# A router that can't clear a marker around the new cells within 20 iterations gets the
-# marked nets' wires removed and routes them again from their guides.
-proc marked_nets {report} {
-  set nets [dict create]
-  if {![file exists $report]} { return {} }
-  set handle [open $report]
-  foreach line [split [read $handle] "\n"] {
-    if {![regexp {srcs:(.*)$} $line -> sources]} continue
-    foreach source $sources {
-      if {[regexp {^net:(.+)$} $source -> name]} { dict set nets $name 1 }
-    }
-  }
-  close $handle
-  return [dict keys $nets]
-}
-
-global_route -end_incremental
-set previous {}
-for {set pass 0} {$pass < 3} {incr pass} {
-  set drc_report $eco_dir/eco_${round}_drc_$pass.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter 20 -save_guide_updates
-  set nets [lsort [marked_nets $drc_report]]
-  if {![llength $nets]} break
-  if {$nets eq $previous} {
-    error "eco: the router left markers on the same [llength $nets] nets twice, see $drc_report"
-  }
-  set previous $nets
-  puts "eco: routing pass $pass left markers on [llength $nets] nets, routing them again"
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-}
-proc check_markers {report} {
-  set markers [llength [marked_nets $report]]
-  if {$markers} {
-    error "eco: $markers nets keep router markers, see $report"
-  }
-}
-check_markers $drc_report
+set drc_report [route_touched_nets eco $eco_dir/eco_${round}_drc]
+check_markers eco $drc_report
 
 # ANTENNAS
 # Diode insertion takes the wires off the nets that it repairs, so a routing pass always follows,
@@ -331,19 +275,11 @@ while {[set antenna_nets [check_antennas]] > 0} {
   global_connect
   set drc_report $eco_dir/eco_${round}_drc_antenna_$antenna_round.rpt
   detailed_route -output_drc $drc_report -droute_end_iter 20 -save_guide_updates
-  check_markers $drc_report
+  check_markers eco $drc_report
 }
 puts "eco: antenna check clean after $antenna_round rounds of diodes"
 
-# A net with two pins or more and no wire was left open by the router.
-set open {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { lappend open [$net getName] }
-}
-if {[llength $open]} {
-  error "eco: [llength $open] nets left without wires, e.g. [lrange $open 0 4]"
-}
+check_open_nets eco
 
 # CHECKPOINT
 check_placement

@@ -1,4 +1,5 @@
 source flow/back_setup.tcl
+source flow/eco_procs.tcl
 package require json
 
 set trial_dir [setting TRIAL_FLOW build/trial/flow]
@@ -453,14 +454,7 @@ foreach inst $touched_registers {
 }
 
 # TOUCHED NETS
-# As in the ECO stage, a net whose pins changed loses its wires and has one pin taken off and put
-# back, so that the incremental global route plans it again.
-proc touch_net {net} {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm eq ""} return
-  $iterm disconnect
-  $iterm connect $net
-}
+# As in the ECO stage, a net whose pins changed loses its wires and is planned again.
 
 set touched {}
 foreach net [$block getNets] {
@@ -483,45 +477,8 @@ foreach inst $freed { $inst setDoNotTouch 1 }
 
 # ROUTE
 # The router's settings are the ECO stage's. Fillers stay where they are.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-
-proc marked_nets {report} {
-  set nets [dict create]
-  if {![file exists $report]} { return {} }
-  set handle [open $report]
-  foreach line [split [read $handle] "\n"] {
-    if {![regexp {srcs:(.*)$} $line -> sources]} continue
-    foreach source $sources {
-      if {[regexp {^net:(.+)$} $source -> name]} { dict set nets $name 1 }
-    }
-  }
-  close $handle
-  return [dict keys $nets]
-}
-
-global_route -end_incremental
-set previous {}
-for {set round 0} {$round < 3} {incr round} {
-  set drc_report $trial_dir/metal_eco_drc_$round.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter 20 -save_guide_updates
-  set nets [lsort [marked_nets $drc_report]]
-  if {![llength $nets]} break
-  if {$nets eq $previous} {
-    error "metal_eco: the router left markers on the same [llength $nets] nets twice, see $drc_report"
-  }
-  set previous $nets
-  puts "metal_eco: round $round left markers on [llength $nets] nets, routing them again"
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-}
+set_eco_routing_layers
+set drc_report [route_touched_nets metal_eco $trial_dir/metal_eco_drc]
 
 # ANTENNAS
 # Only a change of layer may repair a ratio here, because a diode is a new cell. Jumpers move a
@@ -537,20 +494,9 @@ if {$antenna_nets > 0} {
     error "metal_eco: $antenna_nets nets stay over the antenna ratio after jumpers, and only a diode, a new cell, would repair them"
   }
 }
-set markers [llength [marked_nets $drc_report]]
-puts "metal_eco: nets with router markers after the last round: $markers"
-if {$markers} {
-  error "metal_eco: $markers nets keep router markers, see $drc_report"
-}
-
-set open {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { lappend open [$net getName] }
-}
-if {[llength $open]} {
-  error "metal_eco: [llength $open] nets left without wires, e.g. [lrange $open 0 4]"
-}
+puts "metal_eco: nets with router markers after the last round: [llength [marked_nets $drc_report]]"
+check_markers metal_eco $drc_report
+check_open_nets metal_eco
 
 # BASE LAYERS
 # Every cell of the released layout, fill and diodes included, keeps its master, place,
@@ -571,6 +517,24 @@ if {[llength $differ]} {
   error "metal_eco: the base layers changed, e.g. [lrange $differ 0 4]"
 }
 puts "metal_eco: [dict size $cells_before] cells, every one with its master, place and orientation"
+
+# SPARE CELLS
+# The spares that the change took, and the tie cells whose nets now drive one of its pins or a
+# cell outside their cluster, are used. Every other spare stands as the spare stage listed it.
+set used [lmap inst [dict values $placed] {$inst getName}]
+foreach net [$block getNets] {
+  if {![regexp {^spare_(c\d+)_tie_(\d+)$} [$net getName] -> cluster number]} continue
+  foreach iterm [loads $net] {
+    set name [[$iterm getInst] getName]
+    if {$name in $used || ![string match spare_${cluster}_* $name]} {
+      lappend used spare_${cluster}_tielo_$number
+      break
+    }
+  }
+}
+puts "metal_eco: spares used: $used"
+source flow/spare_check.tcl
+check_spare_cells $flow_dir/spares.tsv $used
 
 # LAYERS OF THE TOUCHED NETS
 foreach name $touched {

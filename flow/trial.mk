@@ -66,7 +66,7 @@ $(TRIAL_FLOW)/changes.json: $(call hashed,$(FLOW_DIR)/final.v $(TRIAL_FLOW)/synt
 
 # METAL-ONLY CHANGE ON THE RELEASED LAYOUT
 $(TRIAL_FLOW)/final.gds: $(call hashed,$(FLOW_DIR)/final.odb $(TRIAL_FLOW)/changes.json flow/metal_eco.tcl \
-		flow/stream.py flow/picture.py $(BACK_SETUP))
+		flow/eco_procs.tcl flow/spare_check.tcl flow/stream.py flow/picture.py $(BACK_SETUP))
 	@mkdir -p $(TRIAL_FLOW)
 	CHANGES=$(TRIAL_FLOW)/changes.json $(OPENROAD) flow/metal_eco.tcl > $(TRIAL_FLOW)/metal_eco.log 2>&1 \
 		|| (tail -20 $(TRIAL_FLOW)/metal_eco.log; exit 1)
@@ -93,3 +93,4 @@ trial-timing: $(TRIAL_FLOW)/timing.txt
 # SIGN-OFF OF THE TRIAL
 trial-signoff: $(TRIAL_DIR)/design.json $(TRIAL_FLOW)/final.gds
 	signoff run signoff/$(TOP)_trial.toml -j $(THREADS)
+
