@@ -50,11 +50,13 @@ foreach net [$block getNets] {
 
 # REACH
 # A spare must stand within this distance of the cells that it joins, or the stage stops, since a
-# longer wire would need a new cell for slew. ECO_HIDE_TYPE takes one spare type out of reach,
-# which shows the stop on a real change.
+# longer wire would need a new cell for slew. A spare tie net takes pins up to the fanout limit
+# of 8. ECO_HIDE_TYPE takes one spare type out of reach and ECO_TIE_LOADS lowers the tie nets'
+# limit, which show those stops on a real change.
 set reach_um [setting ECO_REACH_UM 150]
 set clock_reach_um [setting ECO_CLOCK_REACH_UM 60]
 set hidden_type [setting ECO_HIDE_TYPE ""]
+set tie_loads [setting ECO_TIE_LOADS 8]
 
 proc center {inst} {
   set box [$inst getBBox]
@@ -243,7 +245,7 @@ proc tie_net {inst value} {
   set best ""
   set best_distance 1e30
   foreach net [$::block getNets] {
-    if {![is_tie_net $net] || [llength [loads $net]] >= 8} continue
+    if {![is_tie_net $net] || [llength [loads $net]] >= $::tie_loads} continue
     set gap [distance [center [[driver $net] getInst]] [center $inst]]
     if {$gap < $best_distance} {
       set best $net
@@ -251,7 +253,7 @@ proc tie_net {inst value} {
     }
   }
   if {$best eq "" || $best_distance > $::reach_um} {
-    error "metal_eco: no spare tie net with room for another pin within $::reach_um um of [$inst getName]"
+    error "metal_eco: no spare tie net within $::reach_um um of [$inst getName] drives fewer than $::tie_loads loads, the most that one may drive"
   }
   return $best
 }

@@ -130,10 +130,10 @@ The worst setup and hold paths of the trial are those of the release. The change
 has 0.059 ns of hold at fast, which is now the worst hold of the shift mode (+0.059 ns against
 the release's +0.105 ns) and stays above the functional worst of +0.046 ns.
 
-What went unchecked: the stage's stop on a clock leaf out of reach, on a full tie net and on a
-hold miss at the changed registers were not seen on a bad input. Antenna repair by layer change
-was not exercised, because the trial's nets needed none. The scan chains were not run on the
-trial's layout, and the new flop is not on a chain.
+What went unchecked in run 21: the stage's stop on a clock leaf out of reach, on a full tie net
+and on a hold miss at the changed registers were not seen on a bad input, and the antenna step
+had nothing to repair (section Stops on bad inputs). The scan chains were not run on the trial's
+layout, and the new flop is not on a chain.
 
 
 Stop on a missing spare
@@ -151,3 +151,40 @@ It exited with status 1 before any wire was touched and wrote no database::
    metal_eco: the change's cone is centred at (966.4, 754.6) um
    Error: metal_eco.tcl, 268 metal_eco: no free sg13g2_nand2_2 within 150 um of (966.4, 754.6) for
    gate g0; the change needs a new cell, which a metal-only ECO cannot add
+
+
+Stops on bad inputs
+-------------------
+
+Each stop below was run by hand on a copy of release 1.2's final database (build/flow/final.odb)
+with run 21's change list (build/trial/flow/changes.json), at one thread. Each exited with status
+1 within about 3 minutes, before any wire was touched, and wrote no database.
+
+A clock leaf out of reach, with the reach of a spare flop's clock cut from 60 um to 10 um::
+
+   ECO_CLOCK_REACH_UM=10 TRIAL_FLOW=build/stops/clock_reach CHANGES=build/trial/flow/changes.json \
+     openroad -no_init -no_splash -exit flow/metal_eco.tcl
+
+   metal_eco: register u_registers/late_swap_once_reg takes spare_c50_sdfrbpq_2_1, 35.3 um from the centre of its nets
+   Error: metal_eco.tcl, 385 metal_eco: no leaf net of the CLK tree of u_registers/late_swap_reg
+   (root clk, 432 leaf nets) with room lies within 10 um of spare_c50_sdfrbpq_2_1, the nearest is 41.9 um away
+
+A full tie net, with ``ECO_TIE_LOADS=2``, so that a spare tie net counts as full at two loads
+instead of eight. The stop comes where the gate that the change leaves without a load is tied
+off::
+
+   ECO_TIE_LOADS=2 TRIAL_FLOW=build/stops/tie_loads CHANGES=build/trial/flow/changes.json \
+     openroad -no_init -no_splash -exit flow/metal_eco.tcl
+
+   Error: metal_eco.tcl, 419 metal_eco: no spare tie net within 150 um of u_registers/_5414_
+   drives fewer than 2 loads, the most that one may drive
+
+A hold miss, with tests/cases/metal_eco_hold_uncertainty.sdc, the functional constraints with
+0.2 ns of hold uncertainty on ``clk`` instead of 0.05 ns. The changed register's 0.090 ns of hold
+on estimates drops by the 0.15 ns added::
+
+   FUNC_SDC=tests/cases/metal_eco_hold_uncertainty.sdc TRIAL_FLOW=build/stops/hold \
+     CHANGES=build/trial/flow/changes.json openroad -no_init -no_splash -exit flow/metal_eco.tcl
+
+   metal_eco: u_registers/late_swap_reg clock slew 0.030 ns, setup slack 2.014 ns, hold slack -0.060 ns (estimates)
+   Error: metal_eco.tcl, 456 metal_eco: hold at u_registers/late_swap_reg/D misses by 0.060 ns on estimates

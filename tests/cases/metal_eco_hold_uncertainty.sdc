@@ -1,0 +1,2 @@
+source constraints/func.sdc
+set_clock_uncertainty -hold 0.2 [get_clocks clk]
