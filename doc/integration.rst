@@ -310,9 +310,12 @@ A chip-level ECO uses a spare as follows:
   (``make trial``), which takes a change list from scripts/eco_patch and was run on a trial change
   in run 21 (runs/metal-eco-trial.rst). The block's abstract and timing model must be written again from the
   changed layout.
+- A changed net must pass the antenna check as routed. The spares hold no diode, and the block's
+  stage stops on a net over the ratio, since OpenROAD inserts no jumper on a routed database.
 
 The block's own checks compare every spare that is not on the list of used spares with the list
-of the spares stage: same cell, place and orientation, inputs on their ties and outputs open.
+of the spares stage: same cell, place and orientation, inputs on their ties and outputs open. The
+metal-only stage runs this comparison before it writes its database.
 
 Timing model
 ------------

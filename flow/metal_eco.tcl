@@ -483,18 +483,14 @@ set_eco_routing_layers
 set drc_report [route_touched_nets metal_eco $trial_dir/metal_eco_drc]
 
 # ANTENNAS
-# Only a change of layer may repair a ratio here, because a diode is a new cell. Jumpers move a
-# stretch of the wire to a higher layer, and the router then routes the nets again.
-set antenna_nets [check_antennas]
+# A diode would be a new cell, and this OpenROAD inserts jumpers only into global routes. On the
+# routed database, repair_antennas -jumper_only found the nets over the ratio and changed none of
+# them (the trial on a stricter Metal4 rule). The stage has no repair for such a net, so it stops
+# there, before a routing pass is spent on a repair that can't act.
+set antenna_report $trial_dir/metal_eco_antenna.rpt
+set antenna_nets [check_antennas -report_file $antenna_report]
 if {$antenna_nets > 0} {
-  puts "metal_eco: $antenna_nets nets over the antenna ratio, trying jumpers"
-  repair_antennas -jumper_only -iterations 3
-  set drc_report $trial_dir/metal_eco_drc_antenna.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter 20 -save_guide_updates
-  set antenna_nets [check_antennas]
-  if {$antenna_nets > 0} {
-    error "metal_eco: $antenna_nets nets stay over the antenna ratio after jumpers, and only a diode, a new cell, would repair them"
-  }
+  error "metal_eco: $antenna_nets nets over the antenna ratio, see $antenna_report; a diode would be a new cell, and jumpers are not inserted on routed nets"
 }
 puts "metal_eco: nets with router markers after the last round: [llength [marked_nets $drc_report]]"
 check_markers metal_eco $drc_report

@@ -21,12 +21,15 @@ How the stage works
 - Gates that the change leaves with no load are disconnected and tied to the nearest spare tie
   net with room, so they become spares again.
 - The stage stops with a message when a spare type, a clock leaf or a tie net is out of reach,
-  when a net would exceed a fanout of 8, and when the clock slew or hold at a changed register
-  fails on estimates. It never adds a cell.
-- The touched nets lose their wires and are routed again incrementally. Antennas may only be
-  repaired by jumpers, because a diode is a new cell.
+  when a net would exceed a fanout of 8, when the clock slew or hold at a changed register fails
+  on estimates, and when a net is over the antenna ratio after routing. It never adds a cell.
+- The touched nets lose their wires and are routed again incrementally, with the routing
+  procedures of the routed ECO (flow/eco_procs.tcl). A net over the antenna ratio stops the
+  stage, because a diode is a new cell and OpenROAD inserts no jumper on a routed database.
 - Every instance keeps its master, place, orientation and status, which the stage checks before
-  it writes the database.
+  it writes the database. check_spare_cells then compares every spare that the change did not
+  take with the spare stage's list. The spares that it took count as used, and so does each tie
+  cell whose net now drives one of their pins or a cell outside its cluster.
 
 The change
 ----------
@@ -188,3 +191,46 @@ on estimates drops by the 0.15 ns added::
 
    metal_eco: u_registers/late_swap_reg clock slew 0.030 ns, setup slack 2.014 ns, hold slack -0.060 ns (estimates)
    Error: metal_eco.tcl, 456 metal_eco: hold at u_registers/late_swap_reg/D misses by 0.060 ns on estimates
+
+Antenna violations, with tests/cases/antenna_metal4_ratio.tcl writing a copy of the final
+database whose Metal4 cumulative area ratio is 190 instead of 200 (``RATIO=190``). Four nets of
+the released layout are then over the ratio, u_color_mapper/s6_corner[228], net11703, limit[25]
+and net12613 (196.4 to 192.8 on Metal4). The trial's touched nets reach at most 48.6, on
+``late_swap_event``, so no rule that catches them would leave the base layers clean, and the
+four base nets stand in for a touched net::
+
+   INPUT=build/flow/final.odb OUTPUT=build/antenna/final.odb RATIO=190 \
+     openroad -no_init -no_splash -exit tests/cases/antenna_metal4_ratio.tcl
+   BASE_LAYOUT=build/antenna/final.odb TRIAL_FLOW=build/stops/jumpers CHANGES=build/trial/flow/changes.json \
+     THREADS=3 openroad -no_init -no_splash -exit flow/metal_eco.tcl
+
+With the stage as it was, which tried ``repair_antennas -jumper_only -iterations 3`` and routed
+again, the repair found the four nets and changed none of them, and the stage stopped after a
+routing pass that had nothing to do (34 minutes at 3 threads against 19 without the stricter
+rule)::
+
+   metal_eco: 4 nets over the antenna ratio, trying jumpers
+   [WARNING GRT-0121] repair_antennas should perform only one iteration when the routing source is detailed routing.
+   [INFO GRT-0012] Found 4 antenna violations.
+   [INFO GRT-0012] Found 4 antenna violations.
+   [INFO GRT-0012] Found 4 antenna violations.
+   [INFO ANT-0002] Found 4 net violations.
+   Error: metal_eco.tcl, 498 metal_eco: 4 nets stay over the antenna ratio after jumpers, and only a
+   diode, a new cell, would repair them
+
+No jumper was inserted, and no line of the repair reported one. In a separate session on the same
+copy, two of the four nets had their wires removed and were routed again globally, and
+``repair_antennas -jumper_only`` still marked neither net as having jumpers. The jumper insertion
+of this OpenROAD does not act on a database that is already routed, so the stage's repair by
+layer change could never work. The stage now stops at the first antenna check, with the nets in
+a report. On the same input it stopped after 15 minutes at 3 threads::
+
+   [INFO ANT-0002] Found 4 net violations.
+   Error: metal_eco.tcl, 494 metal_eco: 4 nets over the antenna ratio, see
+   build/stops/jumpers/metal_eco_antenna.rpt; a diode would be a new cell, and jumpers are not
+   inserted on routed nets
+
+That run still passed ``-report_violating_nets`` to check_antennas, which this OpenROAD reports
+as deprecated (ANT-0011), and the option was then dropped. A metal-only change whose net breaks
+the antenna rule needs another route for that net, drawn by hand, or a diode among the spares,
+which the spare plan does not hold.
