@@ -10,7 +10,7 @@ TRIAL_PATCH := eco/trial.patch
 TRIAL_COPIED := design.json $(sort $(shell find rtl model tests tb constraints doc -type f -not -path '*/__pycache__/*'))
 export TRIAL_FLOW
 
-.PHONY: trial trial-source trial-synth trial-timing trial-signoff
+.PHONY: trial trial-source trial-synth trial-timing trial-signoff trial-mutant
 
 trial-source: $(TRIAL_DIR)/design.json
 trial-synth: $(TRIAL_FLOW)/synth.v
@@ -94,3 +94,21 @@ trial-timing: $(TRIAL_FLOW)/timing.txt
 trial-signoff: $(TRIAL_DIR)/design.json $(TRIAL_FLOW)/final.gds
 	signoff run signoff/$(TOP)_trial.toml -j $(THREADS)
 
+# MUTANT OF THE TRIAL CHANGE
+# The trial's bench must fail on its own change undone: a copy of the patched sources with
+# LATE_SWAP set again at the first late start of frame. Sign-off's bench runs on the copy, whose
+# design description names the copy's files, and the target fails unless that run fails. The
+# copy's bench still reads the trial's cases, which the mutant leaves as they are.
+TRIAL_MUTANT := tests/cases/trial_late_swap_first.patch
+TRIAL_MUTANT_DIR := $(BUILD)/trial-mutant
+
+trial-mutant: $(TRIAL_DIR)/design.json
+	rm -rf $(TRIAL_MUTANT_DIR)
+	mkdir -p $(TRIAL_MUTANT_DIR)
+	cp -r $(TRIAL_SRC) $(TRIAL_MUTANT_DIR)/src
+	patch -p1 --forward --no-backup-if-mismatch -d $(TRIAL_MUTANT_DIR)/src -i $(abspath $(TRIAL_MUTANT))
+	sed 's|"$(TRIAL_SRC)/|"$(TRIAL_MUTANT_DIR)/src/|g' $(TRIAL_DIR)/design.json > $(TRIAL_MUTANT_DIR)/design.json
+	signoff run signoff/$(TOP)_trial.toml -D trial=$(TRIAL_MUTANT_DIR) --only bench -j $(THREADS) \
+		--out $(BUILD)/signoff/trial-mutant > $(TRIAL_MUTANT_DIR)/bench.log 2>&1; \
+		cat $(TRIAL_MUTANT_DIR)/bench.log; \
+		grep -q "SIGNOFF FAIL" $(TRIAL_MUTANT_DIR)/bench.log

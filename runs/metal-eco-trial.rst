@@ -43,6 +43,21 @@ model/make_cases.py regenerated from the changed model. With those cases the ben
 unchanged RTL, first in ``short_blank`` at case word 2063 (``STATUS`` read 0x29 where the changed
 model expects 0x28).
 
+The bench also fails on the trial's own mutant, tests/cases/trial_late_swap_first.patch on top of
+the trial patch, which sets ``LATE_SWAP`` at the first late start of frame again while the new
+flop still records it. ``make trial-mutant`` runs sign-off's bench on a copy of the patched
+sources with the mutant applied and fails unless the bench fails. It gave::
+
+   FAIL  bench        11 of 16 items passed, 38 s
+           fail run/test=registers: BENCH FAIL test=registers time=97393.370 ns: case word 299: read of 002 gave 00000029, expected 00000028 (mask ffffffff)
+           fail run/test=tear: BENCH FAIL test=tear time=268593.370 ns: case word 1951: read of 002 gave 0000002b, expected 0000002a (mask ffffffff)
+           fail run/test=short_blank: BENCH FAIL test=short_blank time=159473.370 ns: case word 2063: read of 002 gave 00000029, expected 00000028 (mask ffffffff)
+   SIGNOFF FAIL renderer_trial (not signed off): 0 passed; failed: bench
+
+``core_reset`` and ``both_resets`` failed as well, at word 299 of the cases that they replay.
+The same bench on the trial's copy without the mutant gave ``PASS  bench  16 of 16 items
+passed``.
+
 Run 21
 ------
 

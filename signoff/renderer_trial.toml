@@ -1,6 +1,11 @@
 include = "signoff/renderer.limits.toml"
-design = "build/trial/design.json"
+design = "$trial/design.json"
 patience = 4
+
+# The trial's folder. The bench check of the trial change runs on a mutant copy with
+# -D trial=build/trial-mutant (make trial-mutant).
+[vars]
+trial = "build/trial"
 
 # The metal-only ECO trial: the patched copy of the sources under build/trial/src, synthesized
 # alone, and the change made on the released layout with spare cells and metal.
