@@ -154,6 +154,35 @@ had nothing to repair (section Stops on bad inputs). The scan chains were not ru
 layout, and the new flop is not on a chain.
 
 
+Shared procedures and the spare check
+-------------------------------------
+
+After run 21 the stage and the routed ECO were given one copy of their routing procedures
+(flow/eco_procs.tcl): the routing layers, the touch of a changed net, the routing passes with the
+removal of marked nets, the marker check and the check for open nets. Before it writes, the stage
+now runs check_spare_cells against the spare stage's list, with the spares that it took and the
+tie cells that drive one of their pins or a cell outside their cluster as used spares.
+
+The stage was then run by hand on a copy of release 1.2's final database with run 21's change
+list, at 3 threads, in 19 minutes::
+
+   CHANGES=build/trial/flow/changes.json TRIAL_FLOW=build/trial/flow THREADS=3 \
+     openroad -no_init -no_splash -exit flow/metal_eco.tcl
+
+Its ``metal_eco:`` lines equal run 21's, and two lines are new::
+
+   metal_eco: spares used: spare_c50_nand2_2_1 spare_c50_a21oi_2_1 spare_c50_inv_2_1 spare_c26_nand2_2_1
+   spare_c51_nand2_2_2 spare_c50_sdfrbpq_2_1 spare_c50_tielo_1 spare_c50_tielo_3 spare_c51_tielo_4
+   check_spare_cells: 1071 spares as listed, 9 used
+
+``spare_c50_tielo_1`` drives the new flop's scan enable and scan data, and ``spare_c50_tielo_3``
+and ``spare_c51_tielo_4`` the inputs of the gate returned to the spares. The final DEF and netlist
+equal run 21's trial byte for byte. The trial's synthesis, change list, timing and sign-off were
+not run again. On run 21's trial database, check_spare_cells without the list of used spares gave
+22 problems, among them ``spare_c50_tielo_3/L_LO drives u_registers/_5414_``. This run came
+before the antenna change below, which replaces only what a stage with a clean antenna check
+never reaches.
+
 Stop on a missing spare
 -----------------------
 
