@@ -1,4 +1,5 @@
 source flow/back_setup.tcl
+source flow/eco_procs.tcl
 package require json
 
 set trial_dir [setting TRIAL_FLOW build/trial/flow]
@@ -49,11 +50,13 @@ foreach net [$block getNets] {
 
 # REACH
 # A spare must stand within this distance of the cells that it joins, or the stage stops, since a
-# longer wire would need a new cell for slew. ECO_HIDE_TYPE takes one spare type out of reach,
-# which shows the stop on a real change.
+# longer wire would need a new cell for slew. A spare tie net takes pins up to the fanout limit
+# of 8. ECO_HIDE_TYPE takes one spare type out of reach and ECO_TIE_LOADS lowers the tie nets'
+# limit, which show those stops on a real change.
 set reach_um [setting ECO_REACH_UM 150]
 set clock_reach_um [setting ECO_CLOCK_REACH_UM 60]
 set hidden_type [setting ECO_HIDE_TYPE ""]
+set tie_loads [setting ECO_TIE_LOADS 8]
 
 proc center {inst} {
   set box [$inst getBBox]
@@ -242,7 +245,7 @@ proc tie_net {inst value} {
   set best ""
   set best_distance 1e30
   foreach net [$::block getNets] {
-    if {![is_tie_net $net] || [llength [loads $net]] >= 8} continue
+    if {![is_tie_net $net] || [llength [loads $net]] >= $::tie_loads} continue
     set gap [distance [center [[driver $net] getInst]] [center $inst]]
     if {$gap < $best_distance} {
       set best $net
@@ -250,7 +253,7 @@ proc tie_net {inst value} {
     }
   }
   if {$best eq "" || $best_distance > $::reach_um} {
-    error "metal_eco: no spare tie net with room for another pin within $::reach_um um of [$inst getName]"
+    error "metal_eco: no spare tie net within $::reach_um um of [$inst getName] drives fewer than $::tie_loads loads, the most that one may drive"
   }
   return $best
 }
@@ -453,14 +456,7 @@ foreach inst $touched_registers {
 }
 
 # TOUCHED NETS
-# As in the ECO stage, a net whose pins changed loses its wires and has one pin taken off and put
-# back, so that the incremental global route plans it again.
-proc touch_net {net} {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm eq ""} return
-  $iterm disconnect
-  $iterm connect $net
-}
+# As in the ECO stage, a net whose pins changed loses its wires and is planned again.
 
 set touched {}
 foreach net [$block getNets] {
@@ -483,74 +479,22 @@ foreach inst $freed { $inst setDoNotTouch 1 }
 
 # ROUTE
 # The router's settings are the ECO stage's. Fillers stay where they are.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-
-proc marked_nets {report} {
-  set nets [dict create]
-  if {![file exists $report]} { return {} }
-  set handle [open $report]
-  foreach line [split [read $handle] "\n"] {
-    if {![regexp {srcs:(.*)$} $line -> sources]} continue
-    foreach source $sources {
-      if {[regexp {^net:(.+)$} $source -> name]} { dict set nets $name 1 }
-    }
-  }
-  close $handle
-  return [dict keys $nets]
-}
-
-global_route -end_incremental
-set previous {}
-for {set round 0} {$round < 3} {incr round} {
-  set drc_report $trial_dir/metal_eco_drc_$round.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter 20 -save_guide_updates
-  set nets [lsort [marked_nets $drc_report]]
-  if {![llength $nets]} break
-  if {$nets eq $previous} {
-    error "metal_eco: the router left markers on the same [llength $nets] nets twice, see $drc_report"
-  }
-  set previous $nets
-  puts "metal_eco: round $round left markers on [llength $nets] nets, routing them again"
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-}
+set_eco_routing_layers
+set drc_report [route_touched_nets metal_eco $trial_dir/metal_eco_drc]
 
 # ANTENNAS
-# Only a change of layer may repair a ratio here, because a diode is a new cell. Jumpers move a
-# stretch of the wire to a higher layer, and the router then routes the nets again.
-set antenna_nets [check_antennas]
+# A diode would be a new cell, and this OpenROAD inserts jumpers only into global routes. On the
+# routed database, repair_antennas -jumper_only found the nets over the ratio and changed none of
+# them (the trial on a stricter Metal4 rule). The stage has no repair for such a net, so it stops
+# there, before a routing pass is spent on a repair that can't act.
+set antenna_report $trial_dir/metal_eco_antenna.rpt
+set antenna_nets [check_antennas -report_file $antenna_report]
 if {$antenna_nets > 0} {
-  puts "metal_eco: $antenna_nets nets over the antenna ratio, trying jumpers"
-  repair_antennas -jumper_only -iterations 3
-  set drc_report $trial_dir/metal_eco_drc_antenna.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter 20 -save_guide_updates
-  set antenna_nets [check_antennas]
-  if {$antenna_nets > 0} {
-    error "metal_eco: $antenna_nets nets stay over the antenna ratio after jumpers, and only a diode, a new cell, would repair them"
-  }
+  error "metal_eco: $antenna_nets nets over the antenna ratio, see $antenna_report; a diode would be a new cell, and jumpers are not inserted on routed nets"
 }
-set markers [llength [marked_nets $drc_report]]
-puts "metal_eco: nets with router markers after the last round: $markers"
-if {$markers} {
-  error "metal_eco: $markers nets keep router markers, see $drc_report"
-}
-
-set open {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { lappend open [$net getName] }
-}
-if {[llength $open]} {
-  error "metal_eco: [llength $open] nets left without wires, e.g. [lrange $open 0 4]"
-}
+puts "metal_eco: nets with router markers after the last round: [llength [marked_nets $drc_report]]"
+check_markers metal_eco $drc_report
+check_open_nets metal_eco
 
 # BASE LAYERS
 # Every cell of the released layout, fill and diodes included, keeps its master, place,
@@ -571,6 +515,24 @@ if {[llength $differ]} {
   error "metal_eco: the base layers changed, e.g. [lrange $differ 0 4]"
 }
 puts "metal_eco: [dict size $cells_before] cells, every one with its master, place and orientation"
+
+# SPARE CELLS
+# The spares that the change took, and the tie cells whose nets now drive one of its pins or a
+# cell outside their cluster, are used. Every other spare stands as the spare stage listed it.
+set used [lmap inst [dict values $placed] {$inst getName}]
+foreach net [$block getNets] {
+  if {![regexp {^spare_(c\d+)_tie_(\d+)$} [$net getName] -> cluster number]} continue
+  foreach iterm [loads $net] {
+    set name [[$iterm getInst] getName]
+    if {$name in $used || ![string match spare_${cluster}_* $name]} {
+      lappend used spare_${cluster}_tielo_$number
+      break
+    }
+  }
+}
+puts "metal_eco: spares used: $used"
+source flow/spare_check.tcl
+check_spare_cells $flow_dir/spares.tsv $used
 
 # LAYERS OF THE TOUCHED NETS
 foreach name $touched {

@@ -21,12 +21,15 @@ How the stage works
 - Gates that the change leaves with no load are disconnected and tied to the nearest spare tie
   net with room, so they become spares again.
 - The stage stops with a message when a spare type, a clock leaf or a tie net is out of reach,
-  when a net would exceed a fanout of 8, and when the clock slew or hold at a changed register
-  fails on estimates. It never adds a cell.
-- The touched nets lose their wires and are routed again incrementally. Antennas may only be
-  repaired by jumpers, because a diode is a new cell.
+  when a net would exceed a fanout of 8, when the clock slew or hold at a changed register fails
+  on estimates, and when a net is over the antenna ratio after routing. It never adds a cell.
+- The touched nets lose their wires and are routed again incrementally, with the routing
+  procedures of the routed ECO (flow/eco_procs.tcl). A net over the antenna ratio stops the
+  stage, because a diode is a new cell and OpenROAD inserts no jumper on a routed database.
 - Every instance keeps its master, place, orientation and status, which the stage checks before
-  it writes the database.
+  it writes the database. check_spare_cells then compares every spare that the change did not
+  take with the spare stage's list. The spares that it took count as used, and so does each tie
+  cell whose net now drives one of their pins or a cell outside its cluster.
 
 The change
 ----------
@@ -39,6 +42,21 @@ start-of-frame access test and the cases ``registers``, ``short_blank`` and ``te
 model/make_cases.py regenerated from the changed model. With those cases the bench fails on the
 unchanged RTL, first in ``short_blank`` at case word 2063 (``STATUS`` read 0x29 where the changed
 model expects 0x28).
+
+The bench also fails on the trial's own mutant, tests/cases/trial_late_swap_first.patch on top of
+the trial patch, which sets ``LATE_SWAP`` at the first late start of frame again while the new
+flop still records it. ``make trial-mutant`` runs sign-off's bench on a copy of the patched
+sources with the mutant applied and fails unless the bench fails. It gave::
+
+   FAIL  bench        11 of 16 items passed, 38 s
+           fail run/test=registers: BENCH FAIL test=registers time=97393.370 ns: case word 299: read of 002 gave 00000029, expected 00000028 (mask ffffffff)
+           fail run/test=tear: BENCH FAIL test=tear time=268593.370 ns: case word 1951: read of 002 gave 0000002b, expected 0000002a (mask ffffffff)
+           fail run/test=short_blank: BENCH FAIL test=short_blank time=159473.370 ns: case word 2063: read of 002 gave 00000029, expected 00000028 (mask ffffffff)
+   SIGNOFF FAIL renderer_trial (not signed off): 0 passed; failed: bench
+
+``core_reset`` and ``both_resets`` failed as well, at word 299 of the cases that they replay.
+The same bench on the trial's copy without the mutant gave ``PASS  bench  16 of 16 items
+passed``.
 
 Run 21
 ------
@@ -130,11 +148,40 @@ The worst setup and hold paths of the trial are those of the release. The change
 has 0.059 ns of hold at fast, which is now the worst hold of the shift mode (+0.059 ns against
 the release's +0.105 ns) and stays above the functional worst of +0.046 ns.
 
-What went unchecked: the stage's stop on a clock leaf out of reach, on a full tie net and on a
-hold miss at the changed registers were not seen on a bad input. Antenna repair by layer change
-was not exercised, because the trial's nets needed none. The scan chains were not run on the
-trial's layout, and the new flop is not on a chain.
+What went unchecked in run 21: the stage's stop on a clock leaf out of reach, on a full tie net
+and on a hold miss at the changed registers were not seen on a bad input, and the antenna step
+had nothing to repair (section Stops on bad inputs). The scan chains were not run on the trial's
+layout, and the new flop is not on a chain.
 
+
+Shared procedures and the spare check
+-------------------------------------
+
+After run 21 the stage and the routed ECO were given one copy of their routing procedures
+(flow/eco_procs.tcl): the routing layers, the touch of a changed net, the routing passes with the
+removal of marked nets, the marker check and the check for open nets. Before it writes, the stage
+now runs check_spare_cells against the spare stage's list, with the spares that it took and the
+tie cells that drive one of their pins or a cell outside their cluster as used spares.
+
+The stage was then run by hand on a copy of release 1.2's final database with run 21's change
+list, at 3 threads, in 19 minutes::
+
+   CHANGES=build/trial/flow/changes.json TRIAL_FLOW=build/trial/flow THREADS=3 \
+     openroad -no_init -no_splash -exit flow/metal_eco.tcl
+
+Its ``metal_eco:`` lines equal run 21's, and two lines are new::
+
+   metal_eco: spares used: spare_c50_nand2_2_1 spare_c50_a21oi_2_1 spare_c50_inv_2_1 spare_c26_nand2_2_1
+   spare_c51_nand2_2_2 spare_c50_sdfrbpq_2_1 spare_c50_tielo_1 spare_c50_tielo_3 spare_c51_tielo_4
+   check_spare_cells: 1071 spares as listed, 9 used
+
+``spare_c50_tielo_1`` drives the new flop's scan enable and scan data, and ``spare_c50_tielo_3``
+and ``spare_c51_tielo_4`` the inputs of the gate returned to the spares. The final DEF and netlist
+equal run 21's trial byte for byte. The trial's synthesis, change list, timing and sign-off were
+not run again. On run 21's trial database, check_spare_cells without the list of used spares gave
+22 problems, among them ``spare_c50_tielo_3/L_LO drives u_registers/_5414_``. This run came
+before the antenna change below, which replaces only what a stage with a clean antenna check
+never reaches.
 
 Stop on a missing spare
 -----------------------
@@ -151,3 +198,83 @@ It exited with status 1 before any wire was touched and wrote no database::
    metal_eco: the change's cone is centred at (966.4, 754.6) um
    Error: metal_eco.tcl, 268 metal_eco: no free sg13g2_nand2_2 within 150 um of (966.4, 754.6) for
    gate g0; the change needs a new cell, which a metal-only ECO cannot add
+
+
+Stops on bad inputs
+-------------------
+
+Each stop below was run by hand on a copy of release 1.2's final database (build/flow/final.odb)
+with run 21's change list (build/trial/flow/changes.json), at one thread. Each exited with status
+1 within about 3 minutes, before any wire was touched, and wrote no database.
+
+A clock leaf out of reach, with the reach of a spare flop's clock cut from 60 um to 10 um::
+
+   ECO_CLOCK_REACH_UM=10 TRIAL_FLOW=build/stops/clock_reach CHANGES=build/trial/flow/changes.json \
+     openroad -no_init -no_splash -exit flow/metal_eco.tcl
+
+   metal_eco: register u_registers/late_swap_once_reg takes spare_c50_sdfrbpq_2_1, 35.3 um from the centre of its nets
+   Error: metal_eco.tcl, 385 metal_eco: no leaf net of the CLK tree of u_registers/late_swap_reg
+   (root clk, 432 leaf nets) with room lies within 10 um of spare_c50_sdfrbpq_2_1, the nearest is 41.9 um away
+
+A full tie net, with ``ECO_TIE_LOADS=2``, so that a spare tie net counts as full at two loads
+instead of eight. The stop comes where the gate that the change leaves without a load is tied
+off::
+
+   ECO_TIE_LOADS=2 TRIAL_FLOW=build/stops/tie_loads CHANGES=build/trial/flow/changes.json \
+     openroad -no_init -no_splash -exit flow/metal_eco.tcl
+
+   Error: metal_eco.tcl, 419 metal_eco: no spare tie net within 150 um of u_registers/_5414_
+   drives fewer than 2 loads, the most that one may drive
+
+A hold miss, with tests/cases/metal_eco_hold_uncertainty.sdc, the functional constraints with
+0.2 ns of hold uncertainty on ``clk`` instead of 0.05 ns. The changed register's 0.090 ns of hold
+on estimates drops by the 0.15 ns added::
+
+   FUNC_SDC=tests/cases/metal_eco_hold_uncertainty.sdc TRIAL_FLOW=build/stops/hold \
+     CHANGES=build/trial/flow/changes.json openroad -no_init -no_splash -exit flow/metal_eco.tcl
+
+   metal_eco: u_registers/late_swap_reg clock slew 0.030 ns, setup slack 2.014 ns, hold slack -0.060 ns (estimates)
+   Error: metal_eco.tcl, 456 metal_eco: hold at u_registers/late_swap_reg/D misses by 0.060 ns on estimates
+
+Antenna violations, with tests/cases/antenna_metal4_ratio.tcl writing a copy of the final
+database whose Metal4 cumulative area ratio is 190 instead of 200 (``RATIO=190``). Four nets of
+the released layout are then over the ratio, u_color_mapper/s6_corner[228], net11703, limit[25]
+and net12613 (196.4 to 192.8 on Metal4). The trial's touched nets reach at most 48.6, on
+``late_swap_event``, so no rule that catches them would leave the base layers clean, and the
+four base nets stand in for a touched net::
+
+   INPUT=build/flow/final.odb OUTPUT=build/antenna/final.odb RATIO=190 \
+     openroad -no_init -no_splash -exit tests/cases/antenna_metal4_ratio.tcl
+   BASE_LAYOUT=build/antenna/final.odb TRIAL_FLOW=build/stops/jumpers CHANGES=build/trial/flow/changes.json \
+     THREADS=3 openroad -no_init -no_splash -exit flow/metal_eco.tcl
+
+With the stage as it was, which tried ``repair_antennas -jumper_only -iterations 3`` and routed
+again, the repair found the four nets and changed none of them, and the stage stopped after a
+routing pass that had nothing to do (34 minutes at 3 threads against 19 without the stricter
+rule)::
+
+   metal_eco: 4 nets over the antenna ratio, trying jumpers
+   [WARNING GRT-0121] repair_antennas should perform only one iteration when the routing source is detailed routing.
+   [INFO GRT-0012] Found 4 antenna violations.
+   [INFO GRT-0012] Found 4 antenna violations.
+   [INFO GRT-0012] Found 4 antenna violations.
+   [INFO ANT-0002] Found 4 net violations.
+   Error: metal_eco.tcl, 498 metal_eco: 4 nets stay over the antenna ratio after jumpers, and only a
+   diode, a new cell, would repair them
+
+No jumper was inserted, and no line of the repair reported one. In a separate session on the same
+copy, two of the four nets had their wires removed and were routed again globally, and
+``repair_antennas -jumper_only`` still marked neither net as having jumpers. The jumper insertion
+of this OpenROAD does not act on a database that is already routed, so the stage's repair by
+layer change could never work. The stage now stops at the first antenna check, with the nets in
+a report. On the same input it stopped after 15 minutes at 3 threads::
+
+   [INFO ANT-0002] Found 4 net violations.
+   Error: metal_eco.tcl, 494 metal_eco: 4 nets over the antenna ratio, see
+   build/stops/jumpers/metal_eco_antenna.rpt; a diode would be a new cell, and jumpers are not
+   inserted on routed nets
+
+That run still passed ``-report_violating_nets`` to check_antennas, which this OpenROAD reports
+as deprecated (ANT-0011), and the option was then dropped. A metal-only change whose net breaks
+the antenna rule needs another route for that net, drawn by hand, or a diode among the spares,
+which the spare plan does not hold.
