@@ -152,7 +152,7 @@ check-reset-x: $(RESET_X_NETLIST)
 
 check-clock-tree: $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 	scripts/check_clock_tree $(FLOW_DIR)/final.odb --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) \
-		--spef $(VIEWS_DIR)/$(TOP)_CORNER.spef
+		--spef $(VIEWS_DIR)/$(TOP)_CORNER.spef --pending signoff/pending
 
 check-tm2: $(FLOW_DIR)/final.gds
 	scripts/check_tm2 $(FLOW_DIR)/final.gds
