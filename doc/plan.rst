@@ -313,6 +313,12 @@ fanout of at most 8 at every level (the kit's limit). It is planned from the row
   front of the pin, fed from a free-tree net within 400 um whose arrival puts the pin 0.3 to 0.5
   ns ahead of the mean register arrival. The early macro clocks give the read path the slack
   that the address path has to spare.
+- On the routed layout a stage of its own (flow/sram_lead.tcl) measures each lead on the
+  extraction at slow. A branch outside the window moves to another free-tree net, with at most
+  400 um of new stub, or keeps its tap with a smaller buffer, whichever puts the pin nearest
+  0.4 ns ahead while the predicted register skew stays within 0.29 ns. Only the changed nets are
+  routed again. From there on the branch buffers and the buffers that drive their taps are
+  dont_touch, so that no later sizing moves a lead.
 
 The goals, which scripts/check_clock_tree measures at the slow corner on the routed layout, are a
 skew of at most 0.3 ns between ``clk`` registers, an insertion delay of at most 2.5 ns, and the ten

@@ -10,12 +10,13 @@ export VIEWS_DIR ECO_DIR TYP_LIBERTY SRAM_TYP_LIBERTY
 OPENROAD := openroad -no_init -no_splash -exit
 BACK_SETUP := flow/back_setup.tcl $(FUNC_SDC) $(CELLS_DIR)/dont_use.tcl
 
-.PHONY: spares cts route finish views eco check-scan check-reset-x check-clock-tree check-tm2 check-cells-back \
+.PHONY: spares cts route sram-lead finish views eco check-scan check-reset-x check-clock-tree check-tm2 check-cells-back \
 	check-spares
 
 spares: $(FLOW_DIR)/spares.odb
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
+sram-lead: $(FLOW_DIR)/sram_lead.txt
 finish: $(FLOW_DIR)/final.gds
 eco: $(FLOW_DIR)/eco.odb
 
@@ -24,6 +25,7 @@ $(call hashed,$(FLOW_DIR)/place.odb): $(FLOW_DIR)/place.odb
 $(call hashed,$(FLOW_DIR)/spares.odb): $(FLOW_DIR)/spares.odb
 $(call hashed,$(FLOW_DIR)/cts.odb): $(FLOW_DIR)/cts.odb
 $(call hashed,$(FLOW_DIR)/route.odb): $(FLOW_DIR)/route.odb
+$(call hashed,$(FLOW_DIR)/sram_lead.odb): $(FLOW_DIR)/sram_lead.odb
 $(call hashed,$(FLOW_DIR)/eco.odb): $(FLOW_DIR)/eco.odb
 
 # SPARE CELLS
@@ -43,6 +45,28 @@ $(FLOW_DIR)/cts.odb: $(call hashed,$(FLOW_DIR)/spares.odb flow/cts.tcl flow/scan
 $(FLOW_DIR)/route.odb: $(call hashed,$(FLOW_DIR)/cts.odb flow/route.tcl flow/spare_check.tcl $(BACK_SETUP))
 	$(OPENROAD) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || (tail -20 $(FLOW_DIR)/route.log; exit 1)
 
+# SRAM CLOCK LEAD
+# Each SRAM clock branch outside the plan's lead window is tapped again on the routed database's own
+# extraction at slow, and only the tap nets that change are routed again. The leads, own-register
+# leads and SRAM path slacks are then printed on the new database's extraction at both corners.
+$(FLOW_DIR)/route_%.spef: $(call hashed,$(FLOW_DIR)/route.odb flow/extract.tcl $(BACK_SETUP))
+	CORNER=$* $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/extract_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/extract_$*.log; exit 1)
+
+$(FLOW_DIR)/sram_lead.odb: $(FLOW_DIR)/route_slow.spef \
+		$(call hashed,$(FLOW_DIR)/route.odb flow/sram_lead.tcl flow/clock_procs.tcl flow/spare_check.tcl $(BACK_SETUP))
+	$(OPENROAD) flow/sram_lead.tcl > $(FLOW_DIR)/sram_lead.log 2>&1 || (tail -20 $(FLOW_DIR)/sram_lead.log; exit 1)
+	grep "^sram_lead:" $(FLOW_DIR)/sram_lead.log
+
+$(FLOW_DIR)/sram_lead_%.spef: $(call hashed,$(FLOW_DIR)/sram_lead.odb flow/extract.tcl $(BACK_SETUP))
+	STAGE=sram_lead CORNER=$* $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/extract_sram_lead_$*.log 2>&1 \
+		|| (tail -20 $(FLOW_DIR)/extract_sram_lead_$*.log; exit 1)
+
+$(FLOW_DIR)/sram_lead.txt: $(FLOW_DIR)/sram_lead_slow.spef $(FLOW_DIR)/sram_lead_fast.spef \
+		$(call hashed,$(FLOW_DIR)/sram_lead.odb flow/sram_lead.tcl flow/clock_procs.tcl $(BACK_SETUP))
+	STEP=report $(OPENROAD) flow/sram_lead.tcl > $(FLOW_DIR)/sram_lead_report.log 2>&1 \
+		|| (tail -20 $(FLOW_DIR)/sram_lead_report.log; exit 1)
+	grep "^sram_lead:" $(FLOW_DIR)/sram_lead_report.log | tee $@
+
 # ECO
 # Slew, capacitance, fanout, setup and hold left after routing are repaired on the routed
 # database in rounds. Each round times the database before it on that database's own extraction,
@@ -52,11 +76,8 @@ $(FLOW_DIR)/route.odb: $(call hashed,$(FLOW_DIR)/cts.odb flow/route.tcl flow/spa
 ECO_ROUNDS := 3
 export ECO_ROUNDS
 
-$(FLOW_DIR)/route_%.spef: $(call hashed,$(FLOW_DIR)/route.odb flow/extract.tcl $(BACK_SETUP))
-	CORNER=$* $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/extract_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/extract_$*.log; exit 1)
-
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route_slow.spef $(FLOW_DIR)/route_fast.spef \
-		$(call hashed,$(FLOW_DIR)/route.odb flow/eco.tcl flow/extract.tcl flow/spare_check.tcl $(BACK_SETUP))
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/sram_lead_slow.spef $(FLOW_DIR)/sram_lead_fast.spef $(FLOW_DIR)/sram_lead.txt \
+		$(call hashed,$(FLOW_DIR)/sram_lead.odb flow/eco.tcl flow/extract.tcl flow/spare_check.tcl $(BACK_SETUP))
 	@mkdir -p $(ECO_DIR)
 	rm -f $@ $(FLOW_DIR)/eco_[0-9]*
 	round=1; while true; do \

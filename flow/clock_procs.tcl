@@ -54,3 +54,83 @@ proc tap_distance {driver pin_xy} {
 proc tap_arrival {driver} {
   return [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
 }
+
+# SRAM CLOCK BRANCHES
+proc sram_branches {block} {
+  set branches {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::sram_master} continue
+    set buffer ""
+    foreach iterm [[[$inst findITerm A_CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    }
+    lappend branches [list [$inst getName] $buffer]
+  }
+  return [lsort -index 0 $branches]
+}
+
+proc pin_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# The registers that launch a macro's address and enable paths, and those that capture its read
+# data, each by its clock pin.
+proc sram_input_pins {sram} {
+  return [get_pins [list $sram/A_ADDR* $sram/A_MEN $sram/A_WEN $sram/A_REN]]
+}
+
+proc sram_launch_pins {sram} {
+  set pins {}
+  foreach pin [get_fanin -to [sram_input_pins $sram] -startpoints_only -flat] {
+    if {![$pin is_top_level_port] && [get_property $pin is_register_clock]} { lappend pins $pin }
+  }
+  return $pins
+}
+
+proc sram_capture_pins {sram} {
+  set pins {}
+  foreach pin [get_fanout -from [get_pins $sram/A_DOUT*] -endpoints_only -flat] {
+    if {[$pin is_top_level_port]} continue
+    lappend pins {*}[get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock==1"]
+  }
+  return [lsort -unique $pins]
+}
+
+proc path_slack {args} {
+  set path [lindex [find_timing_paths {*}$args] 0]
+  if {$path eq ""} { return "none" }
+  return [format %+.3f [get_property $path slack]]
+}
+
+# One line a macro: its clock's lead on the mean register, on its own launch and capture registers,
+# and the setup slack at slow of its read path and of its address and enable paths. With hold set,
+# hold at fast of the read path and of every data, address and enable input follows.
+proc report_sram_clocks {register_mean label {hold 0}} {
+  foreach branch [sram_branches [ord::get_db_block]] {
+    lassign $branch sram buffer
+    set arrival [pin_arrival $sram/A_CLK]
+    set launch [sram_launch_pins $sram]
+    set capture [sram_capture_pins $sram]
+    set line [format "sram_lead: %s, %s clock %.3f ns, ahead of the mean register %.3f, of %d launch registers %.3f, of %d capture registers %.3f ns" \
+      $label $sram $arrival [expr {$register_mean - $arrival}] \
+      [llength $launch] [expr {[mean_arrival $launch] - $arrival}] \
+      [llength $capture] [expr {[mean_arrival $capture] - $arrival}]]
+    append line [format ", setup at slow read %s, address and enable %s ns" \
+      [path_slack -through [get_pins $sram/A_DOUT*] -path_delay max -corner slow] \
+      [path_slack -from $launch -to [sram_input_pins $sram] -path_delay max -corner slow]]
+    if {$hold} {
+      append line [format ", hold at fast read %s, inputs %s ns" \
+        [path_slack -through [get_pins $sram/A_DOUT*] -path_delay min -corner fast] \
+        [path_slack -to [get_pins [list $sram/A_ADDR* $sram/A_MEN $sram/A_WEN $sram/A_REN $sram/A_DIN* $sram/A_BM*]] -path_delay min -corner fast]]
+    }
+    puts $line
+  }
+}

@@ -4,11 +4,11 @@ set eco_dir [setting ECO_DIR $flow_dir/eco]
 file mkdir $eco_dir
 
 # ROUND
-# Round 1 starts from the routed database and each later round from the one before it, each with
-# that database's own extraction.
+# Round 1 starts from the routed database with its SRAM clocks tapped again (flow/sram_lead.tcl)
+# and each later round from the one before it, each with that database's own extraction.
 set round [setting ECO_ROUND 1]
 set rounds [setting ECO_ROUNDS 3]
-set start [expr {$round == 1 ? "route" : "eco_[expr {$round - 1}]"}]
+set start [expr {$round == 1 ? "sram_lead" : "eco_[expr {$round - 1}]"}]
 read_db $flow_dir/$start.odb
 read_corners {slow fast}
 source $cells_dir/dont_use.tcl

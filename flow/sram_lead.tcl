@@ -1,0 +1,299 @@
+source flow/back_setup.tcl
+
+# DATABASE
+# The routed database, or with STEP=report the one that this stage wrote, each with its own
+# extraction. The report adds hold at fast and changes nothing.
+set step [setting STEP retap]
+set stage [setting STAGE [expr {$step eq "report" ? "sram_lead" : "route"}]]
+read_db $flow_dir/$stage.odb
+set block [ord::get_db_block]
+source flow/clock_procs.tcl
+suppress_message STA 1010
+
+# TIMING
+# The functional mode as sign-off times it, on the extracted parasitics of every net. Nothing is
+# timed after a connection changes, and this session runs no resizer command and no parasitics
+# estimate. The ECO then starts from the written database with an extraction of its own, so no
+# net reaches the resizer changed under its parasitics, where run 11's balance step stopped
+# (EST-0104).
+set corners [expr {$step eq "report" ? {slow fast} : {slow}}]
+read_corners $corners
+set ::clock_tree_built 1
+read_sdc $sdc_file
+foreach corner $corners {
+  read_spef -corner $corner $flow_dir/${stage}_$corner.spef
+}
+set register_mean [mean_register_arrival clk]
+puts [format "sram_lead: %s.odb, mean register arrival %.3f ns at slow" $stage $register_mean]
+if {$step eq "report"} {
+  report_sram_clocks $register_mean $stage.odb 1
+  exit
+}
+report_sram_clocks $register_mean $stage.odb
+
+# NEW TAPS
+# The tree stage picks each branch's tap on placement estimates with 0.5 ps of wire delay per um,
+# and in release 1.2 its rounds left L3 and L7 at 0.16 and 0.14 ns, which the routed layout read
+# as 0.17 ns, with L6 at 0.51 ns. Here a branch outside the window moves to the ungated tree net
+# whose measured arrival puts the macro pin nearest lead_target ahead, and its buffer stays in
+# front of the pin. The buffer's delay to the pin is the measured one. The new tap's arrival is
+# the measured arrival at that net's pin nearest the buffer, plus stub_delay for each um of new
+# stub, which covers the stub's own delay and the load that it adds to the net's driver. Nets
+# beyond tap_reach are left out.
+set lead_target 0.4
+set lead_window {0.3 0.5}
+set tap_reach 400.0
+set stub_delay 0.0001
+
+# A stub moves every register under its net by about the same stub_delay a um, later under the
+# new tap and earlier under the old one. Chosen on the lead alone, L3 went onto a net above the
+# tone registers, the latest of the tree, and the skew rose from 0.274 to 0.305 ns. So each choice
+# moves the registers under both nets, and one whose predicted skew exceeds skew_limit, the 0.3 ns
+# goal less 10 ps for the ECO and the model's error, is left out.
+set skew_limit 0.29
+
+proc nearest_pin {net xy {skip ""}} {
+  set best ""
+  set best_distance 1e9
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $skip} continue
+    set pin_xy [center_xy [$iterm getBBox]]
+    set distance [expr {(abs([lindex $pin_xy 0] - [lindex $xy 0]) + abs([lindex $pin_xy 1] - [lindex $xy 1])) / 1000.0}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $iterm
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# The tree nets from a net up to the clock port.
+proc tree_path {net} {
+  set name [$net getName]
+  if {[info exists ::tree_paths($name)]} { return $::tree_paths($name) }
+  set path [list $name]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    foreach input [[$iterm getInst] getITerms] {
+      set upstream [$input getNet]
+      if {[$input isInputSignal] && $upstream ne "NULL" && [$upstream getSigType] eq "CLOCK"} {
+        lappend path {*}[tree_path $upstream]
+      }
+    }
+  }
+  set ::tree_paths($name) $path
+  return $path
+}
+
+proc add_shift {shifts name shift} {
+  if {[dict exists $shifts $name]} { set shift [expr {$shift + [dict get $shifts $name]}] }
+  dict set shifts $name $shift
+  return $shifts
+}
+
+proc predicted_skew {shifts} {
+  set moved [dict create]
+  dict for {name shift} $shifts {
+    if {![dict exists $::below $name]} continue
+    foreach index [dict get $::below $name] {
+      dict set moved $index [expr {[dict exists $moved $index] ? [dict get $moved $index] + $shift : $shift}]
+    }
+  }
+  set earliest 1e9
+  set latest -1e9
+  set index 0
+  foreach arrival $::arrivals {
+    if {[dict exists $moved $index]} { set arrival [expr {$arrival + [dict get $moved $index]}] }
+    if {$arrival < $earliest} { set earliest $arrival }
+    if {$arrival > $latest} { set latest $arrival }
+    incr index
+  }
+  return [expr {$latest - $earliest}]
+}
+
+# REGISTERS UNDER EACH TREE NET
+set arrivals {}
+set below [dict create]
+foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+  if {[[[$pin instance] cell] name] eq $sram_master} continue
+  foreach name [tree_path [[sta::sta_to_db_pin $pin] getNet]] {
+    dict lappend below $name [llength $arrivals]
+  }
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set shifts [dict create]
+set skew [predicted_skew $shifts]
+puts [format "sram_lead: %d registers, skew %.3f ns at slow" [llength $arrivals] $skew]
+
+# BRANCH BUFFER SIZES
+# A branch can also stay on its tap with another size of buffer, no wider than its own, so that it
+# keeps its place. Each size is tried with replace_cell, which keeps every connection and so the
+# extracted parasitics, and measured at the macro pin and at the tap net's nearest other pin. The
+# buffer's own size is put back before anything changes.
+set buffer_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc iterm_arrival {iterm} {
+  return [pin_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# CHOICES
+# Every choice is made on the measured database before any tap changes. The options of a branch
+# are tried in order of their predicted lead's distance from lead_target, and the first whose
+# predicted skew stays within the limit is taken. A net takes at most the fanout of 8, counting
+# the branches that earlier choices gave it.
+set candidates [ungated_tree_nets $block clk]
+set added [dict create]
+set moves {}
+foreach branch [sram_branches $block] {
+  lassign $branch sram buffer
+  set arrival [pin_arrival $sram/A_CLK]
+  set lead [expr {$register_mean - $arrival}]
+  if {$lead >= [lindex $lead_window 0] && $lead <= [lindex $lead_window 1]} continue
+
+  set input [$buffer findITerm A]
+  set old_net [$input getNet]
+  set branch_delay [expr {$arrival - [pin_arrival [$buffer getName]/A]}]
+  set buffer_xy [center_xy [$buffer getBBox]]
+  lassign [nearest_pin $old_net $buffer_xy $input] old_pin old_stub
+  set old_pin_arrival [iterm_arrival $old_pin]
+  set own_size [[$buffer getMaster] getName]
+  set own_width [[$buffer getMaster] getWidth]
+  set size_changes [dict create]
+  foreach size $buffer_sizes {
+    if {[[[ord::get_db] findMaster $size] getWidth] > $own_width} continue
+    replace_cell [$buffer getName] $size
+    dict set size_changes $size [list [expr {[pin_arrival $sram/A_CLK] - $arrival}] \
+      [expr {[iterm_arrival $old_pin] - $old_pin_arrival}]]
+  }
+  replace_cell [$buffer getName] $own_size
+
+  set options {}
+  dict for {size change} $size_changes {
+    set predicted [expr {$lead - [lindex $change 0]}]
+    lappend options [list [expr {abs($predicted - $lead_target)}] $old_net 0.0 $predicted $size]
+  }
+  foreach candidate $candidates {
+    set net [lindex $candidate 0]
+    if {$net eq $old_net} continue
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {[dict exists $added [$net getName]]} { incr loads [dict get $added [$net getName]] }
+    if {$loads >= 8} continue
+    lassign [nearest_pin $net $buffer_xy] pin distance
+    if {$distance > $tap_reach} continue
+    set tap_arrival [expr {[iterm_arrival $pin] + $stub_delay * $distance}]
+    dict for {size change} $size_changes {
+      set predicted [expr {$register_mean - $tap_arrival - $branch_delay - [lindex $change 0]}]
+      lappend options [list [expr {abs($predicted - $lead_target)}] $net $distance $predicted $size]
+    }
+  }
+
+  set limit [expr {max($skew_limit, $skew)}]
+  set choice ""
+  foreach option [lsort -real -index 0 $options] {
+    lassign $option error net distance predicted size
+    if {$error >= abs($lead - $lead_target)} break
+    if {$net eq $old_net} {
+      set trial [add_shift $shifts [$old_net getName] [lindex [dict get $size_changes $size] 1]]
+    } else {
+      set trial [add_shift $shifts [$old_net getName] [expr {-$stub_delay * $old_stub}]]
+      set trial [add_shift $trial [$net getName] [expr {$stub_delay * $distance}]]
+    }
+    set trial_skew [predicted_skew $trial]
+    if {$trial_skew <= $limit} {
+      set choice [list $net $distance $predicted $size $trial $trial_skew]
+      break
+    }
+  }
+  if {$choice eq ""} {
+    puts [format "sram_lead: %s %.3f ns ahead, no tap within %.0f um and no buffer size does better with the skew within %.3f ns" \
+      $sram $lead $tap_reach $limit]
+    continue
+  }
+  lassign $choice net distance predicted size shifts skew
+  puts [format "sram_lead: %s %.3f ns ahead, %s from %s on %s to %s on %s with %.0f um of new stub, predicted %.3f ns ahead and skew %.3f ns" \
+    $sram $lead [$buffer getName] $own_size [$old_net getName] $size [$net getName] $distance $predicted $skew]
+  if {$net ne $old_net} { dict incr added [$net getName] }
+  lappend moves [list $buffer $old_net $net $size]
+}
+
+# ROUTING LAYERS
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# NEW CONNECTIONS
+# The incremental global route plans every net whose pins change between its start and end, and
+# the detailed router then routes those nets alone.
+global_route -start_incremental
+set changed {}
+foreach move $moves {
+  lassign $move buffer old_net net size
+  set input [$buffer findITerm A]
+  if {$net ne $old_net} {
+    $input disconnect
+    $input connect $net
+  }
+  # A new master's pins are joined again, so that the incremental global route plans both of the
+  # buffer's nets, whose connections are otherwise unchanged.
+  if {$size ne [[$buffer getMaster] getName]} {
+    replace_cell [$buffer getName] $size
+    foreach iterm [list $input [$buffer findITerm X]] {
+      set pin_net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $pin_net
+    }
+    lappend changed [[$buffer findITerm X] getNet]
+  }
+  lappend changed $old_net $net
+}
+
+# ROUTE
+# Only the tap nets that lost or gained a branch and the nets of a resized buffer are routed again,
+# from new guides.
+set drc_report $flow_dir/sram_lead_drc.rpt
+file delete $drc_report
+foreach net [lsort -unique $changed] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+if {[llength $changed]} {
+  detailed_route -output_drc $drc_report -droute_end_iter 20 -save_guide_updates
+}
+set markers 0
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  set markers [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+}
+if {$markers} {
+  error "sram_lead: the router left $markers markers, see $drc_report"
+}
+foreach net [lsort -unique $changed] {
+  if {[$net getWire] eq "NULL"} { error "sram_lead: [$net getName] has no wire after routing" }
+}
+puts "sram_lead: [llength [lsort -unique $changed]] nets routed again"
+
+# The ECO checks the antennas of the whole layout and repairs them, so they are only counted here.
+check_antennas
+check_placement
+
+# HELD BRANCHES
+# The branch buffers and the tree buffers that drive their taps are dont_touch from here on, so
+# that no later sizing, downsizing or buffering moves a lead that this stage set. The tap nets
+# stay free, because the ECO may still give a register on one of them a clock buffer.
+foreach branch [sram_branches $block] {
+  set buffer [lindex $branch 1]
+  $buffer setDoNotTouch 1
+  foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { [$iterm getInst] setDoNotTouch 1 }
+  }
+}
+
+# SPARE CELLS
+source flow/spare_check.tcl
+check_spare_cells $flow_dir/spares.tsv
+
+write_db $flow_dir/sram_lead.odb
