@@ -170,3 +170,47 @@ instance named for the clock tree. The leaf and level buffers are set in ``flow/
 (``CTS_LEAF_BUFFER``, ``CTS_TREE_BUFFER``, ``CTS_SPLIT_BUFFER``). We took ``sg13g2_buf_4`` at the
 leaves and ``sg13g2_buf_8`` at the levels, because ``sg13g2_buf_4`` at the levels as well saved
 nothing more and added 0.45 ns of insertion delay against the plan's 2.5 ns.
+
+Clock tree after the power changes (runs 23 and 24)
+----------------------------------------------------
+
+Run 23 is the development build of the power-recovery RTL (twelve rank gates, four-of-eight lattice
+read) with the ``sg13g2_buf_4`` leaves and ``sg13g2_buf_8`` levels. Setup and hold closed, but the
+routed tree misses two of the plan's goals that release 1.2 met:
+
+======================  =============  =========================  ======
+check_clock_tree, slow  Release 1.2    Run 23                     Goal
+======================  =============  =========================  ======
+skew, ``clk``           0.277 ns       0.784 ns                   0.3 ns
+insertion, latest       1.96 ns        2.774 ns                   2.5 ns
+======================  =============  =========================  ======
+
+On the routed layout the middle 98% of the registers arrive within 0.37 ns (2.116 to 2.483 ns).
+The extremes are whole gated ranks: the S1 rank of the compositor arrives first (from 1.990 ns)
+and its S2 rank last (up to 2.768 ns). The placer leaves each clock gate near its enable, up to
+400 um from the flops that it serves, and a rank's flops span up to 750 x 390 um, so the tree
+under a rank gate differs in depth from the free tree.
+
+Run 24 ran the clock-tree stage alone on run 23's spare-cell database to find the cause. Figures
+are check_clock_tree's on placement estimates at slow, before routing:
+
+======================================================  ========  ===============  ===========
+Tree on the power-recovery netlist                      Skew      Latest register  Setup after
+======================================================  ========  ===============  ===========
+``buf_16`` leaves and levels (release 1.2's buffers)    0.329 ns  1.974 ns         +0.06 ns
+``buf_16`` leaves, ``buf_8`` levels                     0.478 ns  2.216 ns         +0.06 ns
+``buf_8`` leaves and levels                             0.383 ns  2.136 ns         +0.04 ns
+``buf_4`` leaves, ``buf_8`` levels (run 23)             0.442 ns  2.257 ns         +0.05 ns
+run 23's buffers, leaves and gates moved to other taps  0.485 ns  2.301 ns         -0.00 ns
+``buf_8`` leaves and levels, moved taps                 0.431 ns  2.208 ns         +0.04 ns
+run 23's buffers, gates copied per 150 um of registers  0.346 ns  2.257 ns         -0.09 ns
+======================================================  ========  ===============  ===========
+
+Release 1.2's own tree read 0.248 ns in the same way. Even release 1.2's buffers miss 0.3 ns on
+the gated netlist, so the rank gates, not the buffer sizes, move the skew. Moving each branch to a
+free-tree net with a better arrival (three rounds, up to 48 moves a round) made it worse, because
+every move loads another net. Copying each gate for every 150 um of its registers and placing the
+copies at their parts' centres cut the skew by a fifth and put all ten SRAM clocks in their window
+on estimates, but it added 219 gates (about 6,750 um2, twice the job's area budget) and lost
+0.14 ns of setup at this stage. Neither change is in the flow. The skew and insertion misses stand
+in signoff/pending with run 23's figures.
