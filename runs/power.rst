@@ -125,7 +125,7 @@ Each expected saving was computed from the figures above before the measure was 
    * - P2
      - Clock tree leaves on ``sg13g2_buf_4``, tree levels on ``sg13g2_buf_8``
      - 8.1 mW
-     - clock-tree stage on release 1.2's placement with run 21's activity (run 22): 57.5 mW
+     - clock-tree stage on release 1.2's placement with run 21's activity (run 23): 57.5 mW
        with the 1.2 tree, 49.4 mW with these buffers
      - yes
    * - P3
@@ -148,7 +148,7 @@ Each expected saving was computed from the figures above before the measure was 
 
 Expected total: 57.46 - 8.7 - 8.1 - 2.5 = about 38 mW against the goal of 49.0 mW.
 
-Clock tree buffers (run 22)
+Clock tree buffers (run 23)
 ---------------------------
 
 We ran the clock-tree stage (``flow/cts.tcl``) on release 1.2's spare-cell database with
@@ -171,15 +171,15 @@ instance named for the clock tree. The leaf and level buffers are set in ``flow/
 leaves and ``sg13g2_buf_8`` at the levels, because ``sg13g2_buf_4`` at the levels as well saved
 nothing more and added 0.45 ns of insertion delay against the plan's 2.5 ns.
 
-Clock tree after the power changes (runs 23 and 24)
+Clock tree after the power changes (runs 24 and 25)
 ----------------------------------------------------
 
-Run 23 is the development build of the power-recovery RTL (twelve rank gates, four-of-eight lattice
+Run 24 is the development build of the power-recovery RTL (twelve rank gates, four-of-eight lattice
 read) with the ``sg13g2_buf_4`` leaves and ``sg13g2_buf_8`` levels. Setup and hold closed, but the
 routed tree misses two of the plan's goals that release 1.2 met:
 
 ======================  =============  =========================  ======
-check_clock_tree, slow  Release 1.2    Run 23                     Goal
+check_clock_tree, slow  Release 1.2    Run 24                     Goal
 ======================  =============  =========================  ======
 skew, ``clk``           0.277 ns       0.784 ns                   0.3 ns
 insertion, latest       1.96 ns        2.774 ns                   2.5 ns
@@ -191,7 +191,7 @@ and its S2 rank last (up to 2.768 ns). The placer leaves each clock gate near it
 400 um from the flops that it serves, and a rank's flops span up to 750 x 390 um, so the tree
 under a rank gate differs in depth from the free tree.
 
-Run 24 ran the clock-tree stage alone on run 23's spare-cell database to find the cause. Figures
+Run 25 ran the clock-tree stage alone on run 24's spare-cell database to find the cause. Figures
 are check_clock_tree's on placement estimates at slow, before routing:
 
 ======================================================  ========  ===============  ===========
@@ -200,10 +200,10 @@ Tree on the power-recovery netlist                      Skew      Latest registe
 ``buf_16`` leaves and levels (release 1.2's buffers)    0.329 ns  1.974 ns         +0.06 ns
 ``buf_16`` leaves, ``buf_8`` levels                     0.478 ns  2.216 ns         +0.06 ns
 ``buf_8`` leaves and levels                             0.383 ns  2.136 ns         +0.04 ns
-``buf_4`` leaves, ``buf_8`` levels (run 23)             0.442 ns  2.257 ns         +0.05 ns
-run 23's buffers, leaves and gates moved to other taps  0.485 ns  2.301 ns         -0.00 ns
+``buf_4`` leaves, ``buf_8`` levels (run 24)             0.442 ns  2.257 ns         +0.05 ns
+run 24's buffers, leaves and gates moved to other taps  0.485 ns  2.301 ns         -0.00 ns
 ``buf_8`` leaves and levels, moved taps                 0.431 ns  2.208 ns         +0.04 ns
-run 23's buffers, gates copied per 150 um of registers  0.346 ns  2.257 ns         -0.09 ns
+run 24's buffers, gates copied per 150 um of registers  0.346 ns  2.257 ns         -0.09 ns
 ======================================================  ========  ===============  ===========
 
 Release 1.2's own tree read 0.248 ns in the same way. Even release 1.2's buffers miss 0.3 ns on
@@ -213,4 +213,4 @@ every move loads another net. Copying each gate for every 150 um of its register
 copies at their parts' centres cut the skew by a fifth and put all ten SRAM clocks in their window
 on estimates, but it added 219 gates (about 6,750 um2, twice the job's area budget) and lost
 0.14 ns of setup at this stage. Neither change is in the flow. The skew and insertion misses stand
-in signoff/pending with run 23's figures.
+in signoff/pending with run 24's figures.

@@ -54,6 +54,53 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
 
+# SYNTHESIS
+# The layout netlist has no register for these RTL registers: synthesis merged them into registers
+# with the same next state (the corner-111 selects mirror the corner-000 selects) or removed them as
+# constant or unread. The rtl check found no partner for them, so what they feed rests on its
+# random runs.
+[[retimed]]
+registers = [
+  "u_color_mapper.g_channel[0].u_interpolator.booth_negative[0]",
+  "u_color_mapper.g_channel[0].u_interpolator.booth_negative[12]",
+  "u_color_mapper.g_channel[0].u_interpolator.booth_negative[6]",
+  "u_color_mapper.g_channel[0].u_interpolator.s8_rows[1]",
+  "u_color_mapper.g_channel[0].u_interpolator.s8_rows[2]",
+  "u_color_mapper.g_channel[0].u_interpolator.s8_rows[3]",
+  "u_color_mapper.g_channel[0].u_interpolator.s8_rows[4]",
+  "u_color_mapper.g_channel[0].u_interpolator.s8_rows[51]",
+  "u_color_mapper.g_channel[1].u_interpolator.s8_rows[1]",
+  "u_color_mapper.g_channel[1].u_interpolator.s8_rows[2]",
+  "u_color_mapper.g_channel[1].u_interpolator.s8_rows[3]",
+  "u_color_mapper.g_channel[1].u_interpolator.s8_rows[47]",
+  "u_color_mapper.g_channel[1].u_interpolator.s8_rows[4]",
+  "u_color_mapper.g_channel[1].u_interpolator.s8_rows[51]",
+  "u_color_mapper.g_channel[2].u_interpolator.s8_rows[1]",
+  "u_color_mapper.g_channel[2].u_interpolator.s8_rows[2]",
+  "u_color_mapper.g_channel[2].u_interpolator.s8_rows[3]",
+  "u_color_mapper.g_channel[2].u_interpolator.s8_rows[47]",
+  "u_color_mapper.g_channel[2].u_interpolator.s8_rows[4]",
+  "u_color_mapper.g_channel[2].u_interpolator.s8_rows[51]",
+  "u_color_mapper.s6_vertex_select[1]",
+  "u_color_mapper.s6_vertex_select[2]",
+  "u_color_mapper.s6_vertex_select[31]",
+  "u_color_mapper.s6_vertex_select[3]",
+  "u_color_mapper.s6_vertex_select[4]",
+  "u_color_mapper.s6_vertex_select[5]",
+  "u_color_mapper.s6_vertex_select[6]",
+  "u_color_mapper.s6_vertex_select[7]",
+  "u_compositor.s3_upper_color[0]",
+  "u_compositor.s3_upper_color[12]",
+  "u_compositor.s3_upper_color[13]",
+  "u_compositor.s3_upper_color[1]",
+  "u_compositor.s3_upper_color[24]",
+  "u_compositor.s3_upper_color[25]",
+  "u_compositor.s3_upper_light[0]",
+  "u_compositor.s3_upper_light[15]",
+  "u_compositor.s3_upper_light[30]"
+]
+reason = "merged into registers of equal next state or removed as constant or unread by synthesis"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
