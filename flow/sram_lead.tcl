@@ -47,9 +47,9 @@ set stub_delay 0.0001
 
 # A stub moves every register under its net by about the same stub_delay a um, later under the
 # new tap and earlier under the old one. Chosen on the lead alone, L3 went onto a net above the
-# tone registers, the latest of the tree, and the skew rose from 0.274 to 0.305 ns. So each choice
-# moves the registers under both nets, and one whose predicted skew exceeds skew_limit, the 0.3 ns
-# goal less 10 ps for the ECO and the model's error, is left out.
+# tone registers, the latest of the tree, and the skew after the ECO read 0.303 ns against release
+# 1.2's 0.277 ns. So each choice moves the registers under both nets, and one whose predicted skew
+# exceeds skew_limit, the 0.3 ns goal less 10 ps for the ECO and the model's error, is left out.
 set skew_limit 0.29
 
 proc nearest_pin {net xy {skip ""}} {

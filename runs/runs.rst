@@ -198,6 +198,15 @@ the flow's own reports on estimated parasitics. Cell area is standard cells with
      - 0
      - pass (main rules)
      - 1,020,732 um2 with 14,914 um2 of spares
+   * - 22, SRAM lead stage on run 21's routed database
+     - 69d6095 (layout), flow of the working tree
+     - SRAM lead stage and one ECO round
+     - +0.119 ns (ECO's own extraction)
+     - 0
+     - +0.083 ns (ECO's own extraction)
+     - 
+     - 0 router markers
+     - 1,020,687 um2 with 14,914 um2 of spares
 
 Run 5's whole sign-off run failed only ``slack`` (setup at the slow corner) and ``electrical``
 (SRAM read-data capacitance and slew); its figures are in runs/signoff.csv. Against run 3,
@@ -223,9 +232,12 @@ ran at 4 threads, and runs 18 and 19 at 8. Run 20 ran the ECO in rounds at 4 thr
 database of commit caafba1, and sign-off ran only ``slack`` and ``antenna`` on it (both pass).
 Run 21 is release 1.2 (runs/release-1.2.rst), ``make signoff`` at 8 threads from a clean checkout
 with the spare cells, the ECO in rounds and the metal-only ECO trial (runs/metal-eco-trial.rst).
+Run 22 ran the SRAM lead stage twice on a copy of run 21's routed database at 3 threads, and the
+ECO on each result. Its row is the second build, whose clock tree passed check_clock_tree after
+the ECO (runs/clock-tree.rst). No fill, views or sign-off ran on it.
 
 Records: first-pass.rst (runs 1 and 2), synthesis-slots.rst (slot count), capture-flops.rst
 (run 4), port-cones.rst (RTL changes after run 5), floorplan-arrangements.rst (runs 6 and 7),
-clock-tree.rst (runs 8 to 10 and 13), eco.rst (runs 9, 11, 15 and 18 to 21), port-buffers.rst
+clock-tree.rst (runs 8 to 10, 13 and 22), eco.rst (runs 9, 11, 15 and 18 to 21), port-buffers.rst
 (run 12), release.rst (run 15), liberty-revision.rst (runs 16 to 19), release-1.1.rst (run 19), release-1.2.rst and
 metal-eco-trial.rst (run 21).

@@ -81,9 +81,12 @@ Closed in release 1.2:
 
 Open, in signoff/pending with its figure:
 
-- check_clock_tree: lattice clocks L3 and L7 lead by 0.173 and 0.168 ns and L6 by 0.513 ns,
+- check_clock_tree_lead: lattice clocks L3 and L7 lead by 0.173 and 0.168 ns and L6 by 0.513 ns,
   against 0.3 to 0.5 ns. The tree builder balances the SRAM branches against the register tree
-  coarsely, and three attempts to steer them are in runs/clock-tree.rst.
+  coarsely. A fourth attempt, a stage on the routed layout (flow/sram_lead.tcl), put all ten at
+  0.357 to 0.498 ns with 0.279 ns of skew after the ECO on a copy of run 21's routed database
+  (run 22, runs/clock-tree.rst), and the next full build judges it. check_clock_tree judges skew
+  and insertion apart from the lead, so a skew miss fails it.
 
 The RTL was frozen and then reopened once, for the port cones, the register module and the
 rebuild's copy edge (doc/plan.rst, section RTL freeze).
@@ -109,7 +112,7 @@ Weak points that the checks do not show:
 |---|---|
 | `make ci` | the test command: reference-model self-check, bench, coverage and mutants, flow through placement with the floorplan check, four-state reset check, FIFO comparison, early sign-off |
 | `make place` | synthesis, floorplan and placement, each from its checkpoint |
-| `make finish views` | spare cells, clock tree, routing, extraction, ECO, fill, GDS and the hand-off views (build/views) with their check |
+| `make finish views` | spare cells, clock tree, routing, extraction, the SRAM clock lead stage, ECO, fill, GDS and the hand-off views (build/views) with their check |
 | `make trial` | the metal-only ECO trial: eco/trial.patch on a copy of the sources, its synthesis, the change list and the change on the final layout (build/trial) |
 | `make signoff` | everything above, the project's own checks, the whole sign-off run, then the trial and its own sign-off run |
 
