@@ -111,10 +111,11 @@ L6 keeps its tap with a smaller buffer. The two taps that would have put it near
 predicted a skew of 0.302 and 0.291 ns, because the registers under its old tap, within 5 ps of
 the earliest of the tree, would have moved about 20 ps earlier.
 
-The router left no marker. Against route.odb the wires of ten nets differ in the written DEF:
-the eight changed nets and two signal nets beside them that the detailed router moved to clear
-its markers. The stage took about 18 minutes at three threads, 8 of them in the router's pin
-access.
+A third run, of the script as committed, made the same choices and printed the same report to
+the last digit. The router left no marker. Against route.odb the wires of ten nets differ in the
+written DEF: the eight changed nets and two signal nets beside them that the detailed router
+moved to clear its markers. The stage took about 18 minutes at three threads, 8 of them in the
+router's pin access.
 
 Each macro at slow on the two databases' own extractions, before (route.odb) and after the stage
 (sram_lead.odb), from the stage's report. The lead is given against the mean register arrival
