@@ -55,10 +55,10 @@ stage = "layout"
 reason = "scan chains are stitched after placement"
 
 # SYNTHESIS
-# The layout netlist has no register for these RTL registers: synthesis merged them into registers
-# with the same next state (the corner-111 selects mirror the corner-000 selects) or removed them as
-# constant or unread. The rtl check found no partner for them, so what they feed rests on its
-# random runs.
+# Run 24's layout netlist has no register for these RTL registers, which synthesis merged or
+# removed once the ranks were gated (a corner-111 select has the next state of the corner-000
+# select of the mirrored macro). The rtl check found no partner for them, so what they feed rests
+# on its random runs.
 [[retimed]]
 registers = [
   "u_color_mapper.g_channel[0].u_interpolator.booth_negative[0]",
@@ -99,7 +99,7 @@ registers = [
   "u_compositor.s3_upper_light[15]",
   "u_compositor.s3_upper_light[30]"
 ]
-reason = "merged into registers of equal next state or removed as constant or unread by synthesis"
+reason = "synthesis merged or removed these registers, and the layout netlist has no partner for them"
 
 # CROSSINGS
 [[crossing]]
