@@ -171,6 +171,68 @@ instance named for the clock tree. The leaf and level buffers are set in ``flow/
 leaves and ``sg13g2_buf_8`` at the levels, because ``sg13g2_buf_4`` at the levels as well saved
 nothing more and added 0.45 ns of insertion delay against the plan's 2.5 ns.
 
+Result (run 24)
+---------------
+
+Run 24 is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a development build of commit
+fc72880 (RTL of the twelve rank gates and the four-of-eight lattice read, the tree on
+``sg13g2_buf_4`` leaves and ``sg13g2_buf_8`` levels, the SRAM lead stage). Sign-off's ``power``
+reads 40.12 mW on the workload at typical, 30.2% under release 1.2 and under the goal of 49.0 mW
+(``goals`` passes). The tables are ``scripts/power_report build/signoff/renderer`` on that run.
+
+=============  =============  ============
+Component      Release 1.2    Run 24
+=============  =============  ============
+total          57.46          40.12
+internal       46.40          30.36
+switching      11.05          9.75
+leakage        0.02           0.02
+clock          17.91          11.35
+sequential     15.37          13.24
+combinational  6.40           6.32
+macro          17.78          9.20
+=============  =============  ============
+
+=============================  ======  =============  ================  ==========  =============
+Unit                           Line    1.2, workload  Run 24, workload  1.2, panel  Run 24, panel
+=============================  ======  =============  ================  ==========  =============
+clock buffers and gates        P2, P3  17.910         11.301            17.910      11.301
+colour mapper, lattice macros  P1      17.664         9.088             17.391      8.881
+colour mapper                  P3      7.312          6.467             7.254       6.416
+compositor                     P3      5.275          4.389             5.233       4.354
+power estimator                P3      2.204          1.952             2.187       1.937
+gain filter                            1.577          1.560             1.577       1.560
+regenerator and node datapath          1.084          1.092             0.009       0.009
+pixel input                            1.093          1.074             1.084       1.066
+output FIFO                            1.028          1.032             1.020       1.024
+interpolator registers         P3      1.031          0.825             1.023       0.819
+register port                          0.595          0.590             0.595       0.590
+dither                         P3      0.298          0.261             0.295       0.259
+other rows                             0.389          0.489             0.388       0.488
+total, mW                              57.459         40.120            55.968      38.703
+=============================  ======  =============  ================  ==========  =============
+
+"Other rows" are the glyph macros, hold buffers, SRAM pin buffers, register file, fill, ties and
+top-level buffers. Run 24 has 31% more hold buffers (1,414 against 1,078), which take 0.06 mW more.
+
+====  ==========================================  ===========  ==========================
+Line  Measure                                     Expected     Measured
+====  ==========================================  ===========  ==========================
+P1    four of eight lattice macros a pixel        8.7 mW       8.58 mW
+P2    tree on ``buf_4`` leaves, ``buf_8`` levels  8.1 mW       6.61 mW, with P3's gates
+P3    rank clock gates                            2.5 to 3 mW  2.23 mW in the gated units
+====  ==========================================  ===========  ==========================
+
+Each pixel now reads exactly four lattice macros (the reads a cycle of L0 to L7 add up to 2.388,
+four times the valid share). The tree's saving is 1.5 mW short of the estimate on release 1.2's
+netlist, because the rank gates put more of the tree under gates with trees of their own. On the
+panel's profile the block takes 38.70 mW against 55.97 mW.
+
+Area: synthesis of the merged RTL gives 40,126 instances and 1,170,022 um2 against 40,562 and
+1,173,815 um2 for release 1.2 (``synth_stat.txt``). The twelve gates and the corner decode cost
+about 600 um2, and ABC's mapping of the changed units came out smaller, so the floorplan check reads
+56.18% against 56.35% (cells 791,496 um2).
+
 Clock tree after the power changes (runs 24 and 25)
 ----------------------------------------------------
 
@@ -204,6 +266,7 @@ Tree on the power-recovery netlist                      Skew      Latest registe
 run 24's buffers, leaves and gates moved to other taps  0.485 ns  2.301 ns         -0.00 ns
 ``buf_8`` leaves and levels, moved taps                 0.431 ns  2.208 ns         +0.04 ns
 run 24's buffers, gates copied per 150 um of registers  0.346 ns  2.257 ns         -0.09 ns
+run 24's buffers, gates at their registers' centre      0.442 ns  2.257 ns         +0.05 ns
 ======================================================  ========  ===============  ===========
 
 Release 1.2's own tree read 0.248 ns in the same way. Even release 1.2's buffers miss 0.3 ns on
@@ -212,5 +275,5 @@ free-tree net with a better arrival (three rounds, up to 48 moves a round) made 
 every move loads another net. Copying each gate for every 150 um of its registers and placing the
 copies at their parts' centres cut the skew by a fifth and put all ten SRAM clocks in their window
 on estimates, but it added 219 gates (about 6,750 um2, twice the job's area budget) and lost
-0.14 ns of setup at this stage. Neither change is in the flow. The skew and insertion misses stand
+0.14 ns of setup at this stage. Moving each gate to its registers' centre without copies changed nothing on estimates, while the routed layout shows the S2 gate driving its tree's root with a 0.676 ns slew, which only a routed trial can judge. None of these changes is in the flow. The skew and insertion misses stand
 in signoff/pending with run 24's figures.
