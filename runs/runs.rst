@@ -207,6 +207,33 @@ the flow's own reports on estimated parasitics. Cell area is standard cells with
      - 
      - 0 router markers
      - 1,020,687 um2 with 14,914 um2 of spares
+   * - 23, clock tree buffers
+     - 69d6095 (placement), flow of the working tree
+     - clock tree, four buffer choices
+     - +0.01 to +0.10 ns (estimates)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 24, power recovery
+     - fc72880 (development build)
+     - sign-off (fails ``rtl`` only), own checks
+     - +0.115 ns
+     - 0
+     - +0.041 ns
+     - 0
+     - pass (main rules)
+     - 1,011,913 um2 with 15,412 um2 of spares
+   * - 25, clock trees of the gated netlist
+     - fc72880 (spare-cell database of run 24)
+     - clock tree, seven variants
+     - -0.09 to +0.06 ns (estimates)
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Run 5's whole sign-off run failed only ``slack`` (setup at the slow corner) and ``electrical``
 (SRAM read-data capacitance and slew); its figures are in runs/signoff.csv. Against run 3,
@@ -236,8 +263,16 @@ Run 22 ran the SRAM lead stage twice on a copy of run 21's routed database at 3 
 ECO on each result. Its row is the second build, whose clock tree passed check_clock_tree after
 the ECO (runs/clock-tree.rst). No fill, views or sign-off ran on it.
 
+Run 23 ran the clock-tree stage alone on run 21's spare-cell database with four choices of tree
+buffers, and estimated their power on placement parasitics (runs/power.rst). Run 24 is ``make
+signoff SIGNOFF_FLAGS=--record THREADS=8`` in a development build of the power-recovery RTL; its
+sign-off run failed only ``rtl``, on 37 registers that synthesis merged or removed, which passed
+once they were listed as retimed (``--only rtl`` on the same layout), and check_clock_tree missed
+skew and insertion. Run 25 ran the clock-tree stage alone on run 24's spare-cell database with
+other buffers, moved taps, and moved and copied clock gates, to find the cause of the skew.
+
 Records: first-pass.rst (runs 1 and 2), synthesis-slots.rst (slot count), capture-flops.rst
 (run 4), port-cones.rst (RTL changes after run 5), floorplan-arrangements.rst (runs 6 and 7),
 clock-tree.rst (runs 8 to 10, 13 and 22), eco.rst (runs 9, 11, 15 and 18 to 21), port-buffers.rst
 (run 12), release.rst (run 15), liberty-revision.rst (runs 16 to 19), release-1.1.rst (run 19), release-1.2.rst and
-metal-eco-trial.rst (run 21).
+metal-eco-trial.rst (run 21), power.rst (runs 23 to 25).
