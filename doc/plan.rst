@@ -459,7 +459,7 @@ Spare cells
 
 From release 1.2 the base layers carry spare cells, so that a late logic change can be made in the
 metal layers alone. They are added after placement, once the scan chains are stitched, and before
-the clock tree (flow/spares.tcl). The block holds 60 clusters, and each cluster holds the same 18
+the clock tree (flow/spares.tcl). The block holds 62 clusters, and each cluster holds the same 18
 cells. The counts stand in flow/spare_plan.txt, which the stage and scripts/check_spares both
 read.
 
@@ -472,58 +472,59 @@ read.
      - Reason
    * - ``sg13g2_inv_2``
      - 2
-     - 120
+     - 124
      - polarity of a new or changed condition, the most frequent single-gate change
    * - ``sg13g2_nand2_2``
      - 2
-     - 120
+     - 124
      - two-input conditions, and AND with an inverter
    * - ``sg13g2_nor2_2``
      - 2
-     - 120
+     - 124
      - the same for OR
    * - ``sg13g2_a21oi_2``
      - 1
-     - 60
+     - 62
      - a new term in an enable or a load condition in one stage
    * - ``sg13g2_o21ai_1``
      - 1
-     - 60
+     - 62
      - a qualifier on an OR condition (the only o21ai on the approved list)
    * - ``sg13g2_xor2_1``
      - 1
-     - 60
+     - 62
      - compare, parity, conditional inversion
    * - ``sg13g2_xnor2_1``
      - 1
-     - 60
+     - 62
      - equality compare
    * - ``sg13g2_mux2_2``
      - 1
-     - 60
+     - 62
      - a choice between the old and a new value at a register input
    * - ``sg13g2_buf_2``
      - 1
-     - 60
+     - 62
      - hold repair and slew; no delay cell is on the approved list, so hold uses buffers
    * - ``sg13g2_buf_4``
      - 1
-     - 60
+     - 62
      - drive for a longer new wire or a net with more loads
    * - ``sg13g2_sdfrbpq_2``
      - 1
-     - 60
+     - 62
      - a new register bit or a retimed stage, with reset like every register of the design
    * - ``sg13g2_tielo``
      - 4
-     - 240
+     - 248
      - the ties of the cluster's 30 inputs, at most 8 pins each
 
-The 1,080 spare cells cover 14,914 um2 (248.6 um2 a cluster), which is 1.88% of the 795,222 um2 of
-logic cells in the netlist at the floorplan. The starting utilization stays 56.35%, as in release
-1.1, because the spares are not logic and the floorplan check counts the floorplan database. With
-the spares the core is 57.00% full. The die stays 1872.48 x 1258.74 um (2,356,965 um2), inside
-the locked range of 2,356,900 to 2,357,000 um2.
+The 1,116 spare cells of the power-recovery build (run 24) cover 15,412 um2 (248.6 um2 a cluster),
+which is 1.95% of the 791,496 um2 of logic cells in the netlist at the floorplan. The starting
+utilization is 56.18%, because the spares are not logic and the floorplan check counts the
+floorplan database. With the spares the core is 56.86% full. The die stays 1872.48 x 1258.74 um
+(2,356,965 um2), inside the locked range of 2,356,900 to 2,357,000 um2. Release 1.2 had 60
+clusters, 1,080 cells and 14,914 um2 on its own placement.
 
 Placement
 ~~~~~~~~~
@@ -539,10 +540,11 @@ changes are most likely:
 - The centre of a grid triangle gets a cluster of its own when the register file
   (``u_registers``), the regenerator (``u_regenerator``) or the power estimator
   (``u_power_estimator``) holds at least 60% of the cells within 100 um of it. This adds 5
-  clusters at the register file, 4 at the regenerator and 4 at the power estimator (c46 to c58).
+  clusters at the register file, 4 at the regenerator and 4 at the power estimator in release 1.2,
+  and 6, 4 and 5 on the power-recovery placement (c46 to c60).
 - A cell that is still more than 145 um from a cluster gets one at the free spot nearest to it.
   This adds one cluster in each port gap, between the lattice macros and short of the port
-  buffers (c59 in the north gap, c60 in the south gap).
+  buffers (c61 in the north gap, c62 in the south gap, c59 and c60 in release 1.2).
 
 No cluster stands within a macro's halo (20 um), in front of a macro's pins (the halo and ten
 rows, 57.8 um, where the pin cells stand), in the glyph channel, or in a port cone, which is the
@@ -551,8 +553,9 @@ connections.
 
 Every standard cell lies within 150 um of a cluster, measured from the cell's centre to the
 centre of the cluster's cells, and every cluster holds every type. The farthest cell is 141.5 um
-away. The exception is the glyph channel, whose rows are all pin rows of G0 and G1. Its 748 cells
-are up to 221.9 um from a cluster, at the channel's west end.
+away (142.2 um in run 24). The exception is the glyph channel, whose rows are all pin rows of G0
+and G1. Its 748 cells are up to 221.9 um from a cluster, at the channel's west end (1,060 cells up
+to 227.0 um in run 24).
 
 Each spare goes into the free sites nearest its cluster's centre, so no placed cell moves
 (legalization moved none). A cluster's cells span at most 46.6 um and ten rows, with medians of
