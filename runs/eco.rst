@@ -204,3 +204,51 @@ The whole sign-off run then read +0.117 ns of setup at slow and +0.046 ns of hol
 ECO's own figures to three decimals. This is the first build in which the antenna round repeated:
 the routing pass after the first diodes left one net over the ratio, and the second round cleared
 it. The three-round antenna limit was not reached.
+
+
+The antenna limit and a later round's repair
+--------------------------------------------
+
+After release 1.2 the routed ECO was given the metal-only stage's routing procedures
+(flow/eco_procs.tcl), and its limit of three antenna rounds was provoked once with a rule that
+diodes cannot meet. tests/cases/antenna_metal4_ratio.tcl wrote a copy of run 21's routed database
+whose Metal4 cumulative area ratio is 500 with or without a diode, where the kit allows 200
+without one and 3,200 and more with one. The copy has 32 nets over that ratio. The round ran by
+hand on the copy with run 21's own extraction of the routed database, at 3 threads::
+
+   INPUT=build/antenna-rounds/route_release.odb OUTPUT=build/antenna-rounds/route.odb RATIO=500 DIFF_RATIO=500 \
+     openroad -no_init -no_splash -exit tests/cases/antenna_metal4_ratio.tcl
+   FLOW_DIR=build/antenna-rounds ECO_ROUND=1 THREADS=3 openroad -no_init -no_splash -exit flow/eco.tcl
+
+build/antenna-rounds also holds copies of run 21's route_slow.spef, route_fast.spef and
+spares.tsv. The round repaired as run 21's first round did, with the same figures, 118 cells and
+246 nets, and routed without a marker. The antenna rounds then cut the nets over the ratio from
+33 to 4 and stopped after the third, in 82 minutes::
+
+   eco: 118 cells added in all, 246 nets to route again
+   eco: antenna round 1 for 33 nets over the ratio
+   [INFO GRT-0015] Inserted 34 diodes.
+   eco: antenna round 2 for 8 nets over the ratio
+   [INFO GRT-0015] Inserted 12 diodes.
+   eco: antenna round 3 for 5 nets over the ratio
+   [INFO GRT-0015] Inserted 5 diodes.
+   [INFO ANT-0002] Found 4 net violations.
+   Error: eco.tcl, 279 eco: 4 nets over the antenna ratio after 3 rounds of diodes
+
+Diodes cannot help under this rule. The nets that came under it did so through new wires, since
+diode insertion removes the wires of the nets that it repairs and the router routes them again.
+
+The first try was cheaper and failed elsewhere. It started from a copy of run 21's eco_1.odb, with
+the same rule and eco_1's own extraction, as round 1 (``FLOW_DIR=build/antenna-stop``), so that
+its repair would be small. The first setup repair stopped::
+
+   eco: round 1, route.odb on its own extraction, setup at slow +0.117 ns, hold at fast +0.046 ns
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_regenerator/u_node_datapath.mix_channel\[1\]_reg/Q'
+   and net 'u_regenerator/u_node_datapath.mix_channel\[1\]' at grid (1047600, 658800): found route to 1 pins, expected 8
+   Error: eco.tcl, 157 RSZ-0074
+
+This is the failure of run 18's second round, here in ``repair_timing -setup`` on a database that
+an ECO round had written, before the line that sends the changed nets back to placement
+estimates. In run 21 the second round found its targets met and repaired nothing, so it did not
+meet this. A second round that has to repair after a round like run 21's can stop with RSZ-0074,
+and that stays open.

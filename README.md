@@ -76,7 +76,8 @@ Closed in release 1.2:
   reaches +0.1 ns at slow and hold +0.03 ns at fast, and fails after three rounds otherwise. In
   run 21 its own figure after one round, +0.117 ns, equalled sign-off's (runs/eco.rst).
 - Diodes and routing repeat until the antenna check is clean, or the ECO fails after three
-  rounds. Run 21 needed two.
+  rounds. Run 21 needed two, and the failure after three was seen on a copy with a stricter
+  Metal4 rule (runs/eco.rst).
 - `make ci` ends with `ci: N passed, M failed` and fails when a check fails.
 
 Open, in signoff/pending with its figure:
@@ -102,6 +103,10 @@ Weak points that the checks do not show:
 - The start-of-frame copy still reaches the shadow clock-gate enables from `in_sof` (design
   review F7).
 - The FIFO comparison is a random simulation, not a proof.
+- A second routed ECO round that has to repair can stop with RSZ-0074, as a round started from
+  release 1.2's eco_1.odb did in its first setup repair (runs/eco.rst).
+- The metal-only stage has no antenna repair. OpenROAD inserted no jumper on the routed database,
+  so the stage stops on a changed net over the ratio (runs/metal-eco-trial.rst).
 
 ## Use
 
