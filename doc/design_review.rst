@@ -344,3 +344,44 @@ the spare cells and the metal-only ECO stage that followed were read in the same
      - ``make signoff`` runs the main configuration first, then builds and judges the trial,
        and fails at the end when the trial fails or can't be built.
      - release 1.2 (run 21)
+
+Reading of release 1.2
+----------------------
+
+Release 1.2 was read in the same way once it had signed off. The rows below are those of that
+reading that the ECO stages answer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R27
+     - The metal-only ECO's stops on a clock leaf out of reach, a full tie net and a hold miss,
+       its antenna repair by jumpers and the routed ECO's limit of three antenna rounds had never
+       been seen to act.
+     - medium
+     - Each was provoked once on a copy of release 1.2's database, by a setting or a case. The
+       jumper repair found the nets over the ratio and changed none of them, so the metal-only
+       stage now stops at its antenna check. A round of the routed ECO started from release
+       1.2's eco_1.odb stopped with RSZ-0074 before its antenna rounds, which stays open.
+     - runs/metal-eco-trial.rst (Stops on bad inputs), runs/eco.rst (The antenna limit and a
+       later round's repair)
+   * - R28
+     - The trial's bench was not seen to fail on a mutant of the trial's own change.
+     - low
+     - tests/cases/trial_late_swap_first.patch, on top of the trial patch, sets ``LATE_SWAP`` at
+       the first late start of frame again. Sign-off's bench fails 5 of its 16 items on it.
+     - ``make trial-mutant``
+   * - R29
+     - The metal-only ECO repeated the routed ECO's routing procedures and checked the spares with
+       code of its own instead of check_spare_cells and its list of used spares.
+     - low
+     - Both stages source flow/eco_procs.tcl. The metal-only stage runs check_spare_cells with
+       the spares that it took and the tie cells that now drive their pins before it writes.
+     - the stage run again on release 1.2's final database (runs/metal-eco-trial.rst), the trial
+       and the ECO of the next clean run
