@@ -483,10 +483,10 @@ set_eco_routing_layers
 set drc_report [route_touched_nets metal_eco $trial_dir/metal_eco_drc]
 
 # ANTENNAS
-# A diode would be a new cell, and this OpenROAD inserts jumpers only into global routes. On the
-# routed database, repair_antennas -jumper_only found the nets over the ratio and changed none of
-# them (the trial on a stricter Metal4 rule). The stage has no repair for such a net, so it stops
-# there, before a routing pass is spent on a repair that can't act.
+# A diode would be a new cell, and OpenROAD's jumper insertion does not act on a routed database.
+# On the trial with a stricter Metal4 rule, repair_antennas -jumper_only found the nets over the
+# ratio and changed none of them. The stage has no repair for such a net, so it stops there,
+# before a routing pass is spent on a repair that can't act.
 set antenna_report $trial_dir/metal_eco_antenna.rpt
 set antenna_nets [check_antennas -report_file $antenna_report]
 if {$antenna_nets > 0} {

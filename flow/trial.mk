@@ -97,8 +97,9 @@ trial-signoff: $(TRIAL_DIR)/design.json $(TRIAL_FLOW)/final.gds
 # MUTANT OF THE TRIAL CHANGE
 # The trial's bench must fail on its own change undone: a copy of the patched sources with
 # LATE_SWAP set again at the first late start of frame. Sign-off's bench runs on the copy, whose
-# design description names the copy's files, and the target fails unless that run fails. The
-# copy's bench still reads the trial's cases, which the mutant leaves as they are.
+# design description names the copy's files. The target fails unless that run fails with a
+# bench run's own BENCH FAIL, so that a bench that can't be built does not count. The copy's
+# bench still reads the trial's cases, which the mutant leaves as they are.
 TRIAL_MUTANT := tests/cases/trial_late_swap_first.patch
 TRIAL_MUTANT_DIR := $(BUILD)/trial-mutant
 
@@ -111,4 +112,4 @@ trial-mutant: $(TRIAL_DIR)/design.json
 	signoff run signoff/$(TOP)_trial.toml -D trial=$(TRIAL_MUTANT_DIR) --only bench -j $(THREADS) \
 		--out $(BUILD)/signoff/trial-mutant > $(TRIAL_MUTANT_DIR)/bench.log 2>&1; \
 		cat $(TRIAL_MUTANT_DIR)/bench.log; \
-		grep -q "SIGNOFF FAIL" $(TRIAL_MUTANT_DIR)/bench.log
+		grep -q "SIGNOFF FAIL" $(TRIAL_MUTANT_DIR)/bench.log && grep -q "fail run/.*BENCH FAIL" $(TRIAL_MUTANT_DIR)/bench.log

@@ -250,5 +250,7 @@ its repair would be small. The first setup repair stopped::
 This is the failure of run 18's second round, here in ``repair_timing -setup`` on a database that
 an ECO round had written, before the line that sends the changed nets back to placement
 estimates. In run 21 the second round found its targets met and repaired nothing, so it did not
-meet this. A second round that has to repair after a round like run 21's can stop with RSZ-0074,
-and that stays open.
+meet this. The failure comes within 2 minutes of the session's start, so it is cheap to repeat. A
+copy of the stage with ``est::set_parasitics_src placement`` also before the first repair stopped
+in the same way on the same net, so that line does not prevent it. A second round that has to
+repair after a round like run 21's can stop with RSZ-0074, and that stays open.

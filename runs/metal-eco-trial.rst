@@ -264,10 +264,12 @@ rule)::
 
 No jumper was inserted, and no line of the repair reported one. In a separate session on the same
 copy, two of the four nets had their wires removed and were routed again globally, and
-``repair_antennas -jumper_only`` still marked neither net as having jumpers. The jumper insertion
-of this OpenROAD does not act on a database that is already routed, so the stage's repair by
-layer change could never work. The stage now stops at the first antenna check, with the nets in
-a report. On the same input it stopped after 15 minutes at 3 threads::
+``repair_antennas -jumper_only`` then found 2 violations and marked neither net as having
+jumpers. Whether the two nets were over the ratio on their global routes was not read. We take
+it that this OpenROAD's jumper insertion does not act on a database that is already routed, so
+the stage's repair by layer change could not work there. The stage now stops at the first
+antenna check, with the nets in a report. On the same input it stopped after 15 minutes at 3
+threads::
 
    [INFO ANT-0002] Found 4 net violations.
    Error: metal_eco.tcl, 494 metal_eco: 4 nets over the antenna ratio, see
