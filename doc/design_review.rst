@@ -372,24 +372,29 @@ before it was built.
      - the clean ``make signoff`` of release 1.3
    * - R27
      - The metal-only ECO's stops on a clock leaf out of reach, a full tie net and a hold miss,
-       its jumper-only antenna repair and the routed ECO's three-round antenna limit had never
+       its antenna repair by jumpers and the routed ECO's limit of three antenna rounds had never
        been seen to act.
      - medium
-     - Each is provoked once by a setting or a case on a copy of the database.
-     - runs/metal-eco-trial.rst, runs/eco.rst
+     - Each was provoked once on a copy of release 1.2's database, by a setting or a case. The
+       jumper repair found the nets over the ratio and changed none of them, so the metal-only
+       stage now stops at its antenna check. A round of the routed ECO started from release
+       1.2's eco_1.odb stopped with RSZ-0074 before its antenna rounds, which stays open.
+     - runs/metal-eco-trial.rst (Stops on bad inputs), runs/eco.rst (The antenna limit and a
+       later round's repair)
    * - R28
-     - The trial's bench check of its changed function had not been seen to fail on a mutant of
-       the trial's own RTL.
+     - The trial's bench was not seen to fail on a mutant of the trial's own change.
      - low
-     - A mutant patch on top of the trial patch, run through the trial's bench.
-     - tests/cases/README.rst
+     - tests/cases/trial_late_swap_first.patch, on top of the trial patch, sets ``LATE_SWAP`` at
+       the first late start of frame again. Sign-off's bench fails 5 of its 16 items on it.
+     - ``make trial-mutant``
    * - R29
-     - flow/metal_eco.tcl repeated the routed ECO's marked-net procedure and routing loop, and
-       checked the spares itself instead of with ``check_spare_cells`` and its used list.
+     - The metal-only ECO repeated the routed ECO's routing procedures and checked the spares with
+       code of its own instead of check_spare_cells and its list of used spares.
      - low
-     - Both stages source one file of shared procedures, and the metal-only stage calls
-       ``check_spare_cells`` with the spares that it used.
-     - the trial in the clean run of release 1.3
+     - Both stages source flow/eco_procs.tcl. The metal-only stage runs check_spare_cells with
+       the spares that it took and the tie cells that now drive their pins before it writes.
+     - the stage run again on release 1.2's final database (runs/metal-eco-trial.rst), the trial
+       and the ECO of the next clean run
    * - R30
      - The kit's DRC deck with its extra rules had not run since run 3, because a release run
        of this size leaves them out.

@@ -87,7 +87,8 @@ Closed in release 1.2:
   reaches +0.1 ns at slow and hold +0.03 ns at fast, and fails after three rounds otherwise. In
   run 21 its own figure after one round, +0.117 ns, equalled sign-off's (runs/eco.rst).
 - Diodes and routing repeat until the antenna check is clean, or the ECO fails after three
-  rounds. Run 21 needed two.
+  rounds. Run 21 needed two, and the failure after three was seen on a copy with a stricter
+  Metal4 rule (runs/eco.rst).
 - `make ci` ends with `ci: N passed, M failed` and fails when a check fails.
 
 Open, in signoff/pending with its figure:
@@ -117,12 +118,16 @@ Weak points that the checks do not show:
   review F7).
 - The FIFO comparison and the release comparison are simulations, not proofs. The release
   comparison holds `scan_en` and `test_mode` low.
+- A second routed ECO round that has to repair can stop with RSZ-0074, as a round started from
+  release 1.2's eco_1.odb did in its first setup repair (runs/eco.rst).
+- The metal-only stage has no antenna repair. OpenROAD inserted no jumper on the routed database,
+  so the stage stops on a changed net over the ratio (runs/metal-eco-trial.rst).
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference-model self-check, bench, coverage and mutants, flow through placement with the floorplan check, four-state reset check, FIFO comparison, early sign-off |
+| `make ci` | the test command: reference-model self-check, bench, coverage and mutants, flow through placement with the floorplan check, four-state reset check, FIFO comparison, comparison with release 1.2's block, early sign-off |
 | `make place` | synthesis, floorplan and placement, each from its checkpoint |
 | `make finish views` | spare cells, clock tree, routing, extraction, the SRAM clock lead stage, ECO, fill, GDS and the hand-off views (build/views) with their check |
 | `make trial` | the metal-only ECO trial: eco/trial.patch on a copy of the sources, its synthesis, the change list and the change on the final layout (build/trial) |
