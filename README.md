@@ -27,6 +27,35 @@ the command does not judge, and scripts/check_clock_tree measures them: three la
 lead the registers by less than 0.3 ns or more than 0.5 ns (signoff/pending). Because that own
 script fails, the block is not signed off as the project defines it.
 
+## Release 1.3, in development
+
+Release 1.3 recovers power without a change of function, latency or throughput: each pixel reads
+the four lattice SRAMs of its tetrahedron instead of all eight, twelve clock gates hold the data
+flops of the pixel ranks in empty cycles, and the clock tree is built from smaller buffers. Its
+goal is 49.0 mW on the workload at typical, against release 1.2's 57.46 mW (runs/power.rst).
+
+A development build of commit fc72880 (run 24, `make signoff SIGNOFF_FLAGS=--record THREADS=8`)
+gives:
+
+| Figure | Release 1.2 (run 21) | Run 24 | Goal or limit |
+|---|---|---|---|
+| Power on the workload at typical | 57.46 mW | 40.12 mW | 49.0 mW |
+| Power on the panel's profile (scaled) | 55.97 mW | 38.70 mW | |
+| Setup at slow, func | +0.117 ns | +0.115 ns | 0 |
+| Hold at fast, func | +0.046 ns | +0.041 ns | 0 |
+| Utilization at the floorplan | 56.35% | 56.18% | 56.0 +/- 0.5% |
+| Latency, throughput (bench) | 12, 1.000 | 12, 1.000 | 12, 1 |
+| Clock skew at slow (check_clock_tree) | 0.277 ns | 0.784 ns | 0.3 ns |
+| Latest register at slow (check_clock_tree) | 1.96 ns | 2.774 ns | 2.5 ns |
+| SRAM clocks ahead of the registers | 7 of 10 in 0.3 to 0.5 ns | 9 of 10, L4 -0.008 ns | 0.3 to 0.5 ns |
+
+Its sign-off run passed every check but `rtl`, which found no partner for 37 registers that
+synthesis merged or removed. With them listed as retimed, `signoff run --only rtl` on the same
+layout passes, with 315 of 19,490 compare points resting on random runs rather than a proof. The
+clock gates on the pixel ranks head trees of their own, and the routed tree misses the plan's skew
+and insertion goals; both stand in signoff/pending with their cause. Release 1.3 waits for a tree
+that meets them, a development build that records its figures and one clean `make signoff`.
+
 ## Targets
 
 Measured on release 1.2 (run 21, flow commit 69d6095, release commit 3a1bf7f) by the whole
@@ -70,7 +99,9 @@ compared in every cycle, since both copies hold it between accesses. The check s
 proof of the coming clock gating of the pixel ranks and four-of-eight lattice read enable. Run as
 `make check-compare THREADS=2` on commit 424dfb0, whose RTL is the release's, it passed with
 1,710,086 cycles and 275,737 pixels out, taking 45 s, and it failed on
-tests/cases/compare_wrong_vertex.patch. It runs in `make signoff`, not in `make ci`.
+tests/cases/compare_wrong_vertex.patch. It runs in `make signoff` and in `make ci`. On the power-recovery RTL it passed with the same
+1,710,086 cycles and 275,737 pixels out, and the wrong-vertex case, rewritten for the new path
+decode, failed 9 of 19 runs.
 
 ## Closed and open
 
@@ -91,17 +122,21 @@ Closed in release 1.2:
   Metal4 rule (runs/eco.rst).
 - `make ci` ends with `ci: N passed, M failed` and fails when a check fails.
 
-Open, in signoff/pending with its figure:
+Open, in signoff/pending with its figure (run 24 unless said otherwise):
 
-- check_clock_tree_lead: lattice clocks L3 and L7 lead by 0.173 and 0.168 ns and L6 by 0.513 ns,
-  against 0.3 to 0.5 ns. The tree builder balances the SRAM branches against the register tree
-  coarsely. A fourth attempt, a stage on the routed layout (flow/sram_lead.tcl), put all ten at
-  0.357 to 0.498 ns with 0.279 ns of skew after the ECO on a copy of run 21's routed database
-  (run 22, runs/clock-tree.rst), and the next full build judges it. check_clock_tree judges skew
-  and insertion apart from the lead, so a skew miss fails it.
+- check_clock_tree_skew: 0.784 ns against 0.3 ns. The twelve rank gates head trees of their own,
+  whose depth differs from the free tree's; the compositor's S2 gate drives its tree's root with a
+  0.676 ns slew. Other buffer sizes, moved taps, gates moved to their registers and copied gates
+  did not bring it under 0.3 ns on estimates (run 25, runs/power.rst).
+- check_clock_tree_insertion: latest register 2.774 ns against 2.5 ns, the same cause.
+- check_clock_tree_lead: nine SRAM clocks lead by 0.306 to 0.467 ns, lattice L4 by -0.008 ns,
+  against 0.3 to 0.5 ns. The SRAM lead stage on the routed layout (flow/sram_lead.tcl) put all
+  ten at 0.357 to 0.498 ns with 0.279 ns of skew on a copy of run 21's routed database (run 22,
+  runs/clock-tree.rst), but on run 24's tree it found no tap in reach for L4.
 
-The RTL was frozen and then reopened once, for the port cones, the register module and the
-rebuild's copy edge (doc/plan.rst, section RTL freeze).
+The RTL was reopened after the freeze for the port cones, the register module and the rebuild's
+copy edge (doc/plan.rst, section RTL freeze), and again for the power recovery, which
+`make check-compare` holds to release 1.2 at every port.
 
 The fast SRAM Liberty is at -55 C against the cells' -40 C, and the extraction rules are nominal,
 scaled by 1.12 and 0.88 for the slow and fast corners, so figures at those corners are estimates.
