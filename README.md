@@ -132,7 +132,7 @@ Open, in signoff/pending with its figure (run 24 unless said otherwise):
 - check_clock_tree_lead: nine SRAM clocks lead by 0.306 to 0.467 ns, lattice L4 by -0.008 ns,
   against 0.3 to 0.5 ns. The SRAM lead stage on the routed layout (flow/sram_lead.tcl) put all
   ten at 0.357 to 0.498 ns with 0.279 ns of skew on a copy of run 21's routed database (run 22,
-  runs/clock-tree.rst), but on run 24's tree it found no tap in reach for L4.
+  runs/clock-tree.rst), but on run 24's tree no tap in reach brought L4 into the window (the best predicted 0.050 ns).
 
 The RTL was reopened after the freeze for the port cones, the register module and the rebuild's
 copy edge (doc/plan.rst, section RTL freeze), and again for the power recovery, which
