@@ -180,8 +180,9 @@ and ``spare_c51_tielo_4`` the inputs of the gate returned to the spares. The fin
 equal run 21's trial byte for byte. The trial's synthesis, change list, timing and sign-off were
 not run again. On run 21's trial database, check_spare_cells without the list of used spares gave
 22 problems, among them ``spare_c50_tielo_3/L_LO drives u_registers/_5414_``. This run came
-before the antenna change below, which replaces only what a stage with a clean antenna check
-never reaches.
+before the antenna change below. The stage with that change ran again in the same way
+(``TRIAL_FLOW=build/trial-final``, 22 minutes at 3 threads), with the same lines, a clean antenna
+check, and a DEF and netlist equal to run 21's.
 
 Stop on a missing spare
 -----------------------
@@ -203,9 +204,10 @@ It exited with status 1 before any wire was touched and wrote no database::
 Stops on bad inputs
 -------------------
 
-Each stop below was run by hand on a copy of release 1.2's final database (build/flow/final.odb)
-with run 21's change list (build/trial/flow/changes.json), at one thread. Each exited with status
-1 within about 3 minutes, before any wire was touched, and wrote no database.
+Each stop below was run by hand on a copy of release 1.2's final database (build/flow/final.odb),
+or on a copy of it with a changed rule, with run 21's change list (build/trial/flow/changes.json).
+Each exited with status 1 and wrote no database. The first three ran at one thread and stopped
+within about 3 minutes, before any wire was touched.
 
 A clock leaf out of reach, with the reach of a spare flop's clock cut from 60 um to 10 um::
 
