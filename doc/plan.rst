@@ -624,3 +624,22 @@ A third change followed from the bench's edge cases: the regenerator now copies 
 curves at the edge where the gain filter takes its limit, floor and step, one edge later than
 before, so that one shadow copy reaches all of them or none. It is covered by the bench and the
 mutants, not by the equivalence check.
+
+The freeze was reopened a second time for release 1.3, with the power breakdown of release 1.2
+(runs/power.rst) as the written reason. Its goal is at most 49.0 mW on the workload at the
+typical corner, measured by sign-off on the final layout, against 57.46 mW for release 1.2, with
+function, latency, throughput, outline, port budgets, clocks and the approved list unchanged.
+
+- The colour mapper enables four of the eight lattice macros for a pixel, those of its
+  tetrahedron's corners (section Memories).
+- The data flops of the pixel ranks load through one clock gate a rank and unit, enabled by the
+  valid register of the rank before (section Clocks and resets).
+- The clock tree takes ``sg13g2_buf_4`` leaves and ``sg13g2_buf_8`` levels instead of
+  ``sg13g2_buf_16`` throughout (section Clocks and resets).
+
+No frozen-RTL proof covers the changed units. ``make check-compare`` runs release 1.2's block and
+the current RTL side by side on every bench case and on random traffic with backpressure, blanking
+and resets, and compares every port in every cycle, ``out_data`` while ``out_valid`` is low
+excepted. The register file and the pixel input are unchanged and still proved against the first
+freeze. Held operands for the interpolator need nothing beyond the S7 gate, and downsizing in the
+ECO was estimated under 1 mW, so neither was built.
