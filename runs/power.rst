@@ -223,6 +223,10 @@ P2    tree on ``buf_4`` leaves, ``buf_8`` levels  8.1 mW       6.61 mW, with P3'
 P3    rank clock gates                            2.5 to 3 mW  2.23 mW in the gated units
 ====  ==========================================  ===========  ==========================
 
+A comment edit in flow/sram_lead.tcl made the same build run its back end again from the SRAM
+lead stage before the trial. The new GDS equals run 24's record for record, apart from the dates
+of its library and structure records, so the flow repeats at 8 threads.
+
 Each pixel now reads exactly four lattice macros (the reads a cycle of L0 to L7 add up to 2.388,
 four times the valid share). The tree's saving is 1.5 mW short of the estimate on release 1.2's
 netlist, because the rank gates put more of the tree under gates with trees of their own. On the
