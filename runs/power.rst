@@ -279,5 +279,5 @@ free-tree net with a better arrival (three rounds, up to 48 moves a round) made 
 every move loads another net. Copying each gate for every 150 um of its registers and placing the
 copies at their parts' centres cut the skew by a fifth and put all ten SRAM clocks in their window
 on estimates, but it added 219 gates (about 6,750 um2, twice the job's area budget) and lost
-0.14 ns of setup at this stage. Moving each gate to its registers' centre without copies changed nothing on estimates, while the routed layout shows the S2 gate driving its tree's root with a 0.676 ns slew, which only a routed trial can judge. None of these changes is in the flow. The skew and insertion misses stand
+0.14 ns of setup at this stage. Moving each gate to its registers' centre without copies changed nothing on estimates, while the routed layout shows the S2 gate driving its tree's root with a 0.676 ns slew, which only a routed trial can judge. Routed at 4 threads, the moved gates gave 0.726 ns of skew and 2.679 ns at the latest register against 0.777 and 2.768 ns for run 24's own routed tree (both on the routing stage's extraction, before the SRAM lead stage and the ECO), so the gate's place is not the main cause. None of these changes is in the flow. The skew and insertion misses stand
 in signoff/pending with run 24's figures.

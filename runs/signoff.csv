@@ -20,16 +20,16 @@ renderer_trial,bench_cycles,138896
 renderer_trial,bench_glyph_wait_cycles,8
 renderer_trial,bench_latency_cycles,12
 renderer_trial,bench_pixels_per_cycle,1
-renderer_trial,cell_area_um2,1.02073e+06
+renderer_trial,cell_area_um2,1.01191e+06
 renderer_trial,core_area_um2,2.28958e+06
 renderer_trial,die_area_um2,2.35697e+06
-renderer_trial,excepted_endpoints,11894
+renderer_trial,excepted_endpoints,11898
 renderer_trial,exceptions,16
-renderer_trial,hold_slack_ns,0.045918
+renderer_trial,hold_slack_ns,0.040567
 renderer_trial,max_delays_ns,7
 renderer_trial,period_ns,7.1428
-renderer_trial,power_mw,57.4653
-renderer_trial,setup_slack_ns,0.116771
-renderer_trial,synth_cells,40622
-renderer_trial,timed_endpoints,36049
-renderer_trial,wire_length_um,3.35461e+06
+renderer_trial,power_mw,40.1283
+renderer_trial,setup_slack_ns,0.114853
+renderer_trial,synth_cells,40086
+renderer_trial,timed_endpoints,36090
+renderer_trial,wire_length_um,3.41422e+06
