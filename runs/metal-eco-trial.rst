@@ -282,3 +282,27 @@ That run still passed ``-report_violating_nets`` to check_antennas, which this O
 as deprecated (ANT-0011), and the option was then dropped. A metal-only change whose net breaks
 the antenna rule needs another route for that net, drawn by hand, or a diode among the spares,
 which the spare plan does not hold.
+
+Trial on the power-recovery layout (run 24)
+-------------------------------------------
+
+The development build of the power-recovery RTL (run 24) made the trial on its own final layout.
+eco/trial.patch applied to the changed sources as it stands. The stage took nine spares, among
+them the flop ``spare_c49_sdfrbpq_2_1`` and three tie cells (``check_spare_cells: 1107 spares as
+listed, 9 used``), and routed 20 nets again.
+
+==============================  ====================
+Figure                          Trial on run 24
+==============================  ====================
+cells added, removed, moved     0, 0, 0
+cells resized                   0
+nets routed again               20
+setup at slow, hold at fast     +0.115 ns, +0.041 ns
+changed register, setup, hold   1.905 ns, 0.303 ns
+power on the workload           40.13 mW
+==============================  ====================
+
+Its sign-off run passed every check but ``rtl``, which found no partner for the same 37 registers
+as the main run. With them listed under ``[[retimed]]`` in signoff/renderer_trial.toml,
+``signoff run signoff/renderer_trial.toml --only rtl`` on the same layout passed, with 315 of
+19,493 compare points resting on random runs. The whole trial sign-off has not run again since.
