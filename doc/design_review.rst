@@ -401,7 +401,8 @@ before it was built.
      - low
      - One run of signoff/renderer_drc.toml (``--only drc``, its own output folder) on the
        release GDS, each marker fixed or listed.
-     - runs/release-1.3.rst
+     - the same run on release 1.2's GDS (run 21) and on run 24's GDS gave PASS, 3 of 3 items
+       and no marker, in 94 and 99 minutes; the release GDS of 1.3 is still to run
    * - K1
      - Gating every register of a rank on its valid would freeze registers that must move in
        empty cycles: the valid itself, the pixel input's idle and blanking counters (no frame

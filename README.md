@@ -55,7 +55,8 @@ layout passes, with 315 of 19,490 compare points resting on random runs rather t
 same build made the metal-only trial on run 24's layout: no cell added, removed, moved or resized,
 20 nets routed again, setup +0.115 ns and hold +0.041 ns, and its own sign-off run also failed
 only `rtl`, on the same 37 registers. With them listed in the trial's configuration too,
-`--only rtl` on the trial passes with 315 of 19,493 points on random runs. The
+`--only rtl` on the trial passes with 315 of 19,493 points on random runs. The kit's DRC deck with
+its extra rules (signoff/renderer_drc.toml) passes on run 24's GDS, as on release 1.2's. The
 clock gates on the pixel ranks head trees of their own, and the routed tree misses the plan's skew
 and insertion goals; both stand in signoff/pending with their cause. Release 1.3 waits for a tree
 that meets them, a development build that records its figures and one clean `make signoff`.
