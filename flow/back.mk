@@ -45,15 +45,16 @@ $(FLOW_DIR)/cts.odb: $(call hashed,$(FLOW_DIR)/spares.odb flow/cts.tcl flow/scan
 $(FLOW_DIR)/route.odb: $(call hashed,$(FLOW_DIR)/cts.odb flow/route.tcl flow/spare_check.tcl $(BACK_SETUP))
 	$(OPENROAD) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || (tail -20 $(FLOW_DIR)/route.log; exit 1)
 
-# SRAM CLOCK LEAD
-# Each SRAM clock branch outside the plan's lead window is tapped again on the routed database's own
-# extraction at slow, and only the tap nets that change are routed again. The leads, own-register
+# SRAM CLOCK LEAD AND REGISTER BRANCHES
+# Tree branches whose registers lie outside the balance window, and each SRAM clock branch outside
+# the plan's lead window, are tapped again on the routed database's own extraction at slow, in two
+# rounds, and only the tap nets that change are routed again. The leads, own-register
 # leads and SRAM path slacks are then printed on the new database's extraction at both corners.
 $(FLOW_DIR)/route_%.spef: $(call hashed,$(FLOW_DIR)/route.odb flow/extract.tcl $(BACK_SETUP))
 	CORNER=$* $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/extract_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/extract_$*.log; exit 1)
 
 $(FLOW_DIR)/sram_lead.odb: $(FLOW_DIR)/route_slow.spef \
-		$(call hashed,$(FLOW_DIR)/route.odb flow/sram_lead.tcl flow/clock_procs.tcl flow/spare_check.tcl $(BACK_SETUP))
+		$(call hashed,$(FLOW_DIR)/route.odb flow/sram_lead.tcl flow/tree_balance.tcl flow/clock_procs.tcl flow/spare_check.tcl $(BACK_SETUP))
 	$(OPENROAD) flow/sram_lead.tcl > $(FLOW_DIR)/sram_lead.log 2>&1 || (tail -20 $(FLOW_DIR)/sram_lead.log; exit 1)
 	grep "^sram_lead:" $(FLOW_DIR)/sram_lead.log
 
@@ -62,7 +63,7 @@ $(FLOW_DIR)/sram_lead_%.spef: $(call hashed,$(FLOW_DIR)/sram_lead.odb flow/extra
 		|| (tail -20 $(FLOW_DIR)/extract_sram_lead_$*.log; exit 1)
 
 $(FLOW_DIR)/sram_lead.txt: $(FLOW_DIR)/sram_lead_slow.spef $(FLOW_DIR)/sram_lead_fast.spef \
-		$(call hashed,$(FLOW_DIR)/sram_lead.odb flow/sram_lead.tcl flow/clock_procs.tcl $(BACK_SETUP))
+		$(call hashed,$(FLOW_DIR)/sram_lead.odb flow/sram_lead.tcl flow/tree_balance.tcl flow/clock_procs.tcl $(BACK_SETUP))
 	STEP=report $(OPENROAD) flow/sram_lead.tcl > $(FLOW_DIR)/sram_lead_report.log 2>&1 \
 		|| (tail -20 $(FLOW_DIR)/sram_lead_report.log; exit 1)
 	grep "^sram_lead:" $(FLOW_DIR)/sram_lead_report.log | tee $@

@@ -37,18 +37,17 @@ report_sram_clocks $register_mean $stage.odb
 # as 0.17 ns, with L6 at 0.51 ns. Here a branch outside the window moves to the ungated tree net
 # whose measured arrival puts the macro pin nearest lead_target ahead, and its buffer stays in
 # front of the pin. The buffer's delay to the pin is the measured one. The new tap's arrival is
-# the measured arrival at that net's pin nearest the buffer, plus stub_delay for each um of new
-# stub, which covers the stub's own delay and the load that it adds to the net's driver. Nets
-# beyond tap_reach are left out.
+# the measured arrival at that net's pin nearest the buffer, plus the stub model's delay for each
+# um of new stub (flow/tree_balance.tcl), which covers the stub's own delay and the load that it
+# adds to the net's driver. Nets beyond tap_reach, and weak drivers beyond weak_reach, are left out.
 set lead_target 0.4
 set lead_window {0.3 0.5}
 set tap_reach 400.0
-set stub_delay 0.0001
 
-# A stub moves every register under its net by about the same stub_delay a um, later under the
-# new tap and earlier under the old one. Chosen on the lead alone, L3 went onto a net above the
-# tone registers, the latest of the tree, and the skew after the ECO read 0.303 ns against release
-# 1.2's 0.277 ns. So each choice moves the registers under both nets, and one whose predicted skew
+# A stub moves every register under its net, later under the new tap and earlier under the old
+# one. Chosen on the lead alone, L3 went onto a net above the tone registers, the latest of the
+# tree, and the skew after the ECO read 0.303 ns against release 1.2's 0.277 ns. So each choice
+# moves the registers under both nets, and one whose predicted skew
 # exceeds skew_limit, the 0.3 ns goal less 10 ps for the ECO and the model's error, is left out.
 set skew_limit 0.29
 
@@ -111,6 +110,22 @@ proc predicted_skew {shifts} {
   return [expr {$latest - $earliest}]
 }
 
+# ROUNDS
+# A round measures the registers and the SRAM clocks, chooses, changes and routes. Run 24's routed
+# layout, balanced in one round with the stub model of flow/tree_balance.tcl, read 0.439 ns of
+# skew at slow where the model predicted 0.320 ns (from 0.777 ns), so a second round starts from
+# the first round's own extraction, made here as extract.tcl makes it, and corrects what the model
+# missed.
+set rounds [setting SRAM_LEAD_ROUNDS 2]
+for {set round 1} {$round <= $rounds} {incr round} {
+if {$round > 1} {
+  array unset ::tree_paths
+  array unset ::net_domains
+  set register_mean [mean_register_arrival clk]
+  puts [format "sram_lead: round %d, mean register arrival %.3f ns at slow" $round $register_mean]
+  report_sram_clocks $register_mean "round $round"
+}
+
 # REGISTERS UNDER EACH TREE NET
 set arrivals {}
 set below [dict create]
@@ -123,7 +138,7 @@ foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
 }
 set shifts [dict create]
 set skew [predicted_skew $shifts]
-puts [format "sram_lead: %d registers, skew %.3f ns at slow" [llength $arrivals] $skew]
+puts [format "sram_lead: round %d, %d registers, skew %.3f ns at slow" $round [llength $arrivals] $skew]
 
 # BRANCH BUFFER SIZES
 # A branch can also stay on its tap with another size of buffer, no wider than its own, so that it
@@ -136,23 +151,28 @@ proc iterm_arrival {iterm} {
   return [pin_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
+source flow/tree_balance.tcl
+set skew $balance_skew
+set register_mean [expr {[tcl::mathop::+ {*}$current] / [llength $current]}]
+
 # CHOICES
-# Every choice is made on the measured database before any tap changes. The options of a branch
+# Every choice is made on the measured database before any tap changes, with the register
+# branches' predicted shifts. The options of a branch
 # are tried in order of their predicted lead's distance from lead_target, and the first whose
 # predicted skew stays within the limit is taken. A net takes at most the fanout of 8, counting
 # the branches that earlier choices gave it.
 set candidates [ungated_tree_nets $block clk]
-set added [dict create]
+set added $added_loads
 set moves {}
 foreach branch [sram_branches $block] {
   lassign $branch sram buffer
-  set arrival [pin_arrival $sram/A_CLK]
+  set input [$buffer findITerm A]
+  set old_net [$input getNet]
+  set arrival [expr {[pin_arrival $sram/A_CLK] + [net_shift [$old_net getName]]}]
   set lead [expr {$register_mean - $arrival}]
   if {$lead >= [lindex $lead_window 0] && $lead <= [lindex $lead_window 1]} continue
 
-  set input [$buffer findITerm A]
-  set old_net [$input getNet]
-  set branch_delay [expr {$arrival - [pin_arrival [$buffer getName]/A]}]
+  set branch_delay [expr {[pin_arrival $sram/A_CLK] - [pin_arrival [$buffer getName]/A]}]
   set buffer_xy [center_xy [$buffer getBBox]]
   lassign [nearest_pin $old_net $buffer_xy $input] old_pin old_stub
   set old_pin_arrival [iterm_arrival $old_pin]
@@ -180,7 +200,9 @@ foreach branch [sram_branches $block] {
     if {$loads >= 8} continue
     lassign [nearest_pin $net $buffer_xy] pin distance
     if {$distance > $tap_reach} continue
-    set tap_arrival [expr {[iterm_arrival $pin] + $stub_delay * $distance}]
+    set coefficient [stub_coefficient $net]
+    if {$coefficient > 0.0002 && $distance > $weak_reach} continue
+    set tap_arrival [expr {[iterm_arrival $pin] + [net_shift [$net getName]] + $coefficient * $distance}]
     dict for {size change} $size_changes {
       set predicted [expr {$register_mean - $tap_arrival - $branch_delay - [lindex $change 0]}]
       lappend options [list [expr {abs($predicted - $lead_target)}] $net $distance $predicted $size]
@@ -195,8 +217,8 @@ foreach branch [sram_branches $block] {
     if {$net eq $old_net} {
       set trial [add_shift $shifts [$old_net getName] [lindex [dict get $size_changes $size] 1]]
     } else {
-      set trial [add_shift $shifts [$old_net getName] [expr {-$stub_delay * $old_stub}]]
-      set trial [add_shift $trial [$net getName] [expr {$stub_delay * $distance}]]
+      set trial [add_shift $shifts [$old_net getName] [expr {-[stub_coefficient $old_net] * $old_stub}]]
+      set trial [add_shift $trial [$net getName] [expr {[stub_coefficient $net] * $distance}]]
     }
     set trial_skew [predicted_skew $trial]
     if {$trial_skew <= $limit} {
@@ -228,6 +250,12 @@ set_global_routing_layer_adjustment Metal5 0.15
 # the detailed router then routes those nets alone.
 global_route -start_incremental
 set changed {}
+foreach move $balance_moves {
+  lassign $move inst input old_net net
+  $input disconnect
+  $input connect $net
+  lappend changed $old_net $net
+}
 foreach move $moves {
   lassign $move buffer old_net net size
   set input [$buffer findITerm A]
@@ -248,6 +276,34 @@ foreach move $moves {
   }
   lappend changed $old_net $net
 }
+
+# EMPTY BRANCHES
+# A tree buffer whose last load moved away goes, with its net, and its input net is routed again.
+set removed 0
+set emptied 1
+while {$emptied} {
+  set emptied 0
+  foreach net [lsort -unique $changed] {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+    }
+    if {$loads || $driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} continue
+    set inst [$driver getInst]
+    set input_net [[$inst findITerm A] getNet]
+    set changed [lsearch -all -inline -exact -not $changed $net]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    lappend changed $input_net
+    incr removed
+    set emptied 1
+    break
+  }
+}
+puts "sram_lead: $removed tree buffers left without loads removed"
 
 # ROUTE
 # Only the tap nets that lost or gained a branch and the nets of a resized buffer are routed again,
@@ -274,7 +330,17 @@ if {$markers} {
 foreach net [lsort -unique $changed] {
   if {[$net getWire] eq "NULL"} { error "sram_lead: [$net getName] has no wire after routing" }
 }
-puts "sram_lead: [llength [lsort -unique $changed]] nets routed again"
+puts "sram_lead: round $round, [llength [lsort -unique $changed]] nets routed again"
+
+
+# A round before the last extracts the changed layout at slow and times it again.
+if {$round < $rounds} {
+  if {![llength $changed]} break
+  write_corner_spef slow $flow_dir/sram_lead_round_slow.spef
+  read_spef -corner slow $flow_dir/sram_lead_round_slow.spef
+  file delete $flow_dir/sram_lead_round_slow.spef
+}
+}
 
 # The ECO checks the antennas of the whole layout and repairs them, so they are only counted here.
 check_antennas
