@@ -6,13 +6,14 @@
 # registers on level-5 nets 0.25 ns early. Here a tree buffer or clock gate whose registers lie
 # outside the balance window moves its clock input to another tree net of the same gate domain, in
 # the way that an SRAM branch moves. Each move is predicted from measured arrivals with the stub
-# model of the SRAM branches, and taken only if it lowers the registers' total distance outside the
-# window without raising the predicted skew.
+# model below, and taken only if it lowers the registers' total distance outside the window without
+# raising the predicted skew. In the one-round trial on run 24's layout, stubs over 300 um and
+# branches of several hundred registers carried most of the model's error, so neither is moved.
 set balance_window 0.27
-set balance_reach 400.0
+set balance_reach 300.0
 set balance_levels 6
 set balance_moves_max 60
-set balance_unit_registers 400
+set balance_unit_registers 200
 
 # THE STUB MODEL
 # A new stub loads the tap net's driver and slows every register under it. Run 24's routed
@@ -137,7 +138,7 @@ set balance_moves {}
 set moved_outputs {}
 set added_loads [dict create]
 set current [predicted_arrivals $shifts]
-for {set round 1} {$round <= $balance_moves_max} {incr round} {
+for {set move 1} {$move <= $balance_moves_max} {incr move} {
   lassign [window_cost $current $window_low $window_high] cost skew_now
   if {$cost <= 0.0} break
 
@@ -174,8 +175,8 @@ for {set round 1} {$round <= $balance_moves_max} {incr round} {
     # The shifts are kept on the tree as it was measured. A unit moved earlier keeps its registers
     # under this one's output net only if it was under it before its move as well.
     set skip 0
-    foreach move $balance_moves {
-      lassign $move moved_inst moved_input moved_old moved_new
+    foreach earlier $balance_moves {
+      lassign $earlier moved_inst moved_input moved_old moved_new
       if {([lsearch -exact [tree_path $moved_old] $out_name] >= 0) != ([lsearch -exact [tree_path $moved_new] $out_name] >= 0)} {
         set skip 1
         break
@@ -219,8 +220,8 @@ for {set round 1} {$round <= $balance_moves_max} {incr round} {
   dict incr added_loads [$net getName]
   dict incr added_loads [$old_net getName] -1
   lappend balance_moves [list $inst $input $old_net $net]
-  puts [format "sram_lead: balance move %d, %s from %s to %s with %.0f um of new stub, %.1f ns outside the window, skew %.3f ns" \
-    $round [$inst getName] [$old_net getName] [$net getName] $distance $best_cost $trial_skew]
+  puts [format "sram_lead: round %d, balance move %d, %s from %s to %s with %.0f um of new stub, %.1f ns outside the window, skew %.3f ns" \
+    $round $move [$inst getName] [$old_net getName] [$net getName] $distance $best_cost $trial_skew]
 }
 lassign [window_cost $current $window_low $window_high] balance_cost balance_skew
 puts [format "sram_lead: balance, %d moves, predicted %.1f ns outside the window and skew %.3f ns" \
