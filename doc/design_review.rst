@@ -458,3 +458,13 @@ before it was built.
      - The power is also given on the panel's profile, scaled from the per-unit figures. The
        workload rebuilds 117 times as often as the panel; no measure relies on the regenerator.
      - runs/power.rst
+   * - K8
+     - The rank gates head trees of their own, which the tree builder balances on placement
+       estimates. The compositor's S2 gate stood 174 um from its tree's root and drove it with a
+       0.675 ns slew, so its 54 flops came 0.47 ns after the mean on the routed layout (run 24:
+       skew 0.784 ns, latest register 2.774 ns).
+     - medium
+     - The SRAM lead stage first balances the register branches on the routed extraction in two
+       rounds (flow/tree_balance.tcl): a tree buffer or gate whose registers lie outside a
+       0.27 ns window moves its clock input to another net of its gate domain.
+     - check_clock_tree in the clean run; runs/power.rst (runs 26 and 27)

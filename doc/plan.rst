@@ -338,8 +338,18 @@ the root. Release 1.2 had ``sg13g2_buf_16`` everywhere, which took a third of th
   front of the pin, fed from a free-tree net within 400 um whose arrival puts the pin 0.3 to 0.5
   ns ahead of the mean register arrival. The early macro clocks give the read path the slack
   that the address path has to spare.
-- On the routed layout a stage of its own (flow/sram_lead.tcl) measures each lead on the
-  extraction at slow. A branch outside the window moves to another free-tree net, with at most
+- On the routed layout a stage of its own (flow/sram_lead.tcl) first balances the register
+  branches (flow/tree_balance.tcl). The tree builder balances a gated branch against the free tree
+  on placement estimates, which do not see a gate that drives its tree's root over a long wire:
+  the compositor's S2 gate stood 174 um from its root and put its 54 flops 0.47 ns behind the mean
+  on run 24's routed layout. A tree buffer or clock gate whose registers lie outside a 0.27 ns
+  window around the middle of the arrivals moves its clock input to another tree net behind the
+  same gate, with at most 300 um of new stub and at most 200 registers below it, when the measured
+  arrivals and a stub delay that follows the tap's driver (0.06 ps a um on ``sg13g2_buf_16``,
+  0.12 on ``sg13g2_buf_8``, 0.6 on weaker drivers, which take 100 um at most) predict less distance
+  outside the window and no more skew. A buffer left with no load goes. Two rounds run, the second
+  on the first round's own extraction.
+- The same stage then measures each SRAM lead on the extraction at slow. A branch outside the window moves to another free-tree net, with at most
   400 um of new stub, or keeps its tap with a smaller buffer, whichever puts the pin nearest
   0.4 ns ahead while the predicted register skew stays within 0.29 ns. Only the changed nets are
   routed again. From there on the branch buffers and the buffers that drive their taps are

@@ -279,5 +279,45 @@ free-tree net with a better arrival (three rounds, up to 48 moves a round) made 
 every move loads another net. Copying each gate for every 150 um of its registers and placing the
 copies at their parts' centres cut the skew by a fifth and put all ten SRAM clocks in their window
 on estimates, but it added 219 gates (about 6,750 um2, twice the job's area budget) and lost
-0.14 ns of setup at this stage. Moving each gate to its registers' centre without copies changed nothing on estimates, while the routed layout shows the S2 gate driving its tree's root with a 0.676 ns slew, which only a routed trial can judge. Routed at 4 threads, the moved gates gave 0.726 ns of skew and 2.679 ns at the latest register against 0.777 and 2.768 ns for run 24's own routed tree (both on the routing stage's extraction, before the SRAM lead stage and the ECO), so the gate's place is not the main cause. None of these changes is in the flow. The skew and insertion misses stand
-in signoff/pending with run 24's figures.
+0.14 ns of setup at this stage. Moving each gate to its registers' centre without copies changed nothing on estimates, while the routed layout shows the S2 gate driving its tree's root with a 0.676 ns slew, which only a routed trial can judge. Routed at 4 threads, the moved gates gave 0.726 ns of skew and 2.679 ns at the latest register against 0.777 and 2.768 ns for run 24's own routed tree (both on the routing stage's extraction, before the SRAM lead stage and the ECO), so the gate's place is not the main cause. None of these changes went into the flow.
+
+Register branches balanced on the routed layout (runs 26 and 27)
+-----------------------------------------------------------------
+
+Grouped by the clock gate that each register lies behind, run 24's routed layout (sign-off's
+extraction at slow) shows where the spread comes from:
+
+================================================  =========  ==============  ==============================
+Registers                                         Count      Arrival         Cause
+================================================  =========  ==============  ==============================
+behind the compositor's S2 gate                   54         2.712-2.774 ns  gate 174 um from its tree's root, 0.675 ns slew
+on the free tree                                  1,119      1.991-2.471 ns  level-5 nets with flops on them (1.99-2.05 ns), leaves at the lattice capture flops (2.43-2.47 ns)
+behind the other 137 gates                        4,667      2.025-2.443 ns
+================================================  =========  ==============  ==============================
+
+Every other gate stands within 25 um of its tree's root but the scalar shadow gate (112 um, 0.284
+ns slew). The tree builder balances the gated trees on placement estimates, which do not see the
+gate's drive into a long wire. flow/tree_balance.tcl, sourced by the SRAM lead stage, moves the
+clock input of a tree buffer or gate whose registers lie outside a 0.27 ns window to another net
+of the same gate domain (plan, Clocks and resets). Run 26 tried it in one round on run 24's routed
+database, measured on the stage's own extraction at slow before the ECO:
+
+=================================================  =====  =========  ========
+Stub model, one round                              Moves  Predicted  Measured
+=================================================  =====  =========  ========
+0.1 ps a um on every net, stubs up to 400 um       10     0.340 ns   0.486 ns
+by driver (below), stubs up to 400 um              19     0.320 ns   0.439 ns
+=================================================  =====  =========  ========
+
+The first model missed because a stub's load costs more on a weak driver: a net on
+``sg13g2_buf_4`` read 0.6 ps a um (its slew went from 0.07 to 0.21 ns), one on ``sg13g2_buf_8``
+0.05 to 0.12 ps. The second still missed by 0.12 ns, mostly on long stubs and on branches of
+several hundred registers, whose error reaches every register below them. The flow therefore
+takes stubs up to 300 um, branches of at most 200 registers, and a second round on the first
+round's own extraction.
+
+Run 26 also routed the tree with release 1.2's ``sg13g2_buf_16`` at every leaf and level on run 24's
+spare-cell database (4 threads, routing stage's extraction): 0.616 ns of skew with the S2 rank again
+last (2.288 to 2.351 ns, gate slew 0.527 ns) and the other registers within 1.735 to 2.141 ns. The
+buffer sizes are not the cause, and the smaller buffers stay.
+

@@ -234,6 +234,26 @@ the flow's own reports on estimated parasitics. Cell area is standard cells with
      - 
      - 
      - 
+   * - 26, register branches balanced
+     - fc72880 (routed and spare-cell databases of run 24), flow of the working tree before
+       0281131
+     - SRAM lead stage with one balance round, two stub models; tree with ``sg13g2_buf_16``
+       throughout, routed
+     - -0.40 ns (``buf_16`` tree at global route)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 27, power recovery, record
+     - 3290568 (development build)
+     - sign-off, own checks, trial
+     - +0.120 ns
+     - 0
+     - +0.081 ns
+     - 0
+     - pass (main rules)
+     - 1,011,700 um2 with 15,412 um2 of spares
 
 Run 5's whole sign-off run failed only ``slack`` (setup at the slow corner) and ``electrical``
 (SRAM read-data capacitance and slew); its figures are in runs/signoff.csv. Against run 3,
@@ -270,9 +290,15 @@ sign-off run failed only ``rtl``, on 37 registers that synthesis merged or remov
 once they were listed as retimed (``--only rtl`` on the same layout), and check_clock_tree missed
 skew and insertion. Run 25 ran the clock-tree stage alone on run 24's spare-cell database with
 other buffers, moved taps, and moved and copied clock gates, to find the cause of the skew.
+Run 26 ran the SRAM lead stage with one round of register-branch balancing on run 24's routed
+database, at 4 and 8 threads, with two stub models, and routed a tree of ``sg13g2_buf_16`` on run
+24's spare-cell database at 4 threads; its figures are clock arrivals on each stage's own
+extraction (runs/power.rst). Run 27 is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in the
+development build of commit 3290568, which reused run 24's stages up to routing, since their
+inputs were unchanged, and built the rest; it recorded both configurations' figures.
 
 Records: first-pass.rst (runs 1 and 2), synthesis-slots.rst (slot count), capture-flops.rst
 (run 4), port-cones.rst (RTL changes after run 5), floorplan-arrangements.rst (runs 6 and 7),
 clock-tree.rst (runs 8 to 10, 13 and 22), eco.rst (runs 9, 11, 15 and 18 to 21), port-buffers.rst
 (run 12), release.rst (run 15), liberty-revision.rst (runs 16 to 19), release-1.1.rst (run 19), release-1.2.rst and
-metal-eco-trial.rst (run 21), power.rst (runs 23 to 25).
+metal-eco-trial.rst (run 21), power.rst (runs 23 to 27).
