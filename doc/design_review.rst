@@ -401,8 +401,8 @@ before it was built.
      - low
      - One run of signoff/renderer_drc.toml (``--only drc``, its own output folder) on the
        release GDS, each marker fixed or listed.
-     - the same run on release 1.2's GDS (run 21) and on run 24's GDS gave PASS, 3 of 3 items
-       and no marker, in 94 and 99 minutes; the release GDS of 1.3 is still to run
+     - the same run on release 1.2's GDS (run 21), on run 24's and on run 27's GDS gave PASS, 3
+       of 3 items and no marker, in 94, 99 and 46 minutes; the release GDS of 1.3 is still to run
    * - K1
      - Gating every register of a rank on its valid would freeze registers that must move in
        empty cycles: the valid itself, the pixel input's idle and blanking counters (no frame

@@ -305,4 +305,29 @@ power on the workload           40.13 mW
 Its sign-off run passed every check but ``rtl``, which found no partner for the same 37 registers
 as the main run. With them listed under ``[[retimed]]`` in signoff/renderer_trial.toml,
 ``signoff run signoff/renderer_trial.toml --only rtl`` on the same layout passed, with 315 of
-19,493 compare points resting on random runs. The whole trial sign-off has not run again since.
+19,493 compare points resting on random runs. The whole trial sign-off ran again on run 27's
+layout (next section).
+
+Trial on the release flow's layout (run 27)
+-------------------------------------------
+
+``make signoff`` made the trial on the final layout of the development build of the release flow
+(run 27). eco/trial.patch applied as it stands. The stage took nine spares, as
+on run 24 (``check_spare_cells: 1107 spares as listed, 9 used``), among them
+``spare_c49_sdfrbpq_2_1`` for ``u_registers/late_swap_once_reg``, whose clock pin joined leaf net
+``clknet_5_25_0_clk_regs`` 16.9 um away, and routed 20 nets again.
+
+==============================  ======================
+Figure                          Trial on run 27     
+==============================  ======================
+cells added, removed, moved     0, 0, 0
+cells resized                   0
+nets routed again               20
+setup at slow, hold at fast     +0.120 ns, +0.081 ns
+changed register, setup, hold   1.695 ns, 0.274 ns
+power on the workload           40.06 mW
+trial's sign-off run            SIGNOFF PASS, 30 checks
+==============================  ======================
+
+The changed register's figures are the flow's own (build/trial/flow/timing.txt), the others
+sign-off's. The trial's configuration lists the same 37 retimed registers as the main one.

@@ -321,3 +321,48 @@ spare-cell database (4 threads, routing stage's extraction): 0.616 ns of skew wi
 last (2.288 to 2.351 ns, gate slew 0.527 ns) and the other registers within 1.735 to 2.141 ns. The
 buffer sizes are not the cause, and the smaller buffers stay.
 
+
+Result of the release flow (run 27)
+-----------------------------------
+
+Run 27 is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in the development build of commit
+3290568, whose SRAM lead stage balanced the register branches in two rounds. Sign-off's
+``power`` reads 40.05 mW on the workload at typical, 30.3% under release 1.2 and 8.95 mW under
+the goal of 49.0 mW. The tables are ``scripts/power_report --label "run 27"
+build/signoff/renderer`` on run 27. The clean run of the release is still to come.
+
+=============  ===========  ===========
+Component, mW  Release 1.2  Run 27     
+=============  ===========  ===========
+total          57.46        40.05
+internal       46.40        30.28
+switching      11.05        9.76
+leakage        0.02         0.02
+clock          17.91        11.30
+sequential     15.37        13.24
+combinational  6.40         6.30
+macro          17.78        9.20
+=============  ===========  ===========
+
+=============================  ======  =============  =============  ==========  ==========
+Unit, mW                       Line    1.2, workload  27, workload   1.2, panel  27, panel 
+=============================  ======  =============  =============  ==========  ==========
+clock buffers and gates        P2, P3  17.910         11.262         17.910      11.262
+colour mapper, lattice macros  P1      17.664         9.088          17.391      8.881
+colour mapper                  P3      7.312          6.467          7.254       6.416
+compositor                     P3      5.275          4.373          5.233       4.338
+power estimator                P3      2.204          1.952          2.187       1.937
+gain filter                            1.577          1.560          1.577       1.560
+regenerator and node datapath          1.084          1.092          0.009       0.009
+pixel input                            1.093          1.074          1.084       1.065
+output FIFO                            1.028          1.032          1.020       1.024
+interpolator registers         P3      1.031          0.825          1.023       0.819
+register port                          0.595          0.590          0.595       0.590
+dither                         P3      0.298          0.261          0.295       0.259
+other rows                             0.389          0.478          0.388       0.477
+total                                  57.459         40.053         55.968      38.637
+=============================  ======  =============  =============  ==========  ==========
+
+The balanced tree costs nothing measurable against run 24 (40.05 against 40.12 mW): its two
+rounds made 41 moves, removed eight tree buffers that had lost their loads and routed 73 clock
+nets again.

@@ -27,7 +27,7 @@ the command does not judge, and scripts/check_clock_tree measures them: three la
 lead the registers by less than 0.3 ns or more than 0.5 ns (signoff/pending). Because that own
 script fails, the block is not signed off as the project defines it.
 
-## Release 1.3
+## Release 1.3, in development
 
 Release 1.3 recovers power without a change of function, latency or throughput: each pixel reads
 the four lattice SRAMs of its tetrahedron instead of all eight, twelve clock gates hold the data
@@ -37,8 +37,11 @@ goal is 49.0 mW on the workload at typical, against release 1.2's 57.46 mW (runs
 A development build of commit 3290568 (run 27, `make signoff SIGNOFF_FLAGS=--record THREADS=8`)
 recorded both configurations' figures in runs/signoff.csv. Its whole sign-off run gave SIGNOFF
 PASS with 30 checks (the record is not judged in a recording run), and the trial's run on its
-layout gave SIGNOFF PASS as well. Release 1.3 is the clean `make signoff` of the commit that holds
-this record.
+layout gave SIGNOFF PASS as well. The release is to be one clean `make signoff` of a commit with
+this record and 3290568's flow, followed by `signoff run --release`; that run has not been made.
+A clean run of commit 8004070 was started (run 28) and stopped before its SRAM lead stage ended,
+for the end of the working session; the stages that it finished gave the same databases as run 27
+(runs/runs.rst).
 
 | Figure | Release 1.2 (run 21) | Run 27 | Goal or limit |
 |---|---|---|---|
@@ -59,6 +62,13 @@ lead stage now also balances register branches on the routed extraction, in two 
 (flow/tree_balance.tcl), which brought the skew to 0.480 ns and the latest register to
 2.546 ns. Both still miss the plan's goals and stand in signoff/pending with their cause, as does
 lattice L4's lead.
+
+Run 27's sign-off proves 5,702 of 6,017 registers' next states against the RTL; the rest, among
+them 37 registers that synthesis merged or removed and that both configurations list under
+`[[retimed]]`, rest on random runs (release 1.2's run proved 6,014 of 6,032). Its metal-only trial
+took nine spares and changed no cell (runs/metal-eco-trial.rst). The kit's DRC deck with its extra
+rules passes on run 27's GDS (`signoff run signoff/renderer_drc.toml --only drc`, 3 of 3 items,
+862 rules, 46 minutes), as on release 1.2's.
 
 ## Targets
 
@@ -126,17 +136,18 @@ Closed in release 1.2:
   Metal4 rule (runs/eco.rst).
 - `make ci` ends with `ci: N passed, M failed` and fails when a check fails.
 
-Open, in signoff/pending with its figure (run 24 unless said otherwise):
+Open, in signoff/pending with its figure (run 27):
 
-- check_clock_tree_skew: 0.784 ns against 0.3 ns. The twelve rank gates head trees of their own,
-  whose depth differs from the free tree's; the compositor's S2 gate drives its tree's root with a
-  0.676 ns slew. Other buffer sizes, moved taps, gates moved to their registers and copied gates
-  did not bring it under 0.3 ns on estimates (run 25, runs/power.rst).
-- check_clock_tree_insertion: latest register 2.774 ns against 2.5 ns, the same cause.
-- check_clock_tree_lead: nine SRAM clocks lead by 0.306 to 0.467 ns, lattice L4 by -0.008 ns,
-  against 0.3 to 0.5 ns. The SRAM lead stage on the routed layout (flow/sram_lead.tcl) put all
-  ten at 0.357 to 0.498 ns with 0.279 ns of skew on a copy of run 21's routed database (run 22,
-  runs/clock-tree.rst), but on run 24's tree no tap in reach brought L4 into the window (the best predicted 0.050 ns).
+- check_clock_tree_skew: 0.480 ns against 0.3 ns. The middle 98% of the registers lie within
+  0.26 ns. The ends are one leaf of the compositor's S3 rank, the S2 rank, whose gate stands
+  174 um from its tree's root and drives it with a 0.68 ns slew, and five S1 data flops beside the
+  pixel ports that the ECO gave clock buffers of their own for slew. The balance's model
+  predicted 0.325 and 0.374 ns for its two rounds, and the layout read 0.436 and 0.448 ns before
+  the ECO (runs/power.rst).
+- check_clock_tree_insertion: latest register 2.546 ns against 2.5 ns, those five S1 flops.
+- check_clock_tree_lead: nine SRAM clocks lead by 0.313 to 0.442 ns, lattice L4 by 0.029 ns,
+  against 0.3 to 0.5 ns. No tap within 400 um brought L4 nearer without raising the predicted
+  skew.
 
 The RTL was reopened after the freeze for the port cones, the register module and the rebuild's
 copy edge (doc/plan.rst, section RTL freeze), and again for the power recovery, which
