@@ -90,7 +90,8 @@ proc add_shift {shifts name shift} {
   return $shifts
 }
 
-proc predicted_skew {shifts} {
+# The registers' arrivals under the shifts taken so far, in the order of arrivals.
+proc predicted_arrivals {shifts} {
   set moved [dict create]
   dict for {name shift} $shifts {
     if {![dict exists $::below $name]} continue
@@ -98,16 +99,26 @@ proc predicted_skew {shifts} {
       dict set moved $index [expr {[dict exists $moved $index] ? [dict get $moved $index] + $shift : $shift}]
     }
   }
-  set earliest 1e9
-  set latest -1e9
+  set result {}
   set index 0
   foreach arrival $::arrivals {
     if {[dict exists $moved $index]} { set arrival [expr {$arrival + [dict get $moved $index]}] }
-    if {$arrival < $earliest} { set earliest $arrival }
-    if {$arrival > $latest} { set latest $arrival }
+    lappend result $arrival
     incr index
   }
-  return [expr {$latest - $earliest}]
+  return $result
+}
+
+proc predicted_skew {shifts} {
+  set sorted [lsort -real [predicted_arrivals $shifts]]
+  return [expr {[lindex $sorted end] - [lindex $sorted 0]}]
+}
+
+# Nets by name, so that the order of a loop over them never follows their handles' addresses.
+proc sorted_nets {nets} {
+  set named {}
+  foreach net $nets { lappend named [list [$net getName] $net] }
+  return [lmap entry [lsort -unique -index 0 $named] { lindex $entry 1 }]
 }
 
 # ROUNDS
@@ -283,7 +294,7 @@ set removed 0
 set emptied 1
 while {$emptied} {
   set emptied 0
-  foreach net [lsort -unique $changed] {
+  foreach net [sorted_nets $changed] {
     set driver ""
     set loads 0
     foreach iterm [$net getITerms] {
@@ -310,7 +321,7 @@ puts "sram_lead: $removed tree buffers left without loads removed"
 # from new guides.
 set drc_report $flow_dir/sram_lead_drc.rpt
 file delete $drc_report
-foreach net [lsort -unique $changed] {
+foreach net [sorted_nets $changed] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
@@ -327,10 +338,10 @@ if {[file exists $drc_report]} {
 if {$markers} {
   error "sram_lead: the router left $markers markers, see $drc_report"
 }
-foreach net [lsort -unique $changed] {
+foreach net [sorted_nets $changed] {
   if {[$net getWire] eq "NULL"} { error "sram_lead: [$net getName] has no wire after routing" }
 }
-puts "sram_lead: round $round, [llength [lsort -unique $changed]] nets routed again"
+puts "sram_lead: round $round, [llength [sorted_nets $changed]] nets routed again"
 
 
 # A round before the last extracts the changed layout at slow and times it again.

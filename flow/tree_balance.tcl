@@ -73,24 +73,6 @@ proc net_shift {name} {
   return $shift
 }
 
-proc predicted_arrivals {shifts} {
-  set moved [dict create]
-  dict for {name shift} $shifts {
-    if {![dict exists $::below $name]} continue
-    foreach index [dict get $::below $name] {
-      dict set moved $index [expr {[dict exists $moved $index] ? [dict get $moved $index] + $shift : $shift}]
-    }
-  }
-  set result {}
-  set index 0
-  foreach arrival $::arrivals {
-    if {[dict exists $moved $index]} { set arrival [expr {$arrival + [dict get $moved $index]}] }
-    lappend result $arrival
-    incr index
-  }
-  return $result
-}
-
 # Total distance outside the window and the skew, of a set of arrivals.
 proc window_cost {arrivals low high} {
   set cost 0.0
@@ -169,7 +151,7 @@ for {set move 1} {$move <= $balance_moves_max} {incr move} {
 
   set best ""
   set best_cost $cost
-  foreach unit [lsort -unique $units] {
+  foreach unit [lsort -unique -index 2 $units] {
     lassign $unit inst input out_name
     if {[lsearch -exact $moved_outputs $out_name] >= 0} continue
     # The shifts are kept on the tree as it was measured. A unit moved earlier keeps its registers
