@@ -468,3 +468,12 @@ before it was built.
        rounds (flow/tree_balance.tcl): a tree buffer or gate whose registers lie outside a
        0.27 ns window moves its clock input to another net of its gate domain.
      - check_clock_tree in the clean run; runs/power.rst (runs 26 and 27)
+   * - K9
+     - The balance of register branches chose among moves of equal predicted cost in the order
+       of the clock-tree objects' handles, which are memory addresses, so a clean run of the
+       record commit took another tap in the second round (run 28) and could not repeat the
+       recorded layout exactly.
+     - medium
+     - The stage orders its units and its changed nets by name.
+     - two runs of the balance's first round on run 24's routed database gave the same 25 moves;
+       the next development build and the clean run that must repeat it

@@ -254,6 +254,15 @@ the flow's own reports on estimated parasitics. Cell area is standard cells with
      - 0
      - pass (main rules)
      - 1,011,700 um2 with 15,412 um2 of spares
+   * - 28, clean run of the record commit
+     - 8004070 (clean checkout, empty build folder)
+     - SRAM lead stage, stopped in its second round
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
 
 Run 5's whole sign-off run failed only ``slack`` (setup at the slow corner) and ``electrical``
 (SRAM read-data capacitance and slew); its figures are in runs/signoff.csv. Against run 3,
@@ -295,10 +304,15 @@ database, at 4 and 8 threads, with two stub models, and routed a tree of ``sg13g
 24's spare-cell database at 4 threads; its figures are clock arrivals on each stage's own
 extraction (runs/power.rst). Run 27 is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in the
 development build of commit 3290568, which reused run 24's stages up to routing, since their
-inputs were unchanged, and built the rest; it recorded both configurations' figures.
+inputs were unchanged, and built the rest; it recorded both configurations' figures. Run 28 is
+``make signoff THREADS=8`` in a fresh clone of commit 8004070 with an empty build folder. Its
+routing stage's extraction equals run 24's apart from the date line, and the SRAM lead stage's
+first round made run 27's 24 moves, but at move 15 of the second round it chose another tap of
+equal predicted cost. The stage looped over its units in the order of their handles, which are
+memory addresses. Run 28 was stopped there, and commit 4d1cc8f orders the loops by name.
 
 Records: first-pass.rst (runs 1 and 2), synthesis-slots.rst (slot count), capture-flops.rst
 (run 4), port-cones.rst (RTL changes after run 5), floorplan-arrangements.rst (runs 6 and 7),
 clock-tree.rst (runs 8 to 10, 13 and 22), eco.rst (runs 9, 11, 15 and 18 to 21), port-buffers.rst
 (run 12), release.rst (run 15), liberty-revision.rst (runs 16 to 19), release-1.1.rst (run 19), release-1.2.rst and
-metal-eco-trial.rst (run 21), power.rst (runs 23 to 27).
+metal-eco-trial.rst (runs 21, 24 and 27), power.rst (runs 23 to 27).

@@ -37,11 +37,13 @@ goal is 49.0 mW on the workload at typical, against release 1.2's 57.46 mW (runs
 A development build of commit 3290568 (run 27, `make signoff SIGNOFF_FLAGS=--record THREADS=8`)
 recorded both configurations' figures in runs/signoff.csv. Its whole sign-off run gave SIGNOFF
 PASS with 30 checks (the record is not judged in a recording run), and the trial's run on its
-layout gave SIGNOFF PASS as well. The release is to be one clean `make signoff` of a commit with
-this record and 3290568's flow, followed by `signoff run --release`; that run has not been made.
-A clean run of commit 8004070 was started (run 28) and stopped before its SRAM lead stage ended,
-for the end of the working session; the stages that it finished gave the same databases as run 27
-(runs/runs.rst).
+layout gave SIGNOFF PASS as well. A clean `make signoff` of commit 8004070, which holds that
+record (run 28), repeated run 27 through routing and the balance's first round, but in the second
+round it took another move of equal predicted cost, because the stage looped over clock-tree
+objects in the order of their handles' addresses. Commit 4d1cc8f orders them by name; two runs of
+the balance on the same database then gave the same moves. Run 28 was stopped there. The record
+must now be made again from a development build of 4d1cc8f's flow before the clean
+`make signoff` and `signoff run --release` of release 1.3, none of which has run.
 
 | Figure | Release 1.2 (run 21) | Run 27 | Goal or limit |
 |---|---|---|---|
