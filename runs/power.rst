@@ -321,6 +321,25 @@ spare-cell database (4 threads, routing stage's extraction): 0.616 ns of skew wi
 last (2.288 to 2.351 ns, gate slew 0.527 ns) and the other registers within 1.735 to 2.141 ns. The
 buffer sizes are not the cause, and the smaller buffers stay.
 
+Run 29 tried the cause at the tree stage: right after the tree is built, each clock gate whose
+tree root stands more than 50 um away moves beside it, before the stage's legalisation and
+repair. Two gates moved, S2 by 52 um and the scalar shadow gate by 105 um (their roots moved
+further during the rest of run 24's flow). Routed at 4 threads on run 24's spare-cell database,
+on the routing stage's extraction at slow and before any balance or ECO:
+
+==================  ===================  ===================
+Figure              Run 24, routed       Run 29, routed
+==================  ===================  ===================
+S2 rank             2.712 to 2.774 ns    2.151 to 2.204 ns
+S2 gate's slew      0.675 ns             0.134 ns
+skew, all clk       0.777 ns             0.577 ns
+middle 98%          2.116 to 2.483 ns    2.088 to 2.427 ns
+==================  ===================  ===================
+
+The S2 rank moves to the middle, and the rest of the spread lies on the free tree (1.950 to
+2.527 ns). This change is not in the flow: with it the tree stage and everything after would have
+to be built and recorded again. Whether it and the balance reach 0.3 ns has not been run.
+
 
 Result of the release flow (run 27)
 -----------------------------------

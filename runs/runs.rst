@@ -263,6 +263,15 @@ the flow's own reports on estimated parasitics. Cell area is standard cells with
      - 0
      - 
      - 
+   * - 29, gates beside their tree roots
+     - fc72880 (spare-cell database of run 24), tree stage of 3290568 with the gates moved
+     - routing
+     - -0.01 ns (tree stage, estimates)
+     - 
+     - +0.19 ns (tree stage)
+     - 0
+     - 
+     - 
 
 Run 5's whole sign-off run failed only ``slack`` (setup at the slow corner) and ``electrical``
 (SRAM read-data capacitance and slew); its figures are in runs/signoff.csv. Against run 3,
@@ -310,9 +319,11 @@ routing stage's extraction equals run 24's apart from the date line, and the SRA
 first round made run 27's 24 moves, but at move 15 of the second round it chose another tap of
 equal predicted cost. The stage looped over its units in the order of their handles, which are
 memory addresses. Run 28 was stopped there, and commit 4d1cc8f orders the loops by name.
+Run 29 ran the tree stage with each clock gate moved beside its tree's root, and routing, at 4
+threads on run 24's spare-cell database, outside the flow (runs/power.rst).
 
 Records: first-pass.rst (runs 1 and 2), synthesis-slots.rst (slot count), capture-flops.rst
 (run 4), port-cones.rst (RTL changes after run 5), floorplan-arrangements.rst (runs 6 and 7),
 clock-tree.rst (runs 8 to 10, 13 and 22), eco.rst (runs 9, 11, 15 and 18 to 21), port-buffers.rst
 (run 12), release.rst (run 15), liberty-revision.rst (runs 16 to 19), release-1.1.rst (run 19), release-1.2.rst and
-metal-eco-trial.rst (runs 21, 24 and 27), power.rst (runs 23 to 27).
+metal-eco-trial.rst (runs 21, 24 and 27), power.rst (runs 23 to 27 and 29).
