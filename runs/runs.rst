@@ -272,6 +272,15 @@ the flow's own reports on estimated parasitics. Cell area is standard cells with
      - 0
      - 
      - 
+   * - 30, record of the release flow
+     - c3d6e1f (development build)
+     - sign-off, own checks, trial
+     - +0.106 ns
+     - 0
+     - +0.059 ns
+     - 0
+     - pass (main rules)
+     - 1,011,640 um2 with 15,412 um2 of spares
 
 Run 5's whole sign-off run failed only ``slack`` (setup at the slow corner) and ``electrical``
 (SRAM read-data capacitance and slew); its figures are in runs/signoff.csv. Against run 3,
@@ -320,7 +329,13 @@ first round made run 27's 24 moves, but at move 15 of the second round it chose 
 equal predicted cost. The stage looped over its units in the order of their handles, which are
 memory addresses. Run 28 was stopped there, and commit 4d1cc8f orders the loops by name.
 Run 29 ran the tree stage with each clock gate moved beside its tree's root, and routing, at 4
-threads on run 24's spare-cell database, outside the flow (runs/power.rst).
+threads on run 24's spare-cell database, outside the flow (runs/power.rst). Run 30 is ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8`` in the development build of commit c3d6e1f, which reused the stages up
+to routing that run 27 had taken from run 24, and built the rest with the ordered balance; it recorded both
+configurations' figures. Its check_clock_tree failed on the fanout of one clock net, ten loads of
+which three were antenna diodes from the ECO, which sign-off's electrical check does not count as
+fanout; the check now sets diodes aside and passed on the same database with the listed misses
+(tests/cases/README.rst).
 
 Records: first-pass.rst (runs 1 and 2), synthesis-slots.rst (slot count), capture-flops.rst
 (run 4), port-cones.rst (RTL changes after run 5), floorplan-arrangements.rst (runs 6 and 7),
