@@ -369,7 +369,8 @@ before it was built.
        (``make signoff SIGNOFF_FLAGS=--record``). The clean ``make signoff`` then builds that one
        commit throughout and must reproduce each figure within the record's tolerance. If the
        commit has to change, the clean run starts again with an empty build folder.
-     - the clean ``make signoff`` of release 1.3
+     - run 30 recorded both configurations from a development build of the release flow; run 31,
+       the clean ``make signoff`` of the record commit 37024f4, repeated it (runs/release-1.3.rst)
    * - R27
      - The metal-only ECO's stops on a clock leaf out of reach, a full tie net and a hold miss,
        its antenna repair by jumpers and the routed ECO's limit of three antenna rounds had never
@@ -402,7 +403,8 @@ before it was built.
      - One run of signoff/renderer_drc.toml (``--only drc``, its own output folder) on the
        release GDS, each marker fixed or listed.
      - the same run on release 1.2's GDS (run 21), on run 24's and on run 27's GDS gave PASS, 3
-       of 3 items and no marker, in 94, 99 and 46 minutes; the release GDS of 1.3 is still to run
+       of 3 items and no marker, in 94, 99 and 46 minutes; on release 1.3's GDS (run 31)
+       PASS, 3 of 3 items, 862 rules and no marker, in 42 minutes
    * - K1
      - Gating every register of a rank on its valid would freeze registers that must move in
        empty cycles: the valid itself, the pixel input's idle and blanking counters (no frame
@@ -467,7 +469,8 @@ before it was built.
      - The SRAM lead stage first balances the register branches on the routed extraction in two
        rounds (flow/tree_balance.tcl): a tree buffer or gate whose registers lie outside a
        0.27 ns window moves its clock input to another net of its gate domain.
-     - check_clock_tree in the clean run; runs/power.rst (runs 26 and 27)
+     - check_clock_tree in run 31 (skew 0.478 ns, listed in signoff/pending); runs/power.rst
+       (runs 26, 27, 30 and 32)
    * - K9
      - The balance of register branches chose among moves of equal predicted cost in the order
        of the clock-tree objects' handles, which are memory addresses, so a clean run of the
@@ -476,4 +479,14 @@ before it was built.
      - medium
      - The stage orders its units and its changed nets by name.
      - two runs of the balance's first round on run 24's routed database gave the same 25 moves;
-       the next development build and the clean run that must repeat it
+       the SRAM lead stage's log of run 31, the clean run, equals that of run 30, the development
+       build, line for line
+   * - K10
+     - check_clock_tree counted every load of a clock net, so the antenna diodes that the ECO puts
+       on a long clock stub counted as fanout and as registers. Run 30 failed on a net with seven
+       buffers and three diodes, and the diodes' early arrival took the skew from 0.478 to
+       0.535 ns. Sign-off's electrical check counts diodes as capacitance only.
+     - low
+     - The tree walk sets ``sg13g2_antenna*`` cells aside, as sign-off does.
+     - run 30's final database passed with the listed misses, and failed on fanout with a limit of
+       6 (tests/cases/README.rst)

@@ -7,18 +7,17 @@ pins, and TopMetal2 over the block belongs to the chip. These notes list what th
 place, supply, clock, constrain and test the block. The ports and their behaviour are specified in
 the Renderer interface.
 
-The figures are those of release 1.2 (run 21), built by ``make signoff THREADS=8`` from a clean
-checkout of commit 69d6095 with an empty build folder, so no stage was reused. Before the step of
-the metal-only ECO trial the checkout was moved to commit 0c2c95c, which changed only the trial's
-make rule and the trial's recorded figures. Against release 1.1, the layout adds 1,080 spare cells
-in 60 clusters (section Spare cells). Function, floorplan, pins, constraints and power grid are
-unchanged. Sign-off, the models, the views' flat timing and the own clock tree check all read the
-kit's standard-cell Liberty (revision 0.1.4) at all three corners. Release 1.0 (run 15) was signed
-off on an earlier revision (0.1.3).
+The figures are those of release 1.3 (run 31), built by ``make signoff THREADS=8`` from a clean
+checkout of commit 37024f4 with an empty build folder, so no stage was reused. Against release
+1.2 (run 21) the function, ports, pins, outline, constraints and power grid are unchanged. The
+RTL reads four of the eight lattice SRAMs a pixel and gates the data flops of the pixel ranks, the
+clock tree has smaller buffers, and the layout was built anew, with 1,116 spare cells in 62
+clusters (section Spare cells). Sign-off, the models, the views' flat timing and the own clock
+tree check all read the kit's standard-cell Liberty (revision 0.1.4) at all three corners.
 
 Every figure that depends on the layout names its run, and most of them stand in the pin table and
 the two tables of the section Figures. Figures named "views" were measured by ``make views`` and
-its check on that layout, figures named "sign-off" come from the whole ``signoff run`` of run 21,
+its check on that layout, figures named "sign-off" come from the whole ``signoff run`` of run 31,
 and figures named "own check" come from the project's own checks that ``make signoff`` runs before
 it.
 
@@ -94,7 +93,7 @@ edge, in um from the lower left corner. Within a bus the bits are not in order, 
    * - Edge
      - Layer
      - Ports
-     - Positions (run 21)
+     - Positions (runs 21 and 31)
    * - west
      - Metal3
      - ``in_valid``, ``in_sof``, ``in_sol``, ``in_data[35:0]``, ``in_ready``
@@ -155,8 +154,10 @@ The limit is 3% of the supply on each rail, shared between the chip and the bloc
 drop was measured by the sign-off run at the typical corner on the workload's power, with every
 TopMetal1 strap held ideal over its whole length (section Figures). The chip must therefore keep its
 own drop, from its supply to every point of every strap, within the rest of the 3%: 34.7 mV on
-``VDD`` and 34.6 mV on ``VSS`` at 1.20 V (run 21). The block draws about 48 mA on the workload
-(57.5 mW at 1.20 V, run 21).
+``VDD`` and 35.2 mV on ``VSS`` at 1.20 V (run 31). The block draws about 33 mA on the workload
+(40.0 mW at 1.20 V, run 31; release 1.2 drew about 48 mA, 57.5 mW). On the panel's own profile
+(1920x720 at 60 Hz) the figure scaled from the units' power is 38.6 mW, about 32 mA
+(runs/power.rst).
 
 Clocks
 ------
@@ -257,10 +258,10 @@ Full scan has nine chains. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 
    * - Chains
      - Clock
-     - Registers (run 21)
+     - Registers (run 31)
    * - 0 to 7
      - ``clk``
-     - 729 or 730 each, 5,837 in all
+     - 730 each, 5,840 in all
    * - 8
      - ``reg_clk``
      - 86
@@ -278,14 +279,14 @@ nothing to connect for it.
 Spare cells
 -----------
 
-From release 1.2 the block carries 1,080 spare cells in 60 clusters, so that a logic change can be
-made in the metal layers alone. The view ``renderer_spares.tsv`` lists every spare with its name,
+From release 1.2 the block carries spare cells, 1,116 in 62 clusters in release 1.3, so that a
+logic change can be made in the metal layers alone. The view ``renderer_spares.tsv`` lists every spare with its name,
 cell, cluster, lower left corner in um from the block's origin and orientation, as DEF gives them.
 It is written by ``make views`` only when the routed spares match the plan (counts per cluster and
 a reach of 150 um from every standard cell to a cluster of each type, section Spare cells of the
-Renderer plan). Release 1.2's list is committed as runs/spares-1.2.tsv, a copy of the view that
-scripts/check_spares wrote in run 21 (``make check-spares``), so the chip team can plan a change
-without a build.
+Renderer plan). Release 1.3's list is committed as runs/spares-1.3.tsv, a copy of the view that
+scripts/check_spares wrote in run 31 (``make check-spares``), so the chip team can plan a change
+without a build. Release 1.2's list stays as runs/spares-1.2.tsv.
 
 Each cluster holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, one each of
 ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux2_2``,
@@ -308,8 +309,8 @@ A chip-level ECO uses a spare as follows:
 - The spares are placed and fixed, so the change touches only wires and vias, on Metal1 to Metal5
   like the rest of the block. The block's own stage for such a change is flow/metal_eco.tcl
   (``make trial``), which takes a change list from scripts/eco_patch and was run on a trial change
-  in run 21 (runs/metal-eco-trial.rst). The block's abstract and timing model must be written again from the
-  changed layout.
+  in runs 21 and 31 (runs/metal-eco-trial.rst). The block's abstract and timing model must be
+  written again from the changed layout.
 - A changed net must pass the antenna check as routed. The spares hold no diode, and the block's
   stage stops on a net over the ratio, since OpenROAD inserts no jumper on a routed database.
 
@@ -360,10 +361,11 @@ slack than the flat analysis (slow corner, 0.07 ns at fast). The model has one c
 table for each edge, which serves the earliest path as well as the latest; we have not traced the
 difference further. The check allows 0.05 ns for setup and 0.12 ns for hold.
 
-In run 21 the largest setup difference is 0.027 ns and the largest hold difference 0.082 ns, both at
-the slow corner (section Figures). The largest hold difference of each corner is again at an output,
-``scan_out[4]`` at all three. The check's log gives only the largest difference of each corner, so
-run 21's figure at the inputs alone is not known. The chip should keep 0.10 ns of hold margin on
+In run 31 the largest setup difference is 0.036 ns (``sensor_temp[6]``) and the largest hold
+difference 0.108 ns, both at the slow corner (section Figures), within 0.012 ns of the check's
+tolerance. The largest hold difference of each corner is again at an output, ``scan_out[4]`` at
+all three. The check's log gives only the largest difference of each corner, so run 31's figure
+at the inputs alone is not known. The chip should keep 0.10 ns of hold margin on
 paths from the block's outputs, or time those paths flat with the netlist and SPEF.
 
 Estimates
@@ -382,7 +384,7 @@ Figures
 Slow and fast figures rest on the scaled extraction, and fast figures through the SRAMs on their
 -55 C Liberty, so they are estimates (section Estimates).
 
-Layout and supply, run 21:
+Layout and supply, run 31:
 
 .. list-table::
    :header-rows: 1
@@ -401,17 +403,17 @@ Layout and supply, run 21:
      - ``VDD`` 24 at x = 61.48 + 75.6 k um, from y = 11.12 um to 1247.62 or 1248.03 um,
        ``VSS`` 25 at x = 23.68 + 75.6 k um, from y = 10.71 or 11.12 um to 1247.62 um (centres)
      - views
-   * - block's own static drop, typical, 57.5 mW
-     - ``VDD`` 1.26 mV (0.10%), ``VSS`` 1.43 mV (0.12%)
+   * - block's own static drop, typical, 40.0 mW
+     - ``VDD`` 1.25 mV (0.10%), ``VSS`` 0.81 mV (0.07%)
      - sign-off
    * - drop left to the chip at the straps
-     - ``VDD`` 34.7 mV (2.90%), ``VSS`` 34.6 mV (2.88%)
+     - ``VDD`` 34.7 mV (2.90%), ``VSS`` 35.2 mV (2.93%)
      - from the line above
    * - scan chains
-     - 0 to 7: 729 or 730 registers, 8: 86 registers
+     - 0 to 7: 730 registers, 8: 86 registers
      - own check (scan shift)
 
-Clocks and timing, run 21:
+Clocks and timing, run 31:
 
 .. list-table::
    :header-rows: 1
@@ -422,70 +424,68 @@ Clocks and timing, run 21:
      - Fast
      - Source
    * - ``clk`` mean arrival at the registers, from the pin edge
-     - 1.745 ns
-     - 1.108 ns
-     - 0.749 ns
+     - 2.157 ns
+     - 1.343 ns
+     - 0.883 ns
      - sign-off
    * - ``reg_clk`` mean arrival at the registers
-     - 0.582 ns
-     - 0.372 ns
-     - 0.251 ns
+     - 0.607 ns
+     - 0.382 ns
+     - 0.248 ns
      - sign-off
    * - ``clk`` insertion in the model, minimum to maximum clock tree path (rise)
-     - 1.107 to 1.715 ns
-     - 0.705 to 1.097 ns
-     - 0.483 to 0.775 ns
+     - 1.548 to 2.241 ns
+     - 0.967 to 1.454 ns
+     - 0.631 to 1.001 ns
      - views
    * - ``reg_clk`` insertion in the model
-     - 0.469 to 0.514 ns
-     - 0.298 to 0.342 ns
-     - 0.199 to 0.242 ns
+     - 0.511 to 0.553 ns
+     - 0.325 to 0.354 ns
+     - 0.213 to 0.234 ns
      - views
    * - ``clk`` skew between registers
-     - 0.256 ns
-     - 0.162 ns
-     - 0.128 ns
-     - sign-off
+     - 0.446 ns
+     - 
+     - 
+     - sign-off (slow only)
    * - ``clk`` skew between registers, views' SPEF
-     - 0.277 ns
-     - 0.175 ns
-     - 0.140 ns
+     - 0.478 ns
+     - 0.343 ns
+     - 0.264 ns
      - own check (clock tree)
    * - skew of the registers on port paths
-     - 0.120 ns
-     - 0.080 ns
-     - 0.054 ns
+     - 0.137 ns
+     - 0.097 ns
+     - 0.073 ns
      - sign-off
    * - setup slack, functional
-     - +0.117 ns
-     - +1.764 ns
-     - +2.462 ns
+     - +0.106 ns
+     - +1.701 ns
+     - +2.457 ns
      - sign-off
    * - hold slack, functional
-     - +0.292 ns
-     - +0.133 ns
-     - +0.046 ns
+     - +0.287 ns
+     - +0.136 ns
+     - +0.059 ns
      - sign-off
    * - model against flat, largest setup difference
-     - +0.0270 ns
-     - +0.0227 ns
-     - +0.0189 ns
+     - +0.0361 ns
+     - +0.0294 ns
+     - -0.0260 ns
      - views check
    * - model against flat, largest hold difference
-     - +0.0816 ns
-     - +0.0622 ns
-     - +0.0513 ns
+     - +0.1082 ns
+     - +0.0838 ns
+     - +0.0685 ns
      - views check
 
 The insertion delays in the model start at the clock pin, after the pin's driver. The sign-off
 arrivals include the delay of the assumed driver into the pin, 0.18 ns on the early and 0.19 ns on
 the late path for ``clk`` at slow in run 21.
 
-Run 21's sign-off run inside ``make signoff`` passed (SIGNOFF PASS, 31 checks passed, the record
-included), since every recorded figure stayed within the record's tolerance of release 1.1's
-figures (2%, of the period for the slacks). The sign-off figures here come from that run.
-``signoff run --release`` on commit 3a1bf7f, which adds the records of run 21, then passed as
-well (SIGNOFF PASS, 31 checks). The largest clock-pin slew is 76 ps at typical. The own clock tree check
-still fails. Its ``clk`` skew at slow is within 0.3 ns, but three lattice clocks lie outside 0.3 to
-0.5 ns ahead of the registers (L3 0.173 ns, L7 0.168 ns and L6 0.513 ns, slow), so the block is not
-signed off as the project defines it.
+Run 31's sign-off run inside ``make signoff`` passed (SIGNOFF PASS, 31 checks, the record
+included), and so did ``signoff run --release`` on the same commit (SIGNOFF PASS, 31 checks). The sign-off
+figures here come from the run inside ``make signoff``. The largest clock-pin slew is 100 ps at typical. The own clock tree check passes
+with three listed misses (signoff/pending): the ``clk`` skew at slow is 0.478 ns against the plan's
+0.3 ns, the latest register 2.550 ns against 2.5 ns, and lattice L4's clock leads the registers by
+0.003 ns against 0.3 to 0.5 ns, so the block is not signed off as the project defines it.

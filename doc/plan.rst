@@ -647,6 +647,10 @@ function, latency, throughput, outline, port budgets, clocks and the approved li
 - The clock tree takes ``sg13g2_buf_4`` leaves and ``sg13g2_buf_8`` levels instead of
   ``sg13g2_buf_16`` throughout (section Clocks and resets).
 
+Release 1.3 (run 31, commit 37024f4) reads 40.03 mW on the workload and 38.61 mW scaled to the
+panel's profile: the lattice macros went from 17.66 to 9.09 mW, the clock buffers and gates from
+17.91 to 11.24 mW, and the gated units together by about 2.2 mW (runs/release-1.3.rst).
+
 No frozen-RTL proof covers the changed units. ``make check-compare`` runs release 1.2's block and
 the current RTL side by side on every bench case and on random traffic with backpressure, blanking
 and resets, and compares every port in every cycle, ``out_data`` while ``out_valid`` is low

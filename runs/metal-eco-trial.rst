@@ -331,3 +331,28 @@ trial's sign-off run            SIGNOFF PASS, 30 checks
 
 The changed register's figures are the flow's own (build/trial/flow/timing.txt), the others
 sign-off's. The trial's configuration lists the same 37 retimed registers as the main one.
+
+
+Trial on release 1.3 (run 31)
+-----------------------------
+
+``make signoff`` made the trial on release 1.3's final layout (run 31, commit 37024f4).
+eco/trial.patch applied as it stands. The stage took nine spares (``check_spare_cells: 1107 spares
+as listed, 9 used``), among them ``spare_c49_sdfrbpq_2_1`` for ``u_registers/late_swap_once_reg``,
+whose clock pin joined leaf net ``clknet_5_25_0_clk_regs`` 16.9 um away, and routed 18 nets again.
+
+==============================  ======================
+Figure                          Trial on run 31
+==============================  ======================
+cells added, removed, moved     0, 0, 0
+cells resized                   0
+nets routed again               18
+setup at slow, hold at fast     +0.106 ns, +0.059 ns
+changed register, setup, hold   1.680 ns, 0.281 ns
+power on the workload           40.04 mW
+trial's sign-off run            SIGNOFF PASS, 31 checks
+==============================  ======================
+
+The changed register's figures are the flow's own (build/trial/flow/timing.txt), the others
+sign-off's. The development build of the same flow (run 30) gave the same figures and SIGNOFF PASS
+with 30 checks.

@@ -385,3 +385,29 @@ total                                  57.459         40.053         55.968     
 The balanced tree costs nothing measurable against run 24 (40.05 against 40.12 mW): its two
 rounds made 41 moves, removed eight tree buffers that had lost their loads and routed 73 clock
 nets again.
+
+
+Release 1.3 (runs 30 and 31)
+----------------------------
+
+Run 30 is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in the development build of commit
+c3d6e1f, whose balance orders its loops by name; run 31 is the clean ``make signoff`` of the
+release commit 37024f4. Sign-off's ``power`` reads 40.03 mW on the workload at typical in both
+(run 27: 40.05 mW), 38.61 mW on the panel's profile, and 8.97 mW under the goal. The tables by
+component and by unit against release 1.2 are in runs/release-1.3.rst.
+
+The balance's two rounds on run 30's routed tree made 25 and 19 moves. The routed skew at slow went
+from 0.777 ns to 0.436 ns after the first round, and the second round predicted 0.364 ns. After
+the ECO, check_clock_tree reads 0.478 ns and a latest register of 2.550 ns on the hand-off
+extraction (run 27: 0.480 and 2.546 ns). The ends are the same three groups as in run 27: one S3
+register on a ``sg13g2_buf_16`` leaf at 2.073 ns, the S2 rank up to 2.476 ns, and six S1 data
+flops behind the ECO's register clock buffers at 2.506 to 2.550 ns.
+
+Run 32 ran the SRAM lead stage of commit 37024f4 at 4 threads on run 29's routed database, whose
+clock gates stand beside their tree roots, outside the flow. Before the stage the routed skew at
+slow read 0.577 ns (0.777 ns without the move). The first round made 18 balance moves and its own
+extraction read 0.389 ns (0.436 ns in run 30); the second made 10 moves and predicted 0.342 ns,
+and moved L4 to a tap predicted at 0.103 ns ahead. No ECO, extraction of the result or sign-off
+ran on it. The move is worth about 0.05 ns after the balance and does not reach the plan's 0.3 ns
+alone. The earliest predicted registers are again on the S3 rank's ``sg13g2_buf_16`` leaves
+(2.061 ns), and the latest on a leaf of the regenerator's ``estimate_used`` gate (2.402 ns).

@@ -280,7 +280,25 @@ the flow's own reports on estimated parasitics. Cell area is standard cells with
      - +0.059 ns
      - 0
      - pass (main rules)
-     - 1,011,640 um2 with 15,412 um2 of spares
+     - 1,011,635 um2 with 15,412 um2 of spares
+   * - 31, release 1.3
+     - 37024f4 (clean checkout, empty build folder)
+     - sign-off, own checks, trial
+     - +0.106 ns
+     - 0
+     - +0.059 ns
+     - 0
+     - pass, and pass with the extra rules
+     - 1,011,635 um2 with 15,412 um2 of spares
+   * - 32, gates beside their roots, balanced
+     - 37024f4 (SRAM lead stage on run 29's routed database)
+     - SRAM lead stage
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
 
 Run 5's whole sign-off run failed only ``slack`` (setup at the slow corner) and ``electrical``
 (SRAM read-data capacitance and slew); its figures are in runs/signoff.csv. Against run 3,
@@ -335,10 +353,12 @@ to routing that run 27 had taken from run 24, and built the rest with the ordere
 configurations' figures. Its check_clock_tree failed on the fanout of one clock net, ten loads of
 which three were antenna diodes from the ECO, which sign-off's electrical check does not count as
 fanout; the check now sets diodes aside and passed on the same database with the listed misses
-(tests/cases/README.rst).
+(tests/cases/README.rst). Run 31 is ``make signoff THREADS=8`` in a fresh clone of the record commit 37024f4 with
+an empty build folder, the release run (runs/release-1.3.rst). Run 32 ran that commit's SRAM lead
+stage at 4 threads on run 29's routed database, outside the flow (runs/power.rst).
 
 Records: first-pass.rst (runs 1 and 2), synthesis-slots.rst (slot count), capture-flops.rst
 (run 4), port-cones.rst (RTL changes after run 5), floorplan-arrangements.rst (runs 6 and 7),
 clock-tree.rst (runs 8 to 10, 13 and 22), eco.rst (runs 9, 11, 15 and 18 to 21), port-buffers.rst
 (run 12), release.rst (run 15), liberty-revision.rst (runs 16 to 19), release-1.1.rst (run 19), release-1.2.rst and
-metal-eco-trial.rst (runs 21, 24 and 27), power.rst (runs 23 to 27 and 29).
+metal-eco-trial.rst (runs 21, 24, 27 and 31), power.rst (runs 23 to 27, 29, 30 and 32), release-1.3.rst (runs 30 and 31).

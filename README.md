@@ -9,147 +9,142 @@ gain that the frame's own power estimate caps. The plan is doc/plan.rst, the por
 are in doc/interface.rst, the review of the plan is doc/design_review.rst, and what chip
 integration needs is in doc/integration.rst.
 
-![Routed layout](runs/layout.png)
+![Routed layout of release 1.3](runs/layout.png)
 
-![Spare clusters of release 1.2, marked in red](runs/spares.png)
+![Spare clusters of release 1.3, marked in red](runs/spares.png)
 
-**Release 1.2 is commit 3a1bf7f: `signoff run --release` gives SIGNOFF PASS (31 checks) on the
-kit's cell Liberty, revision 0.1.4, with 1,080 spare cells in the base layers** (run 21,
-runs/release-1.2.rst). Its layout was built by one `make signoff` from a clean checkout of commit
-69d6095, and the same run built the metal-only ECO trial on it, whose own configuration gave
-SIGNOFF PASS, 31 checks (runs/metal-eco-trial.rst). Release 1.1 (commit 781980e, run 19) had the same
-function and no spare cells. Release 1.0 (commit 15760bd, run 15) passed on the flow-scripts
-platform's copy of the Liberty, revision 0.1.3, and misses setup at slow by 0.074 ns on the kit's
-revision (run 16).
+**Release 1.3 is commit 37024f4: `signoff run --release` gives SIGNOFF PASS (31 checks, the record
+included) on the kit's cell Liberty, revision 0.1.4, at 40.03 mW on the workload against the goal
+of 49.0 mW** (run 31, runs/release-1.3.rst). Its layout was built by one uninterrupted `make signoff THREADS=8` from a
+clean checkout of that commit with an empty build folder, after a development build of the same
+flow (run 30) had recorded both configurations' figures in runs/signoff.csv. The same run built
+the metal-only ECO trial on the release layout, whose own configuration gave SIGNOFF PASS with 31
+checks (runs/metal-eco-trial.rst). Release 1.3 has the function, ports, outline, budgets, clocks, modes
+and cell list of release 1.2 (commit 3a1bf7f, run 21, 57.46 mW); release 1.1 is commit 781980e
+(run 19) and release 1.0 commit 15760bd (run 15).
 
 The sign-off verdict is the `signoff` command's. The plan also sets goals for the clock tree that
-the command does not judge, and scripts/check_clock_tree measures them: three lattice SRAM clocks
-lead the registers by less than 0.3 ns or more than 0.5 ns (signoff/pending). Because that own
-script fails, the block is not signed off as the project defines it.
+the command does not judge, and scripts/check_clock_tree measures them: the tree's skew, its
+latest register and lattice L4's clock lead miss the plan's goals (signoff/pending). The script
+passes only with those three listed misses, so the block is not signed off as the project defines
+it.
 
-## Release 1.3, in development
+## Release 1.3
 
 Release 1.3 recovers power without a change of function, latency or throughput: each pixel reads
 the four lattice SRAMs of its tetrahedron instead of all eight, twelve clock gates hold the data
-flops of the pixel ranks in empty cycles, and the clock tree is built from smaller buffers. Its
-goal is 49.0 mW on the workload at typical, against release 1.2's 57.46 mW (runs/power.rst).
+flops of the pixel ranks in empty cycles, and the clock tree is built from smaller buffers. The
+SRAM lead stage balances the register branches of the routed tree in two rounds before it sets
+the SRAM clock leads (flow/tree_balance.tcl, flow/sram_lead.tcl). The measures and their expected
+savings were computed from a breakdown of release 1.2 before they were built (runs/power.rst).
 
-A development build of commit 3290568 (run 27, `make signoff SIGNOFF_FLAGS=--record THREADS=8`)
-recorded both configurations' figures in runs/signoff.csv. Its whole sign-off run gave SIGNOFF
-PASS with 30 checks (the record is not judged in a recording run), and the trial's run on its
-layout gave SIGNOFF PASS as well. A clean `make signoff` of commit 8004070, which holds that
-record (run 28), repeated run 27 through routing and the balance's first round, but in the second
-round it took another move of equal predicted cost, because the stage looped over clock-tree
-objects in the order of their handles' addresses. Commit 4d1cc8f orders them by name; two runs of
-the balance on the same database then gave the same moves. Run 28 was stopped there. The record
-must now be made again from a development build of 4d1cc8f's flow before the clean
-`make signoff` and `signoff run --release` of release 1.3, none of which has run.
-
-| Figure | Release 1.2 (run 21) | Run 27 | Goal or limit |
+| Figure | Release 1.2 (run 21) | Release 1.3 (run 31) | Goal or limit |
 |---|---|---|---|
-| Power on the workload at typical | 57.46 mW | 40.05 mW | 49.0 mW |
-| Power on the panel's profile (scaled) | 55.97 mW | 38.64 mW | |
-| Setup at slow, func | +0.117 ns | +0.120 ns | 0 |
-| Hold at fast, func | +0.046 ns | +0.081 ns | 0 |
+| Power on the workload at typical | 57.46 mW | 40.03 mW | 49.0 mW |
+| Power on the panel's profile (scaled) | 55.97 mW | 38.61 mW | |
+| Clock, sequential, combinational, macro | 17.91, 15.37, 6.40, 17.78 mW | 11.28, 13.24, 6.30, 9.20 mW | |
+| Setup at slow, func | +0.117 ns | +0.106 ns | 0 |
+| Hold at fast, func | +0.046 ns | +0.059 ns | 0 |
 | Utilization at the floorplan | 56.35% | 56.18% | 56.0 +/- 0.5% |
 | Latency, throughput (bench) | 12, 1.000 | 12, 1.000 | 12, 1 |
-| Clock skew at slow (check_clock_tree) | 0.277 ns | 0.480 ns | 0.3 ns |
-| Latest register at slow (check_clock_tree) | 1.96 ns | 2.546 ns | 2.5 ns |
-| SRAM clocks ahead of the registers | 7 of 10 in 0.3 to 0.5 ns | 9 of 10, L4 0.029 ns | 0.3 to 0.5 ns |
+| Clock skew at slow (check_clock_tree) | 0.277 ns | 0.478 ns | 0.3 ns |
+| Latest register at slow (check_clock_tree) | 1.96 ns | 2.550 ns | 2.5 ns |
+| SRAM clocks ahead of the registers | 7 of 10 in 0.3 to 0.5 ns | 9 of 10, L4 0.003 ns | 0.3 to 0.5 ns |
 
 The clock gates on the pixel ranks head trees of their own, which the tree builder balances on
-placement estimates. On the routed layout the compositor's S2 gate, 174 um from its tree's root,
-put its flops 0.47 ns behind the mean (run 24: skew 0.784 ns, latest register 2.774 ns). The SRAM
-lead stage now also balances register branches on the routed extraction, in two rounds
-(flow/tree_balance.tcl), which brought the skew to 0.480 ns and the latest register to
-2.546 ns. Both still miss the plan's goals and stand in signoff/pending with their cause, as does
-lattice L4's lead.
+placement estimates; on the routed layout the compositor's S2 gate drives its tree's root with a
+0.62 ns slew, and the skew before any balance was 0.777 ns. The balance took it to 0.436 ns after
+its first round on the stage's own extraction, and the release reads 0.478 ns after the ECO.
 
-Run 27's sign-off proves 5,702 of 6,017 registers' next states against the RTL; the rest, among
+Run 31's sign-off proves 5,702 of 6,017 registers' next states against the RTL; the rest, among
 them 37 registers that synthesis merged or removed and that both configurations list under
-`[[retimed]]`, rest on random runs (release 1.2's run proved 6,014 of 6,032). Its metal-only trial
-took nine spares and changed no cell (runs/metal-eco-trial.rst). The kit's DRC deck with its extra
-rules passes on run 27's GDS (`signoff run signoff/renderer_drc.toml --only drc`, 3 of 3 items,
-862 rules, 46 minutes), as on release 1.2's.
+`[[retimed]]`, rest on random runs (release 1.2's run proved 6,014 of 6,032). The kit's DRC deck
+with its extra rules passes on the release GDS
+(`signoff run signoff/renderer_drc.toml --only drc`, 3 of 3 items, 862 rules, no marker).
 
 ## Targets
 
-Measured on release 1.2 (run 21, flow commit 69d6095, release commit 3a1bf7f) by the whole
-`signoff run` and the project's own checks, unless the row says otherwise.
+Measured on release 1.3 (run 31, commit 37024f4) by the whole `signoff run` and the project's own
+checks, unless the row says otherwise. Release 1.2's figure (run 21) follows in brackets where it
+differs.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.2 ns uncertainty | 140 MHz (7.1428 ns), slack >= 0 | +0.117 ns (func), +4.176 ns (shift), kit Liberty 0.1.4 | yes |
-| Hold at fast, 50 ps uncertainty | slack >= 0 | +0.046 ns (func), +0.105 ns (shift) | yes |
+| Core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.2 ns uncertainty | 140 MHz (7.1428 ns), slack >= 0 | +0.106 ns (func), +4.243 ns (shift), kit Liberty 0.1.4 [+0.117 ns, +4.176 ns] | yes |
+| Hold at fast, 50 ps uncertainty | slack >= 0 | +0.059 ns (func), +0.066 ns (shift) [+0.046 ns, +0.105 ns] | yes |
 | Register-port clock and scan shift | 25 MHz functional, 20 MHz shift, asynchronous to clk | both modes timed; crossings bounded to 7.0 ns and listed | yes |
-| Port budgets | 2.9 / 3.2 / 3.6 / 20 ns, 40% elsewhere | sdc check passes; port skew 0.120 ns | yes |
+| Port budgets | 2.9 / 3.2 / 3.6 / 20 ns, 40% elsewhere | sdc check passes; port skew 0.137 ns [0.120 ns] | yes |
 | Pixel latency, transfer to transfer | at most 12 cycles | 12 (bench `workload`) | yes |
 | Throughput | 1 pixel a cycle | 1.000 (bench `workload`) | yes |
-| Outline | near 3:2, 56% starting utilization, fixed at freeze | die 1872.48 x 1258.74 um (1.49:1, 2,356,965 um2, in the locked range), 56.35% at the floorplan | yes |
+| Outline | near 3:2, 56% starting utilization, fixed at freeze | die 1872.48 x 1258.74 um (1.49:1, 2,356,965 um2, in the locked range), 56.18% at the floorplan [56.35%] | yes |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | routing check passes, check_tm2 reads no TopMetal2 shape | yes |
-| Static IR drop | within 3% a rail | 0.12% (1.43 mV), fed at the TopMetal1 pins | yes |
+| Static IR drop | within 3% a rail | 0.10% (1.25 mV) on VDD, 0.07% (0.81 mV) on VSS, fed at the TopMetal1 pins [0.12%] | yes |
+| Power on the workload at typical (release 1.3's goal, `[[goal]]`) | at most 49.0 mW | 40.03 mW [57.46 mW] | yes |
 | Approved cell list | no instance off the list | 0 in the synthesized, spare-stage, post-CTS, ECO and routed netlists, spares included (check_cells) | yes |
 | Slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over its limit at any corner | yes |
-| Clock-pin slew | 150 ps at typical | 76 ps at most (sign-off `clocks`) | yes |
-| DRC and LVS | kit decks, no waiver | pass, pass (DRC without the kit's extra rules) | yes |
-| Size | about 32,000 cells | 40,552 logic cells after synthesis at four slots | over the plan |
-| Spare cells (plan, Spare cells) | about 1% to 2% of the logic area, every cell within 150 um of each type | 1,080 cells, 14,914 um2 (1.88%), farthest cell 141.5 um outside the glyph pin channel (check_spares) | yes |
-| Metal-only ECO trial | base layers, pins, outline and ports of the release unchanged | 0 cells added, removed, moved or resized, 6 spares used, 22 nets with new wires; setup +0.117 ns, hold +0.046 ns; trial's sign-off SIGNOFF PASS | yes |
-| Clock tree skew and insertion (plan's goals, check_clock_tree) | 0.3 ns, 2.5 ns | 0.277 ns, 1.96 ns at most | yes |
-| SRAM clock lead (plan's goal, check_clock_tree) | 0.3 to 0.5 ns ahead of the registers | glyph 0.41 and 0.42 ns and lattice L0, L1, L2, L4, L5 0.356 to 0.498 ns, but L3 0.173, L7 0.168, L6 0.513 ns | no |
+| Clock-pin slew | 150 ps at typical | 100 ps at most (sign-off `clocks`) [76 ps] | yes |
+| DRC and LVS | kit decks, no waiver | pass, pass; the deck with its extra rules passes too (signoff/renderer_drc.toml, 862 rules) [extra rules not run] | yes |
+| Size | about 32,000 cells | 40,116 logic cells after synthesis at four slots [40,552] | over the plan |
+| Spare cells (plan, Spare cells) | about 1% to 2% of the logic area, every cell within 150 um of each type | 1,116 cells in 62 clusters, 15,412 um2, farthest cell 142.2 um outside the pin channels (check_spares) [1,080 in 60] | yes |
+| Metal-only ECO trial | base layers, pins, outline and ports of the release unchanged | 0 cells added, removed, moved or resized, 9 spares used, 18 nets routed again; setup +0.106 ns, hold +0.059 ns; trial's sign-off SIGNOFF PASS [6 spares, 22 nets] | yes |
+| Clock tree skew and insertion (plan's goals, check_clock_tree) | 0.3 ns, 2.5 ns | 0.478 ns, 2.550 ns at most [0.277 ns, 1.96 ns] | no |
+| SRAM clock lead (plan's goal, check_clock_tree) | 0.3 to 0.5 ns ahead of the registers | glyph 0.421 and 0.385 ns and lattice L0 to L3 and L5 to L7 0.305 to 0.450 ns, but L4 0.003 ns [L3, L6 and L7 outside] | no |
 
-Power on the workload is 57.5 mW at the typical corner. Coverage is 99.5% of lines and 99.0% of
-branches, and the mutant check catches 30 of 30 and 20 of 20. Gate-level simulation of the
-synthesized and routed netlists, equivalence of the routed netlist, the RTL check, the crossing
-check and the frozen check of the ECO against the routed database pass. The scan shift through
-all nine chains, the four-state reset check, the hand-off views check, the equivalence of the
-rewritten units with the frozen RTL and the side-by-side run of the frozen and current output
-FIFOs pass.
+Power on the workload is 40.03 mW at the typical corner against the goal of 49.0 mW (`goals`
+passes; release 1.2: 57.46 mW), and 38.61 mW scaled to the panel's own profile (runs/power.rst).
+Coverage is 99.5% of lines and 99.0% of branches, and the mutant check catches 30 of 30 and 20 of
+20. Gate-level simulation of the synthesized and routed netlists, equivalence of the routed
+netlist, the RTL check, the crossing check and the frozen check of the ECO against the routed
+database pass. The scan shift through all nine chains, the four-state reset check, the hand-off
+views check, the equivalence of the register file and the pixel input with the frozen RTL, the
+side-by-side run of the frozen and current output FIFOs and the comparison with release 1.2's
+block pass.
 
 `make check-compare` runs the whole block of release 1.2 (commit 3a1bf7f) and the current RTL side
 by side in one Verilator model. Both copies get the same inputs in every cycle: each bench case's
 stimulus, once with `out_ready` high and once under random backpressure, and three seeds of 200,000
 cycles of random traffic with resets. Every output port is compared at every falling `clk` edge,
 except `out_data` while `out_valid` is low, which the interface does not specify. `reg_rdata` is
-compared in every cycle, since both copies hold it between accesses. The check stands in for a
-proof of the coming clock gating of the pixel ranks and four-of-eight lattice read enable. Run as
-`make check-compare THREADS=2` on commit 424dfb0, whose RTL is the release's, it passed with
-1,710,086 cycles and 275,737 pixels out, taking 45 s, and it failed on
-tests/cases/compare_wrong_vertex.patch. It runs in `make signoff` and in `make ci`. On the power-recovery RTL it passed with the same
-1,710,086 cycles and 275,737 pixels out, and the wrong-vertex case, rewritten for the new path
-decode, failed 9 of 19 runs.
+compared in every cycle, since both copies hold it between accesses. It stands in for a proof of
+the clock gating of the pixel ranks and the four-of-eight lattice read. In run 31 it passed with
+1,710,086 cycles and 275,737 pixels out, and on tests/cases/compare_wrong_vertex.patch, a wrong
+path decode, it failed 9 of 19 runs. It runs in `make signoff` and in `make ci`.
 
 ## Closed and open
 
-Closed in release 1.2:
+Closed in release 1.3:
 
-- The base layers carry 60 clusters of spare gates and reset scan flops, with their inputs tied
-  low, placed after scan stitching and compared with the spare stage's list at the end of every
-  later stage (doc/plan.rst, Spare cells). The routed list is a hand-off view
-  (build/views/renderer_spares.tsv), and doc/integration.rst says how a chip ECO uses it.
-- A metal-only ECO stage (flow/metal_eco.tcl, `make trial`) makes a change from a patch in eco/ on
-  the released final database with spares and metal alone. Its trial change is not shipped
-  (runs/metal-eco-trial.rst).
-- The routed ECO times each round's result on its own extraction and repairs again until setup
-  reaches +0.1 ns at slow and hold +0.03 ns at fast, and fails after three rounds otherwise. In
-  run 21 its own figure after one round, +0.117 ns, equalled sign-off's (runs/eco.rst).
-- Diodes and routing repeat until the antenna check is clean, or the ECO fails after three
-  rounds. Run 21 needed two, and the failure after three was seen on a copy with a stricter
-  Metal4 rule (runs/eco.rst).
-- `make ci` ends with `ci: N passed, M failed` and fails when a check fails.
+- Power on the workload at typical is 40.03 mW against the goal of 49.0 mW and release 1.2's
+  57.46 mW: four of eight lattice SRAMs read a pixel, twelve rank clock gates and a tree of smaller
+  buffers, each measure's saving expected from a breakdown of release 1.2 before it was built
+  (runs/power.rst).
+- The SRAM lead stage balances the register branches of the routed tree in two rounds, in an order
+  set by names so that a clean run repeats it, before it sets the SRAM clock leads. It took the
+  routed tree's skew from 0.777 to 0.436 ns before the ECO (run 31).
+- check_clock_tree judges skew, insertion, lead, fanout and slew apart, and a pending row excuses
+  only the result that it names. It sets antenna diodes aside, as sign-off's electrical check does.
+- The record came from a development build of the release flow (run 30), and one clean
+  `make signoff` of the record commit reproduced it (run 31, runs/release-1.3.rst).
+- The metal-only ECO shares its routing procedures with the routed ECO, checks its spares with
+  check_spare_cells, and stops on an antenna violation. Its stops were provoked on bad inputs
+  (runs/metal-eco-trial.rst), and `make trial-mutant` fails the trial's bench on a mutant of the
+  trial's change.
+- The kit's DRC deck with its extra rules passes on the release GDS, 862 rules and no marker
+  (runs/release-1.3.rst).
 
-Open, in signoff/pending with its figure (run 27):
+Open, in signoff/pending with its figure (run 30, which run 31 repeats):
 
-- check_clock_tree_skew: 0.480 ns against 0.3 ns. The middle 98% of the registers lie within
-  0.26 ns. The ends are one leaf of the compositor's S3 rank, the S2 rank, whose gate stands
-  174 um from its tree's root and drives it with a 0.68 ns slew, and five S1 data flops beside the
-  pixel ports that the ECO gave clock buffers of their own for slew. The balance's model
-  predicted 0.325 and 0.374 ns for its two rounds, and the layout read 0.436 and 0.448 ns before
-  the ECO (runs/power.rst).
-- check_clock_tree_insertion: latest register 2.546 ns against 2.5 ns, those five S1 flops.
-- check_clock_tree_lead: nine SRAM clocks lead by 0.313 to 0.442 ns, lattice L4 by 0.029 ns,
-  against 0.3 to 0.5 ns. No tap within 400 um brought L4 nearer without raising the predicted
-  skew.
+- check_clock_tree_skew: 0.478 ns against 0.3 ns (release 1.2: 0.277 ns). The middle 98% of the
+  registers lie within 0.26 ns. The ends are one S3 register of the compositor on a
+  `sg13g2_buf_16` leaf (2.073 ns), the S2 rank (up to 2.476 ns), whose gate drives its tree's root
+  with a 0.62 ns slew, and six S1 data flops beside the pixel ports that the ECO gave clock buffers
+  of their own for slew (up to 2.550 ns). Moving each rank gate beside its tree's root at the tree
+  stage put the S2 rank in the middle and cut the routed skew before any balance from 0.777 to
+  0.577 ns on run 24's placement (run 29, runs/power.rst); it is not in the flow.
+- check_clock_tree_insertion: latest register 2.550 ns against 2.5 ns, those six S1 flops.
+- check_clock_tree_lead: nine SRAM clocks lead by 0.305 to 0.450 ns, lattice L4 by 0.003 ns,
+  against 0.3 to 0.5 ns. The stage moved L4 from -0.216 ns to a tap predicted at -0.037 ns, and no
+  tap within 400 um brought it nearer without raising the predicted skew.
 
 The RTL was reopened after the freeze for the port cones, the register module and the rebuild's
 copy edge (doc/plan.rst, section RTL freeze), and again for the power recovery, which
@@ -160,9 +155,12 @@ scaled by 1.12 and 0.88 for the slow and fast corners, so figures at those corne
 
 Weak points that the checks do not show:
 
-- Hold at fast has 0.046 ns to spare at lattice L3's data input, and the trial's change came
-  within 0.059 ns at the changed register (runs/metal-eco-trial.rst).
-- The ECO's own timing has equalled sign-off's in runs 20 and 21 only, both from one placement.
+- Hold at fast has 0.059 ns to spare, at glyph G1's data input from the register bridge. The
+  views check's hold difference at `scan_out[4]` reads 0.108 ns against its 0.12 ns tolerance.
+- Lattice L0's address and enable paths kept +0.032 ns of setup at slow after the SRAM lead stage
+  moved its clock earlier, before the ECO repaired them (runs/release-1.3.rst).
+- The ECO's own setup figure has equalled sign-off's in runs 20, 21, 27 and 30 (+0.106 ns at slow in
+  run 30). Its hold figure read +0.059 ns at fast in run 30, as sign-off did.
 - A spare flop is clocked from a leaf net of the tree, so the skew that it sees is that leaf's.
   The metal-only stage stops where hold cannot be met, because the approved list has no delay
   cell and a buffer chain would need more spares than a cluster holds.
@@ -171,7 +169,10 @@ Weak points that the checks do not show:
 - The FIFO comparison and the release comparison are simulations, not proofs. The release
   comparison holds `scan_en` and `test_mode` low.
 - A second routed ECO round that has to repair can stop with RSZ-0074, as a round started from
-  release 1.2's eco_1.odb did in its first setup repair (runs/eco.rst).
+  release 1.2's eco_1.odb did in its first setup repair (runs/eco.rst). Run 27's second round
+  repaired without it, and run 30 met both targets after one round.
+- Sign-off's `rtl` check proves 5,702 of 6,017 registers' next states against the RTL in run 31;
+  the rest, among them the 37 retimed registers, rest on 64 random runs of 20,000 cycles.
 - The metal-only stage has no antenna repair. OpenROAD inserted no jumper on the routed database,
   so the stage stops on a changed net over the ratio (runs/metal-eco-trial.rst).
 
