@@ -50,6 +50,9 @@ Views
    * - ``renderer_slow.lib``, ``renderer_typ.lib``, ``renderer_fast.lib``
      - timing model (section Timing model)
      - slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C
+   * - ``renderer_CORNER_early.lib``
+     - the same model with early clock-to-output tables, read for min delays (section Timing model)
+     - each corner
    * - ``renderer_CORNER_slews.sdc``
      - the input slews that each model was written at
      - each corner
@@ -337,6 +340,14 @@ The model carries the block's on-chip variation in two ways, which the chip must
 - Clock-to-output is nominal. The chip must derate the block's cell delays like its own cells
   (early 0.95, late 1.05).
 
+The writer takes each clock-to-output table from the late arrival, which the chip would also read
+for hold at the block's outputs. Through the block's clock tree the early arrival lies 0.07 to
+0.08 ns before it at slow, because the slow Liberty gives the early analysis the low end of each
+pin's capacitance range. So each corner also has ``renderer_CORNER_early.lib``, the same model
+with every clock-to-output table moved by the nominal difference between the early and the late
+arrival of that output edge. The chip reads it for min delays and the model for max delays, in
+OpenSTA with ``read_liberty -min`` and ``read_liberty -max``.
+
 The arcs from ``rst_n`` and ``reg_rst_n`` are setup constraints against each clock, which the writer
 derives from the 7.0 ns bound. They are no recovery figures. The chip should treat both resets as
 asynchronous inputs and meet the minimum length above.
@@ -355,18 +366,15 @@ flat analysis takes from a register's clock arrival, are given to the model's se
 delays with that arrival added. The clocks, the two test controls and the two resets are left out
 of the comparison.
 
-The tolerances were set on the views of run 5. There setup agreed within 0.04 ns at every corner
-and hold within 0.04 ns at the inputs, but at the outputs the model read up to 0.10 ns more hold
-slack than the flat analysis (slow corner, 0.07 ns at fast). The model has one clock-to-output
-table for each edge, which serves the earliest path as well as the latest; we have not traced the
-difference further. The check allows 0.05 ns for setup and 0.12 ns for hold.
-
-In run 31 the largest setup difference is 0.036 ns (``sensor_temp[6]``) and the largest hold
-difference 0.108 ns, both at the slow corner (section Figures), within 0.012 ns of the check's
-tolerance. The largest hold difference of each corner is again at an output, ``scan_out[4]`` at
-all three. The check's log gives only the largest difference of each corner, so run 31's figure
-at the inputs alone is not known. The chip should keep 0.10 ns of hold margin on
-paths from the block's outputs, or time those paths flat with the netlist and SPEF.
+The tolerances were set on the views of run 5, where setup agreed within 0.04 ns at every corner.
+At the outputs the model then read up to 0.10 ns more hold slack than the flat analysis, because
+the chip read hold from the late clock-to-output tables. From release 1.4 the check reads the early
+copy for min delays, as the chip must, and allows 0.05 ns for both setup and hold. Release 1.3's
+slow views, checked this way, read a hold difference of 0.036 ns at ``scan_out[3]``, against
+0.108 ns at ``scan_out[4]`` without the early copy. What remains at those outputs is the ``clk``
+port's 625 um wire to the tree's root, which the model writes from an ideal ramp at the port and
+the flat analysis times from the driving cell, net of that cell's delay into the model's lumped
+pin (+0.050 and -0.016 ns). A chip that times the block with its model sees the same figure.
 
 Estimates
 ---------

@@ -37,7 +37,7 @@ $(FLOW_DIR)/spares.odb: $(call hashed,$(FLOW_DIR)/place.odb flow/spares.tcl flow
 	scripts/check_cells $@ --allow $(SRAM)
 
 # CLOCK TREE
-$(FLOW_DIR)/cts.odb: $(call hashed,$(FLOW_DIR)/spares.odb flow/cts.tcl flow/scan.tcl flow/spare_check.tcl $(BACK_SETUP))
+$(FLOW_DIR)/cts.odb: $(call hashed,$(FLOW_DIR)/spares.odb flow/cts.tcl flow/clock_procs.tcl flow/scan.tcl flow/spare_check.tcl $(BACK_SETUP))
 	$(OPENROAD) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || (tail -20 $(FLOW_DIR)/cts.log; exit 1)
 	scripts/check_cells $@ --allow $(SRAM)
 
@@ -78,7 +78,7 @@ ECO_ROUNDS := 3
 export ECO_ROUNDS
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/sram_lead_slow.spef $(FLOW_DIR)/sram_lead_fast.spef $(FLOW_DIR)/sram_lead.txt \
-		$(call hashed,$(FLOW_DIR)/sram_lead.odb flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl flow/spare_check.tcl $(BACK_SETUP))
+		$(call hashed,$(FLOW_DIR)/sram_lead.odb flow/eco.tcl flow/eco_procs.tcl flow/clock_procs.tcl flow/extract.tcl flow/spare_check.tcl $(BACK_SETUP))
 	@mkdir -p $(ECO_DIR)
 	rm -f $@ $(FLOW_DIR)/eco_[0-9]*
 	round=1; while true; do \
@@ -108,7 +108,8 @@ $(FLOW_DIR)/final.gds: $(call hashed,$(FLOW_DIR)/eco.odb flow/finish.tcl flow/sp
 # and one for each mode's SDC, which the functional session writes with the netlists and the
 # abstract. make views then checks the abstract and the models against the layout.
 MODES := func shift
-CORNER_VIEWS := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef $(VIEWS_DIR)/$(TOP)_$(corner).lib)
+CORNER_VIEWS := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef $(VIEWS_DIR)/$(TOP)_$(corner).lib \
+	$(VIEWS_DIR)/$(TOP)_$(corner)_early.lib)
 MODE_VIEWS := $(foreach mode,$(MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
 LAYOUT_VIEWS := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_power.v \
 	$(VIEWS_DIR)/$(TOP)_spares.tsv
@@ -127,6 +128,10 @@ $(VIEWS_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/final.gds flow/views.tcl $(BACK_SETUP)
 $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef flow/views.tcl $(BACK_SETUP)
 	STEP=model CORNER=$* $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views_$*_model.log 2>&1 \
 		|| (tail -20 $(VIEWS_DIR)/views_$*_model.log; exit 1)
+
+# The model session writes the early copy of the model as well.
+$(VIEWS_DIR)/$(TOP)_%_early.lib: $(VIEWS_DIR)/$(TOP)_%.lib
+	@test -f $@
 
 $(MODE_VIEWS): $(VIEWS_DIR)/$(TOP)_%.sdc: $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef) \
 		flow/handoff.tcl $(BACK_SETUP) $(SHIFT_SDC)
@@ -150,6 +155,28 @@ spare-picture: $(FLOW_DIR)/spares.png
 
 $(FLOW_DIR)/spares.png: $(VIEWS_DIR)/$(TOP)_spares.tsv flow/spare_picture.py
 	klayout -zz -r flow/spare_picture.py -rd gds_file=$(FLOW_DIR)/final.gds -rd spare_list=$< -rd png_file=$@
+
+# The floorplan picture with the cells coloured by unit, from the final DEF.
+.PHONY: floorplan-picture
+floorplan-picture: $(FLOW_DIR)/floorplan.png
+
+$(FLOW_DIR)/floorplan.png: $(FLOW_DIR)/final.gds flow/floorplan_picture.py
+	klayout -zz -r flow/floorplan_picture.py -rd def_file=$(FLOW_DIR)/final.def -rd lef_files="$(CELL_LEF) $(SRAM_LEF)" \
+		-rd png_file=$@
+
+# The clk tree picture with the registers coloured by clock arrival at slow, from the final
+# database and its extraction.
+.PHONY: tree-picture
+tree-picture: $(FLOW_DIR)/tree.png
+
+$(FLOW_DIR)/tree.png: $(VIEWS_DIR)/$(TOP)_slow.spef flow/tree_report.tcl flow/clock_procs.tcl flow/tree_picture.py \
+		$(BACK_SETUP)
+	DB=$(FLOW_DIR)/final.odb SPEF=$(VIEWS_DIR)/$(TOP)_slow.spef OUT=$(FLOW_DIR)/tree_registers.tsv \
+		OUT_CELLS=$(FLOW_DIR)/tree_cells.tsv $(OPENROAD) flow/tree_report.tcl > $(FLOW_DIR)/tree_report.log 2>&1 \
+		|| (tail -20 $(FLOW_DIR)/tree_report.log; exit 1)
+	klayout -zz -r flow/tree_picture.py -rd def_file=$(FLOW_DIR)/final.def -rd lef_files="$(CELL_LEF) $(SRAM_LEF)" \
+		-rd registers=$(FLOW_DIR)/tree_registers.tsv -rd cells=$(FLOW_DIR)/tree_cells.tsv -rd png_file=$@ \
+		-rd title=$(FLOW_DIR)/final.odb
 
 $(VIEWS_DIR)/cells/cell_list.py: scripts/cell_list.py
 	@mkdir -p $(@D)

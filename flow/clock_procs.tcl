@@ -10,6 +10,24 @@ proc mean_register_arrival {clock_name} {
   return [expr {$total / $count}]
 }
 
+# One criterion at every register clock pin after every clock stage: 0.15 ns at slow on the
+# stage's own parasitics, against sign-off's 150 ps at typical.
+proc check_clock_slews {stage limit} {
+  set worst 0.0
+  set misses {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $limit} { lappend misses [format "%s %.3f ns" [get_full_name $pin] $slew] }
+  }
+  puts [format "%s: register clock pin slew up to %.3f ns at slow, limit %.2f ns" $stage $worst $limit]
+  if {[llength $misses]} {
+    puts "$stage: [llength $misses] register clock pins over the limit: [join [lrange $misses 0 9] {, }]"
+    error "$stage: register clock pin slew over $limit ns at slow"
+  }
+}
+
 proc center_xy {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }

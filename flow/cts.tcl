@@ -52,8 +52,8 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
 set fanout_limit 8
 set split_buffer [[ord::get_db] findMaster [setting CTS_SPLIT_BUFFER sg13g2_buf_8]]
 set split 0
-proc split_loads {loads} {
-  if {[llength $loads] <= $::fanout_limit} { return [list $loads] }
+proc split_loads {loads {limit 8}} {
+  if {[llength $loads] <= $limit} { return [list $loads] }
   set xs {}
   set ys {}
   foreach load $loads {
@@ -70,7 +70,7 @@ proc split_loads {loads} {
   set half [expr {[llength $sorted] / 2}]
   set groups {}
   foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
-    lappend groups {*}[split_loads [lmap entry $part { lindex $entry 0 }]]
+    lappend groups {*}[split_loads [lmap entry $part { lindex $entry 0 }] $limit]
   }
   return $groups
 }
@@ -104,6 +104,165 @@ foreach net [$block getNets] {
   }
 }
 puts "cts: $split buffers split clock nets over $fanout_limit loads"
+
+# CLOCK GATES BESIDE THEIR ROOTS
+# The builder roots each gated tree at its sinks, wherever the placer left the gate. On run 31's
+# layout the S2 gate stood 180 um from its root and drove it with a 0.62 ns slew, and the scalar
+# shadow gate 105 um with 0.28 ns. A gate whose root is more than 50 um away moves beside it, so
+# that the long wire is on the ungated tree, which is buffered. The root buffer serves as the
+# gate's buffer for a tree that spans several regions, so no gate is copied.
+set gate_reach 50.0
+set gates_moved 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set loads [lmap iterm [$output getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+  if {[llength $loads] != 1} continue
+  set root [[lindex $loads 0] getInst]
+  lassign [$inst getLocation] gate_x gate_y
+  lassign [$root getLocation] root_x root_y
+  set distance [expr {(abs($gate_x - $root_x) + abs($gate_y - $root_y)) / 1000.0}]
+  if {$distance <= $gate_reach} continue
+  $inst setLocation $root_x $root_y
+  puts [format "cts: clock gate %s moved %.0f um beside its root %s" [$inst getName] $distance [$root getName]]
+  incr gates_moved
+}
+puts "cts: $gates_moved clock gates moved beside their roots"
+
+# REGISTERS ON LEAVES
+# The builder can hang a register on a net that also drives tree buffers, one stage earlier than
+# its neighbours (run 31: 54 registers, the earliest at 2.073 ns). Such registers go behind leaf
+# buffers of their own on that net, grouped by position within leaf_span.
+set leaf_span 150.0
+set leaf_master [[ord::get_db] findMaster $leaf_buffer]
+proc is_tree_cell {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf* $master] || [string match sg13g2_*lgcp* $master] || [[$inst getMaster] isBlock]}]
+}
+proc load_span {loads} {
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [$load getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+}
+proc split_wide {loads} {
+  set groups {}
+  foreach group [split_loads $loads] {
+    if {[llength $group] > 1 && [load_span $group] > $::leaf_span} {
+      foreach half [split_loads $group [expr {[llength $group] - 1}]] { lappend groups {*}[split_wide $half] }
+    } else {
+      lappend groups $group
+    }
+  }
+  return $groups
+}
+proc group_centre {group} {
+  set x 0
+  set y 0
+  foreach load $group {
+    lassign [$load getAvgXY] ok load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+set leaves_added 0
+proc hang_group {block master parent group} {
+  set name $::leaves_added
+  incr ::leaves_added
+  set buffer [odb::dbInst_create $block $master "clock_leaf_buffer_$name"]
+  lassign [group_centre $group] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block "clock_leaf_$name"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $leaf
+  foreach load $group {
+    $load disconnect
+    $load connect $leaf
+  }
+}
+proc sorted_clock_nets {block} {
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+    [lmap net [$block getNets] { if {[$net getSigType] ne "CLOCK"} continue; set net }]]
+}
+proc net_loads {net} {
+  set driver ""
+  set registers {}
+  set tree_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[is_tree_cell [$iterm getInst]]} {
+      incr tree_loads
+    } else {
+      lappend registers $iterm
+    }
+  }
+  return [list $driver $registers $tree_loads]
+}
+foreach net [sorted_clock_nets $block] {
+  lassign [net_loads $net] driver registers tree_loads
+  if {$driver eq "" || ![llength $registers] || $tree_loads == 0} continue
+  foreach group [split_wide $registers] {
+    hang_group $block $leaf_master $net $group
+  }
+}
+puts "cts: $leaves_added leaf buffers for registers above the leaves"
+detailed_placement
+
+# WIDE LEAVES
+# A gate's registers can spread over several regions under one leaf (run 31: S1's leaves near the
+# pixel ports, 300 um of registers and 0.23 ns of slew after routing, which the routed ECO then
+# gave buffers of their own). A leaf whose registers see more than cut_slew at slow on these
+# estimates (0.21 ns estimated where routing gave 0.23 ns) is mended by position. Its buffer
+# moves to the centre of its registers, or of the first group where they span more than
+# leaf_span, and each other group gets a copy of the buffer on the same parent net, so that the
+# registers keep their stage count. Where the parent has no room, the groups hang behind new leaf
+# buffers on the leaf net instead, one stage later.
+set cut_slew 0.13
+estimate_parasitics -placement
+set leaves_cut 0
+foreach net [sorted_clock_nets $block] {
+  lassign [net_loads $net] driver registers tree_loads
+  if {$driver eq "" || [llength $registers] < 2 || $tree_loads > 0} continue
+  set worst 0.0
+  foreach load $registers {
+    set worst [expr {max($worst, [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max])}]
+  }
+  if {$worst <= $cut_slew} continue
+  set leaf_inst [$driver getInst]
+  if {![string match sg13g2_buf* [[$leaf_inst getMaster] getName]]} continue
+  set parent [[$leaf_inst findITerm A] getNet]
+  set groups [split_wide $registers]
+  if {[llength $groups] == 1} {
+    lassign [group_centre $registers] x y
+    $leaf_inst setLocation $x $y
+    set how "its buffer moved to their centre"
+  } elseif {[llength [$parent getITerms]] - 1 + [llength $groups] - 1 <= $fanout_limit} {
+    lassign [group_centre [lindex $groups 0]] x y
+    $leaf_inst setLocation $x $y
+    foreach group [lrange $groups 1 end] {
+      hang_group $block [$leaf_inst getMaster] $parent $group
+    }
+    set how "copies of its buffer on [$parent getName]"
+  } else {
+    foreach group $groups {
+      hang_group $block $leaf_master $net $group
+    }
+    set how "new leaf buffers, one stage later"
+  }
+  puts [format "cts: leaf %s at %.3f ns of slew cut into %d groups over %.0f um, %s" [$net getName] $worst \
+    [llength $groups] [load_span $registers] $how]
+  incr leaves_cut
+}
+puts "cts: $leaves_cut wide leaves cut, $leaves_added leaf buffers added in all"
 detailed_placement
 
 set_propagated_clock [all_clocks]
@@ -216,6 +375,66 @@ for {set round 1} {$round <= 4} {incr round} {
   if {$settled || $round == 4} break
 }
 
+# FAR TAPS
+# At the south edge the free tree is at its latest, and for L4 and L6 no ungated net within
+# tap_reach is early enough (release 1.3: L4 0.003 ns ahead after four attempts). A branch still
+# late after the rounds takes a relay buffer beside a tap up to relay_reach away, which drives the
+# long wire to the branch buffer, so that the wire loads no register net. The relay's delay starts
+# as an estimate, and three rounds measure it and pick the tap again.
+set relay_reach 1000.0
+set relay_delay 0.15
+set relays {}
+set index 0
+foreach branch $branches {
+  lassign $branch sram buffer pin_xy driver
+  set lead [expr {$register_mean - [sram_arrival $sram]}]
+  if {$lead >= [lindex $lead_window 0]} continue
+  set branch_delay [expr {[sram_arrival $sram] - [tap_arrival $driver] - $wire_delay * [tap_distance $driver $pin_xy]}]
+  set tap_reach $relay_reach
+  set tap [pick_tap [ungated_tree_nets $block clk] $pin_xy [expr {$register_mean - $sram_lead}] [expr {$branch_delay + $relay_delay}]]
+  set tap_reach 400.0
+  set relay [odb::dbInst_create $block $branch_buffer "sram_clock_relay_$index"]
+  set relay_net [odb::dbNet_create $block "sram_clock_relay_$index"]
+  $relay_net setSigType CLOCK
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $relay_net
+  [$relay findITerm X] connect $relay_net
+  [$relay findITerm A] connect [lindex $tap 0]
+  $relay setLocation {*}[center_xy [[lindex $tap 1] getBBox]]
+  $relay setPlacementStatus PLACED
+  puts [format "cts: %s %.3f ns ahead, relay %s on %s, %.0f um from the macro pin" [$sram getName] $lead \
+    [$relay getName] [[lindex $tap 0] getName] [tap_distance [lindex $tap 1] $pin_xy]]
+  lappend relays [list $sram $relay $pin_xy [lindex $tap 1]]
+  incr index
+}
+for {set round 1} {$round <= 3 && [llength $relays]} {incr round} {
+  detailed_placement
+  estimate_parasitics -placement
+  set register_mean [mean_register_arrival clk]
+  set placed {}
+  foreach entry $relays {
+    lassign $entry sram relay pin_xy driver
+    set lead [expr {$register_mean - [sram_arrival $sram]}]
+    puts [format "cts: far tap round %d, %s clock %.3f ns ahead of the mean register arrival %.3f ns" \
+      $round [$sram getName] $lead $register_mean]
+    if {($lead >= [lindex $lead_window 0] && $lead <= [lindex $lead_window 1]) || $round == 3} {
+      lappend placed $entry
+      continue
+    }
+    set branch_delay [expr {[sram_arrival $sram] - [tap_arrival $driver] - $wire_delay * [tap_distance $driver $pin_xy]}]
+    set input [$relay findITerm A]
+    $input disconnect
+    set tap_reach $relay_reach
+    set tap [pick_tap [ungated_tree_nets $block clk] $pin_xy [expr {$register_mean - $sram_lead}] $branch_delay]
+    set tap_reach 400.0
+    $input connect [lindex $tap 0]
+    $relay setLocation {*}[center_xy [[lindex $tap 1] getBBox]]
+    lappend placed [list $sram $relay $pin_xy [lindex $tap 1]]
+  }
+  set relays $placed
+}
+
 # TIMING REPAIR
 read_flow_constraints
 estimate_parasitics -placement
@@ -231,6 +450,28 @@ check_placement
 
 estimate_parasitics -placement
 report_stage
+
+# CLOCK PIN SLEW
+check_clock_slews cts 0.15
+
+# CLOCK ROUTING RULE
+# The flow has no crosstalk analysis, so the nets above the leaves are routed at twice the
+# spacing. The rule is set only here, after repair, because repair_timing stops with ODB-0445 on
+# a tree built with one. Leaves keep the default rule, since they are most of the clock wire.
+create_ndr -name clock_spacing -spacing {Metal2:Metal5 *2} -width {Metal2:Metal5 *1}
+set spacing_rule [$block findNonDefaultRule clock_spacing]
+set spaced 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set drives_tree 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [is_tree_cell [$iterm getInst]]} { set drives_tree 1 }
+  }
+  if {!$drives_tree} continue
+  $net setNonDefaultRule $spacing_rule
+  incr spaced
+}
+puts "cts: $spaced clock nets above the leaves take the rule clock_spacing"
 
 # SPARE CELLS
 source flow/spare_check.tcl

@@ -1,5 +1,6 @@
 source flow/back_setup.tcl
 source flow/eco_procs.tcl
+source flow/clock_procs.tcl
 
 set eco_dir [setting ECO_DIR $flow_dir/eco]
 file mkdir $eco_dir
@@ -69,6 +70,13 @@ proc report_own_timing {label} {
     [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
 }
 report_own_timing "$start.odb on its own extraction"
+
+# CLOCK PINS
+# The ECO adds no buffer to a clock net. The resizer's repairs below skip every net that the
+# timer finds in the clock network, from the clock ports to the register and SRAM clock pins.
+# A register clock pin over 0.15 ns at slow on this round's start extraction stops the round,
+# so that the clock stage that built its net is mended instead.
+check_clock_slews eco 0.15
 
 # TARGETS
 # Timed on its own extraction, a database passes at +0.1 ns of setup at slow and +0.03 ns of hold
@@ -164,36 +172,6 @@ repair_design -slew_margin 20 -cap_margin 20
 
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.12
 report_own_timing "after repair, touched nets on estimates"
-
-# CLOCK PINS
-# This step and the next come after the last repair, which cannot time a netlist changed under
-# its parasitics (EST-0104), and the pins are chosen before either changes the netlist. The tree
-# builder can leave a register on a long upper-level net of the tree, whose slew at the register
-# exceeds the 150 ps that sign-off allows at typical. A register clock pin over 0.15 ns at slow,
-# about twice the tree's usual 0.07 to 0.12 ns, gets a buffer of its own beside it.
-set clock_buffer [[ord::get_db] findMaster sg13g2_buf_8]
-set clock_buffers 0
-set slow_clock_pins {}
-foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
-  if {[get_property $pin slew_max_rise] > 0.15} { lappend slow_clock_pins [sta::sta_to_db_pin $pin] }
-}
-foreach iterm $slow_clock_pins {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
-  set net [$iterm getNet]
-  set buffer [odb::dbInst_create $block $clock_buffer "register_clock_buffer_${round}_$clock_buffers"]
-  set branch [odb::dbNet_create $block "register_clock_${round}_$clock_buffers"]
-  $branch setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $branch
-  $iterm disconnect
-  $iterm connect $branch
-  lassign [$inst getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr clock_buffers
-}
-puts "eco: $clock_buffers register clock pins given a buffer of their own"
 
 # SRAM INPUTS
 # A gate in front of an SRAM pin passes on the slew of the net into it, and the macros' input

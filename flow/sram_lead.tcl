@@ -27,6 +27,7 @@ set register_mean [mean_register_arrival clk]
 puts [format "sram_lead: %s.odb, mean register arrival %.3f ns at slow" $stage $register_mean]
 if {$step eq "report"} {
   report_sram_clocks $register_mean $stage.odb 1
+  check_clock_slews sram_lead 0.15
   exit
 }
 report_sram_clocks $register_mean $stage.odb
@@ -47,9 +48,10 @@ set tap_reach 400.0
 # A stub moves every register under its net, later under the new tap and earlier under the old
 # one. Chosen on the lead alone, L3 went onto a net above the tone registers, the latest of the
 # tree, and the skew after the ECO read 0.303 ns against release 1.2's 0.277 ns. So each choice
-# moves the registers under both nets, and one whose predicted skew
-# exceeds skew_limit, the 0.3 ns goal less 10 ps for the ECO and the model's error, is left out.
-set skew_limit 0.29
+# moves the registers under both nets, and one whose predicted skew exceeds skew_limit is left
+# out. The limit leaves 30 ps of the 0.3 ns goal for the model's error (none in run 33's first
+# round, 6 ps in run 22), the ECO's diodes and the hand-off extraction.
+set skew_limit 0.27
 
 proc nearest_pin {net xy {skip ""}} {
   set best ""
@@ -174,6 +176,19 @@ set register_mean [expr {[tcl::mathop::+ {*}$current] / [llength $current]}]
 # the branches that earlier choices gave it.
 set candidates [ungated_tree_nets $block clk]
 set added $added_loads
+
+# A tap on a leaf slows its registers' clock edges. The stub's slew at them is taken as twice its
+# delay, and a tap that would put a register clock pin over slew_limit is left out.
+set slew_limit 0.15
+proc tap_register_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    if {![dict exists $::register_loads [$net getName]]} break
+    set worst [expr {max($worst, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max])}]
+  }
+  return $worst
+}
 set moves {}
 foreach branch [sram_branches $block] {
   lassign $branch sram buffer
@@ -213,6 +228,7 @@ foreach branch [sram_branches $block] {
     if {$distance > $tap_reach} continue
     set coefficient [stub_coefficient $net]
     if {$coefficient > 0.0002 && $distance > $weak_reach} continue
+    if {[tap_register_slew $net] + 2.0 * $coefficient * $distance > $slew_limit} continue
     set tap_arrival [expr {[iterm_arrival $pin] + [net_shift [$net getName]] + $coefficient * $distance}]
     dict for {size change} $size_changes {
       set predicted [expr {$register_mean - $tap_arrival - $branch_delay - [lindex $change 0]}]
@@ -306,6 +322,9 @@ while {$emptied} {
     set changed [lsearch -all -inline -exact -not $changed $net]
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    # The router of the round before still holds the net's spacing rule, and in run 33 it crashed
+    # in pin access on a tree net destroyed with its rule on.
+    $net setNonDefaultRule NULL
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
     lappend changed $input_net
@@ -358,14 +377,21 @@ check_antennas
 check_placement
 
 # HELD BRANCHES
-# The branch buffers and the tree buffers that drive their taps are dont_touch from here on, so
-# that no later sizing, downsizing or buffering moves a lead that this stage set. The tap nets
-# stay free, because the ECO may still give a register on one of them a clock buffer.
+# The branch buffers, their relays and the tree buffers that drive their taps are dont_touch from
+# here on, so that no later sizing, downsizing or buffering moves a lead that this stage set. The
+# tap nets stay free, because the metal-only stage may join a spare flop to one, and OpenDB refuses
+# a new connection to a dont_touch net (ODB-0373).
 foreach branch [sram_branches $block] {
   set buffer [lindex $branch 1]
   $buffer setDoNotTouch 1
   foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} { [$iterm getInst] setDoNotTouch 1 }
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    $driver setDoNotTouch 1
+    if {![string match sram_clock_relay_* [$driver getName]]} continue
+    foreach relay_iterm [[[$driver findITerm A] getNet] getITerms] {
+      if {[$relay_iterm isOutputSignal]} { [$relay_iterm getInst] setDoNotTouch 1 }
+    }
   }
 }
 

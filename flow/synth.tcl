@@ -20,6 +20,13 @@ close $handle
 read_slang --keep-hierarchy --top $top {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# KEPT REGISTERS
+# A corner-111 select has the next state of the mirrored corner-000 select, and the lowest colour
+# bits equal those of the colour terms. Merged, each pair leaves one RTL register that the rtl
+# check cannot pair, and all that reads it rests on random runs. Keep them apart until mapping.
+yosys proc
+setattr -set keep 1 w:s6_vertex_select w:s3_upper_color %u w:s3_upper_light %u w:s3_upper_heavy %u %ci1 t:\$aldff t:\$adff %u t:\$dff %u %i
+
 # HIERARCHY
 # Units keep their boundary: each one is registered at its ports, so flattening them buys no
 # logic depth, and ABC then maps one unit at a time. The SRAM wrappers keep the macro names
@@ -49,6 +56,11 @@ synth -top $top -nofsm -run fine:check -noabc -extra-map +/choices/kogge-stone.v
 select -set arithmetic renderer_gain_filter* renderer_regenerator*/a:src=*renderer_node_datapath.sv* %u
 abc @arithmetic %n
 opt -fast
+
+# Constant bits of the kept flops still go.
+setattr -unset keep t:*DFF*
+opt_dff
+opt_clean
 
 # REGISTER NAMES
 # Each flop takes the name of the bit it drives, so that equivalence matches it with the RTL.

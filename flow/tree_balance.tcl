@@ -109,11 +109,15 @@ foreach net [$block getNets] {
   lappend tree_nets $net
 }
 
-# The register indices by clock pin net, to find a register's tree path.
+# The register indices by clock pin net, to find a register's tree path. A unit never moves onto
+# a net with registers, which would leave them one stage above its own leaves and load their pins.
 set register_nets {}
+set register_loads [dict create]
 foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
   if {[[[$pin instance] cell] name] eq $sram_master} continue
-  lappend register_nets [[sta::sta_to_db_pin $pin] getNet]
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  lappend register_nets $net
+  dict set register_loads [$net getName] 1
 }
 
 set balance_moves {}
@@ -171,7 +175,7 @@ for {set move 1} {$move <= $balance_moves_max} {incr move} {
     set input_arrival [expr {[iterm_arrival $input] + [net_shift [$old_net getName]]}]
     lassign [nearest_pin $old_net $input_xy $input] old_pin old_stub
     foreach net $tree_nets {
-      if {$net eq $old_net || [net_domain $net] ne $domain} continue
+      if {$net eq $old_net || [net_domain $net] ne $domain || [dict exists $register_loads [$net getName]]} continue
       set name [$net getName]
       set path [tree_path $net]
       if {[lsearch -exact $path $out_name] >= 0} continue

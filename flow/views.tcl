@@ -98,6 +98,23 @@ proc input_slacks {ports} {
 set derated [input_slacks $inputs]
 unset_timing_derate
 set nominal [input_slacks $inputs]
+
+# EARLY CLOCK TO OUTPUT
+# write_timing_model takes each clock-to-output arc from the late arrival, so the chip would time
+# hold from the outputs on it. The Liberty's pin capacitance ranges put it 0.08 ns after the early
+# arrival at slow through our clock tree, so an early copy of the model is written as well.
+set early {}
+foreach port [all_outputs] {
+  set pin [sta::get_port_pin $port]
+  foreach edge {rise fall} {
+    set late [get_property $pin arrival_max_$edge]
+    set soon [get_property $pin arrival_min_$edge]
+    if {[string is double -strict $late] && [string is double -strict $soon] && abs($late) < 1e9 && abs($soon) < 1e9} {
+      dict set early [get_full_name $port] $edge [expr {$soon - $late}]
+    }
+  }
+}
+
 set margins {}
 dict for {name checks} $derated {
   dict for {check edges} $checks {
@@ -177,3 +194,37 @@ regsub {(\n\s*nom_voltage\s*:[^\n]*\n)} $text "\\1$voltage_maps" text
 set handle [open $model w]
 puts -nonewline $handle $text
 close $handle
+
+# EARLY VIEW
+# The chip reads this copy with read_liberty -min. Its clock-to-output tables are shifted to the
+# nominal early arrival of each output edge, and the rest is the model's.
+set early_model $views_dir/renderer_${corner}_early.lib
+set early_lines {}
+set shifted 0
+set type ""
+set table ""
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set type ""
+  }
+  regexp {timing_type\s*:\s*(\w+)} $line -> type
+  regexp {^\s*(\w+)\(\S*\)\s*\{} $line -> table
+  if {[regexp {^(\s*values\(")([^"]+)("\).*)$} $line -> head values tail]
+      && $type in {rising_edge falling_edge} && [regexp {^cell_(rise|fall)$} $table -> edge]} {
+    if {[llength [lsort -unique [dict get $related $pin]]] != 1 || ![dict exists $early $pin $edge]} {
+      error "views: no early arrival from a single clock at output $pin"
+    }
+    set values [lmap value [split $values ,] {format %.5f [expr {$value + [dict get $early $pin $edge]}]}]
+    set line $head[join $values ,]$tail
+    incr shifted
+  }
+  lappend early_lines $line
+}
+set early_text [join $early_lines "\n"]
+if {[regsub "library \\(renderer_$corner\\)" $early_text "library (renderer_${corner}_early)" early_text] != 1} {
+  error "views: no library name in $model"
+}
+set handle [open $early_model w]
+puts -nonewline $handle $early_text
+close $handle
+puts "views: $shifted clock-to-output tables take the early arrival in $early_model"

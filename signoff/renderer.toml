@@ -55,51 +55,28 @@ stage = "layout"
 reason = "scan chains are stitched after placement"
 
 # SYNTHESIS
-# Run 24's layout netlist has no register for these RTL registers, which synthesis merged or
-# removed once the ranks were gated (a corner-111 select has the next state of the corner-000
-# select of the mirrored macro). The rtl check found no partner for them, so what they feed rests
-# on its random runs.
+# The layout netlist has no flop of its own for these RTL registers, as in release 1.2. The Booth
+# signs and row-2 bit 7 merge into flops with the same next state, whose instances pair with other
+# RTL registers, and the other product bits are constant. What they feed rests on random runs.
 [[retimed]]
 registers = [
   "u_color_mapper.g_channel[0].u_interpolator.booth_negative[0]",
-  "u_color_mapper.g_channel[0].u_interpolator.booth_negative[12]",
   "u_color_mapper.g_channel[0].u_interpolator.booth_negative[6]",
-  "u_color_mapper.g_channel[0].u_interpolator.s8_rows[1]",
-  "u_color_mapper.g_channel[0].u_interpolator.s8_rows[2]",
-  "u_color_mapper.g_channel[0].u_interpolator.s8_rows[3]",
-  "u_color_mapper.g_channel[0].u_interpolator.s8_rows[4]",
-  "u_color_mapper.g_channel[0].u_interpolator.s8_rows[51]",
-  "u_color_mapper.g_channel[1].u_interpolator.s8_rows[1]",
-  "u_color_mapper.g_channel[1].u_interpolator.s8_rows[2]",
-  "u_color_mapper.g_channel[1].u_interpolator.s8_rows[3]",
+  "u_color_mapper.g_channel[0].u_interpolator.booth_negative[12]",
   "u_color_mapper.g_channel[1].u_interpolator.s8_rows[47]",
-  "u_color_mapper.g_channel[1].u_interpolator.s8_rows[4]",
-  "u_color_mapper.g_channel[1].u_interpolator.s8_rows[51]",
-  "u_color_mapper.g_channel[2].u_interpolator.s8_rows[1]",
-  "u_color_mapper.g_channel[2].u_interpolator.s8_rows[2]",
-  "u_color_mapper.g_channel[2].u_interpolator.s8_rows[3]",
-  "u_color_mapper.g_channel[2].u_interpolator.s8_rows[47]",
-  "u_color_mapper.g_channel[2].u_interpolator.s8_rows[4]",
-  "u_color_mapper.g_channel[2].u_interpolator.s8_rows[51]",
-  "u_color_mapper.s6_vertex_select[1]",
-  "u_color_mapper.s6_vertex_select[2]",
-  "u_color_mapper.s6_vertex_select[31]",
-  "u_color_mapper.s6_vertex_select[3]",
-  "u_color_mapper.s6_vertex_select[4]",
-  "u_color_mapper.s6_vertex_select[5]",
-  "u_color_mapper.s6_vertex_select[6]",
-  "u_color_mapper.s6_vertex_select[7]",
-  "u_compositor.s3_upper_color[0]",
-  "u_compositor.s3_upper_color[12]",
-  "u_compositor.s3_upper_color[13]",
-  "u_compositor.s3_upper_color[1]",
-  "u_compositor.s3_upper_color[24]",
-  "u_compositor.s3_upper_color[25]",
-  "u_compositor.s3_upper_light[0]",
-  "u_compositor.s3_upper_light[15]",
-  "u_compositor.s3_upper_light[30]"
+  "u_color_mapper.g_channel[2].u_interpolator.s8_rows[47]"
 ]
-reason = "synthesis merged or removed these registers, and the layout netlist has no partner for them"
+reason = "merged by synthesis: the digit-0 Booth signs into s7_booth_two, and row-2 bit 7 of the G and B products into R's"
+
+[[retimed]]
+registers = [
+  "u_color_mapper.g_channel[*].u_interpolator.s8_rows[1]",
+  "u_color_mapper.g_channel[*].u_interpolator.s8_rows[2]",
+  "u_color_mapper.g_channel[*].u_interpolator.s8_rows[3]",
+  "u_color_mapper.g_channel[*].u_interpolator.s8_rows[4]",
+  "u_color_mapper.g_channel[*].u_interpolator.s8_rows[51]"
+]
+reason = "constant in every state, so synthesis leaves no flop for them"
 
 # CROSSINGS
 [[crossing]]
