@@ -47,16 +47,27 @@ $(FLOW_DIR)/route.odb: $(call hashed,$(FLOW_DIR)/cts.odb flow/route.tcl flow/spa
 
 # SRAM CLOCK LEAD AND REGISTER BRANCHES
 # Tree branches whose registers lie outside the balance window, and each SRAM clock branch outside
-# the plan's lead window, are tapped again on the routed database's own extraction at slow, in two
-# rounds, and only the tap nets that change are routed again. The leads, own-register
-# leads and SRAM path slacks are then printed on the new database's extraction at both corners.
+# the plan's lead window, are tapped again or resized on the routed database's own extraction at
+# slow, in two rounds of a session each, and only the nets that change are routed again. The
+# leads, own-register leads and SRAM path slacks are then printed on the new database's extraction
+# at both corners.
 $(FLOW_DIR)/route_%.spef: $(call hashed,$(FLOW_DIR)/route.odb flow/extract.tcl $(BACK_SETUP))
 	CORNER=$* $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/extract_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/extract_$*.log; exit 1)
 
-$(FLOW_DIR)/sram_lead.odb: $(FLOW_DIR)/route_slow.spef \
-		$(call hashed,$(FLOW_DIR)/route.odb flow/sram_lead.tcl flow/tree_balance.tcl flow/clock_procs.tcl flow/spare_check.tcl $(BACK_SETUP))
-	$(OPENROAD) flow/sram_lead.tcl > $(FLOW_DIR)/sram_lead.log 2>&1 || (tail -20 $(FLOW_DIR)/sram_lead.log; exit 1)
-	grep "^sram_lead:" $(FLOW_DIR)/sram_lead.log
+SRAM_LEAD_SCRIPTS := flow/sram_lead.tcl flow/tree_balance.tcl flow/clock_procs.tcl flow/spare_check.tcl $(BACK_SETUP)
+$(call hashed,$(FLOW_DIR)/sram_lead_1.odb): $(FLOW_DIR)/sram_lead_1.odb
+
+$(FLOW_DIR)/sram_lead_1.odb: $(FLOW_DIR)/route_slow.spef $(call hashed,$(FLOW_DIR)/route.odb $(SRAM_LEAD_SCRIPTS))
+	SRAM_LEAD_ROUND=1 $(OPENROAD) flow/sram_lead.tcl > $(FLOW_DIR)/sram_lead_1.log 2>&1 \
+		|| (tail -20 $(FLOW_DIR)/sram_lead_1.log; exit 1)
+
+$(FLOW_DIR)/sram_lead_1_slow.spef: $(call hashed,$(FLOW_DIR)/sram_lead_1.odb flow/extract.tcl $(BACK_SETUP))
+	STAGE=sram_lead_1 CORNER=slow $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/extract_sram_lead_1_slow.log 2>&1 \
+		|| (tail -20 $(FLOW_DIR)/extract_sram_lead_1_slow.log; exit 1)
+
+$(FLOW_DIR)/sram_lead.odb: $(FLOW_DIR)/sram_lead_1_slow.spef $(call hashed,$(FLOW_DIR)/sram_lead_1.odb $(SRAM_LEAD_SCRIPTS))
+	SRAM_LEAD_ROUND=2 $(OPENROAD) flow/sram_lead.tcl > $(FLOW_DIR)/sram_lead.log 2>&1 || (tail -20 $(FLOW_DIR)/sram_lead.log; exit 1)
+	grep -h "^sram_lead:" $(FLOW_DIR)/sram_lead_1.log $(FLOW_DIR)/sram_lead.log
 
 $(FLOW_DIR)/sram_lead_%.spef: $(call hashed,$(FLOW_DIR)/sram_lead.odb flow/extract.tcl $(BACK_SETUP))
 	STAGE=sram_lead CORNER=$* $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/extract_sram_lead_$*.log 2>&1 \

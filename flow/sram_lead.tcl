@@ -3,8 +3,14 @@ source flow/back_setup.tcl
 # DATABASE
 # The routed database, or with STEP=report the one that this stage wrote, each with its own
 # extraction. The report adds hold at fast and changes nothing.
+# Each round is a session of its own, the second from the first round's database and extraction:
+# in run 33 a second detailed route in the same session crashed in pin access (signal 11) once
+# the tree nets carried their spacing rule.
 set step [setting STEP retap]
-set stage [setting STAGE [expr {$step eq "report" ? "sram_lead" : "route"}]]
+set round [setting SRAM_LEAD_ROUND 1]
+set rounds 2
+set stage [setting STAGE [expr {$step eq "report" ? "sram_lead" : ($round == 1 ? "route" : "sram_lead_[expr {$round - 1}]")}]]
+set output [expr {$round == $rounds ? "sram_lead" : "sram_lead_$round"}]
 read_db $flow_dir/$stage.odb
 set block [ord::get_db_block]
 source flow/clock_procs.tcl
@@ -30,7 +36,7 @@ if {$step eq "report"} {
   check_clock_slews sram_lead 0.15
   exit
 }
-report_sram_clocks $register_mean $stage.odb
+report_sram_clocks $register_mean [expr {$round == 1 ? "$stage.odb" : "round $round"}]
 
 # NEW TAPS
 # The tree stage picks each branch's tap on placement estimates with 0.5 ps of wire delay per um,
@@ -127,16 +133,9 @@ proc sorted_nets {nets} {
 # A round measures the registers and the SRAM clocks, chooses, changes and routes. Run 24's routed
 # layout, balanced in one round with the stub model of flow/tree_balance.tcl, read 0.439 ns of
 # skew at slow where the model predicted 0.320 ns (from 0.777 ns), so a second round starts from
-# the first round's own extraction, made here as extract.tcl makes it, and corrects what the model
-# missed.
-set rounds [setting SRAM_LEAD_ROUNDS 2]
-for {set round 1} {$round <= $rounds} {incr round} {
+# the first round's own extraction and corrects what the model missed.
 if {$round > 1} {
-  array unset ::tree_paths
-  array unset ::net_domains
-  set register_mean [mean_register_arrival clk]
   puts [format "sram_lead: round %d, mean register arrival %.3f ns at slow" $round $register_mean]
-  report_sram_clocks $register_mean "round $round"
 }
 
 # REGISTERS UNDER EACH TREE NET
@@ -283,6 +282,17 @@ foreach move $balance_moves {
   $input connect $net
   lappend changed $old_net $net
 }
+foreach entry $balance_sizes {
+  lassign $entry inst_name size
+  set inst [$block findInst $inst_name]
+  replace_cell $inst_name $size
+  foreach iterm [list [$inst findITerm A] [$inst findITerm X]] {
+    set pin_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $pin_net
+    lappend changed $pin_net
+  }
+}
 foreach move $moves {
   lassign $move buffer old_net net size
   set input [$buffer findITerm A]
@@ -322,9 +332,6 @@ while {$emptied} {
     set changed [lsearch -all -inline -exact -not $changed $net]
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    # The router of the round before still holds the net's spacing rule, and in run 33 it crashed
-    # in pin access on a tree net destroyed with its rule on.
-    $net setNonDefaultRule NULL
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
     lappend changed $input_net
@@ -362,35 +369,27 @@ foreach net [sorted_nets $changed] {
 }
 puts "sram_lead: round $round, [llength [sorted_nets $changed]] nets routed again"
 
-
-# A round before the last extracts the changed layout at slow and times it again.
-if {$round < $rounds} {
-  if {![llength $changed]} break
-  write_corner_spef slow $flow_dir/sram_lead_round_slow.spef
-  read_spef -corner slow $flow_dir/sram_lead_round_slow.spef
-  file delete $flow_dir/sram_lead_round_slow.spef
-}
-}
-
 # The ECO checks the antennas of the whole layout and repairs them, so they are only counted here.
 check_antennas
 check_placement
 
 # HELD BRANCHES
-# The branch buffers, their relays and the tree buffers that drive their taps are dont_touch from
-# here on, so that no later sizing, downsizing or buffering moves a lead that this stage set. The
-# tap nets stay free, because the metal-only stage may join a spare flop to one, and OpenDB refuses
-# a new connection to a dont_touch net (ODB-0373).
-foreach branch [sram_branches $block] {
-  set buffer [lindex $branch 1]
-  $buffer setDoNotTouch 1
-  foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    $driver setDoNotTouch 1
-    if {![string match sram_clock_relay_* [$driver getName]]} continue
-    foreach relay_iterm [[[$driver findITerm A] getNet] getITerms] {
-      if {[$relay_iterm isOutputSignal]} { [$relay_iterm getInst] setDoNotTouch 1 }
+# After the last round the branch buffers, their relays and the tree buffers that drive their
+# taps are dont_touch, so that no later sizing, downsizing or buffering moves a lead that this
+# stage set. The tap nets stay free, because the metal-only stage may join a spare flop to one,
+# and OpenDB refuses a new connection to a dont_touch net (ODB-0373).
+if {$round == $rounds} {
+  foreach branch [sram_branches $block] {
+    set buffer [lindex $branch 1]
+    $buffer setDoNotTouch 1
+    foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      $driver setDoNotTouch 1
+      if {![string match sram_clock_relay_* [$driver getName]]} continue
+      foreach relay_iterm [[[$driver findITerm A] getNet] getITerms] {
+        if {[$relay_iterm isOutputSignal]} { [$relay_iterm getInst] setDoNotTouch 1 }
+      }
     }
   }
 }
@@ -399,4 +398,4 @@ foreach branch [sram_branches $block] {
 source flow/spare_check.tcl
 check_spare_cells $flow_dir/spares.tsv
 
-write_db $flow_dir/sram_lead.odb
+write_db $flow_dir/$output.odb

@@ -112,11 +112,13 @@ foreach net [$block getNets] {
 # The register indices by clock pin net, to find a register's tree path. A unit never moves onto
 # a net with registers, which would leave them one stage above its own leaves and load their pins.
 set register_nets {}
+set register_pins {}
 set register_loads [dict create]
 foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
   if {[[[$pin instance] cell] name] eq $sram_master} continue
   set net [[sta::sta_to_db_pin $pin] getNet]
   lappend register_nets $net
+  lappend register_pins $pin
   dict set register_loads [$net getName] 1
 }
 
@@ -124,7 +126,10 @@ set balance_moves {}
 set moved_outputs {}
 set added_loads [dict create]
 set current [predicted_arrivals $shifts]
-for {set move 1} {$move <= $balance_moves_max} {incr move} {
+# Moves are predicted by the stub model, which missed by 30 to 40 ps a round in runs 34 and 35, so
+# the last round only sizes.
+set move_limit [expr {$round < $rounds ? $balance_moves_max : 0}]
+for {set move 1} {$move <= $move_limit} {incr move} {
   lassign [window_cost $current $window_low $window_high] cost skew_now
   if {$cost <= 0.0} break
 
@@ -209,9 +214,88 @@ for {set move 1} {$move <= $balance_moves_max} {incr move} {
   puts [format "sram_lead: round %d, balance move %d, %s from %s to %s with %.0f um of new stub, %.1f ns outside the window, skew %.3f ns" \
     $round $move [$inst getName] [$old_net getName] [$net getName] $distance $best_cost $trial_skew]
 }
+# SIZES
+# In the last round a branch that is early can take a smaller buffer in its place, which adds
+# delay below it and keeps every connection. The window then ends at the latest register. Each size is tried with replace_cell, measured at a
+# register under the buffer and put back, as the SRAM branches' sizes are. The size that lowers
+# the registers' distance outside the window most without raising the predicted skew is kept, and
+# is set after the incremental global route starts. A leaf keeps its registers' clock pins within
+# slew_limit.
+set size_slew_limit 0.15
+set balance_sizes {}
+set sized_outputs {}
+set size_limit [expr {$round < $rounds ? 0 : $balance_moves_max}]
+if {$size_limit} {
+  set window_high [tcl::mathfunc::max {*}$current]
+  set window_low [expr {$window_high - $balance_window}]
+  puts [format "sram_lead: round %d, sizes against the window %.3f to %.3f ns" $round $window_low $window_high]
+}
+for {set step 1} {$step <= $size_limit} {incr step} {
+  lassign [window_cost $current $window_low $window_high] cost skew_now
+  set early {}
+  set index 0
+  foreach arrival $current {
+    if {$arrival < $window_low} { lappend early [list $index [expr {$window_low - $arrival}]] }
+    incr index
+  }
+  if {![llength $early]} break
+  set units {}
+  foreach entry [lrange [lsort -real -decreasing -index 1 $early] 0 39] {
+    foreach name [lrange [tree_path [lindex $register_nets [lindex $entry 0]]] 0 end-1] {
+      if {[llength [dict get $below $name]] > $balance_unit_registers} break
+      set driver [driver_iterm [$block findNet $name]]
+      if {$driver eq ""} break
+      set inst [$driver getInst]
+      if {![string match sg13g2_buf* [[$inst getMaster] getName]] || [string match sram_clock_* [$inst getName]]} continue
+      if {[$inst isDoNotTouch] || $name in $moved_outputs || $name in $sized_outputs} continue
+      lappend units [list [$inst getName] $name]
+    }
+  }
+  set best ""
+  set best_cost $cost
+  foreach unit [lsort -unique -index 1 $units] {
+    lassign $unit inst_name out_name
+    set inst [$block findInst $inst_name]
+    set own [[$inst getMaster] getName]
+    set own_width [[$inst getMaster] getWidth]
+    set indices [dict get $below $out_name]
+    set sample [lindex $register_pins [lindex $indices 0]]
+    set sample_arrival [get_property $sample arrival_max_rise]
+    set leaf_pins {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isOutputSignal] && [dict exists $register_loads [[$iterm getNet] getName]]} {
+        lappend leaf_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    foreach size $buffer_sizes {
+      if {[[[ord::get_db] findMaster $size] getWidth] >= $own_width} continue
+      replace_cell $inst_name $size
+      set change [expr {[get_property $sample arrival_max_rise] - $sample_arrival}]
+      set slew 0.0
+      foreach pin $leaf_pins { set slew [expr {max($slew, [get_property $pin slew_max])}] }
+      replace_cell $inst_name $own
+      if {$slew > $size_slew_limit} continue
+      set trial [add_shift $shifts $out_name $change]
+      lassign [window_cost [predicted_arrivals $trial] $window_low $window_high] trial_cost trial_skew
+      if {$trial_cost < $best_cost - 0.005 && $trial_skew <= $skew_now + 0.001} {
+        set best_cost $trial_cost
+        set best [list $inst_name $own $size $out_name $trial $trial_skew $change]
+      }
+    }
+  }
+  if {$best eq ""} break
+  lassign $best inst_name own size out_name trial trial_skew change
+  set shifts $trial
+  set current [predicted_arrivals $shifts]
+  lappend sized_outputs $out_name
+  lappend balance_sizes [list $inst_name $size]
+  puts [format "sram_lead: round %d, balance size %d, %s from %s to %s, %+.3f ns below it, %.1f ns outside the window, skew %.3f ns" \
+    $round $step $inst_name $own $size $change $best_cost $trial_skew]
+}
+
 lassign [window_cost $current $window_low $window_high] balance_cost balance_skew
-puts [format "sram_lead: balance, %d moves, predicted %.1f ns outside the window and skew %.3f ns" \
-  [llength $balance_moves] $balance_cost $balance_skew]
+puts [format "sram_lead: balance, %d moves and %d sizes, predicted %.1f ns outside the window and skew %.3f ns" \
+  [llength $balance_moves] [llength $balance_sizes] $balance_cost $balance_skew]
 
 # The earliest and latest registers left, with their clock nets.
 set order [lsort -real -indices $current]
