@@ -490,3 +490,114 @@ before it was built.
      - The tree walk sets ``sg13g2_antenna*`` cells aside, as sign-off does.
      - run 30's final database passed with the listed misses, and failed on fanout with a limit of
        6 (tests/cases/README.rst)
+
+Reading of release 1.3
+----------------------
+
+Release 1.3 was read once it had signed off, and the tree of release 1.4 was reviewed before it
+was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R31
+     - Sign-off's ``rtl`` check proved 5,702 of 6,017 registers in release 1.3, against 6,014 of
+       6,032 in release 1.2. Synthesis merged mirrored vertex selects and the lowest colour bits
+       into flops with the same next state, as in release 1.2, but release 1.3's check found no
+       partner for them, so the 223 registers that read them rested on random runs. 92 more are
+       proof time-outs on the compositor's blend sums and the node datapath.
+     - medium
+     - Synthesis keeps the selects and colour bits apart until mapping (17 flops, 184 cells more).
+       The Booth signs and one product bit stay merged and 15 constant product bits removed,
+       listed under ``[[retimed]]`` with their reasons. The time-outs stay, listed in the
+       README.
+     - sign-off's ``rtl`` check (``--only rtl``, its own output folder) on the new synthesized
+       netlist, linked into an unplaced database, proved 5,815 of 6,031 registers; the layout's
+       figure comes with the development build's sign-off (run 37)
+   * - R32
+     - The views check read a hold difference of 0.108 ns at ``scan_out[4]`` against its 0.12 ns
+       tolerance. The model's one clock-to-output table per edge comes from the late arrival,
+       which the check and the chip also read for hold, and the early arrival lies 0.08 ns before
+       it through the block's tree.
+     - medium
+     - The views add an early copy of each model, whose clock-to-output tables take each output
+       edge's early arrival, read for min delays. The check reads both and holds hold to 0.05 ns,
+       like setup.
+     - release 1.3's views with the early copies read 0.036, -0.029 and -0.026 ns at slow, typical
+       and fast; the late slow model given as its own early copy failed with 42 misses, and a
+       views folder without early copies failed; ``make views`` in run 37
+   * - R33
+     - The layout picture shows the die saturated with cells and wires, so the floorplan and the
+       data flow cannot be read from it.
+     - low
+     - A floorplan picture at the die's scale shows the macros, pin groups, units and spare
+       clusters by colour (flow/floorplan_picture.py, ``make floorplan-picture``).
+     - runs/floorplan.png; the script stops on a DEF without spares or an unlabelled macro
+   * - R34
+     - The clock nets are routed on the default rule, and the flow has no crosstalk analysis.
+     - medium
+     - The tree stage gives every clock net above the leaves twice the spacing on Metal2 to
+       Metal5, after its timing repair. Global routing then needs 1.1 points more of the
+       routing resources and keeps no overflow.
+     - run 33's global route (35.66% of the resources against run 31's 34.53%, no overflow) and
+       detailed route (no marker); runs 34 and 35
+   * - R35
+     - The routed ECO gave a buffer of its own to every register clock pin over 0.15 ns at slow,
+       which hid a fault of the tree stage and added late, unbalanced branches (release 1.3: six
+       S1 flops at 2.506 to 2.550 ns).
+     - medium
+     - The ECO adds nothing to a clock net and stops on a register clock pin over 0.15 ns at slow.
+       The tree stage mends wide leaves and checks the same limit.
+     - the ECO stopped on a copy of release 1.3's SRAM lead database (six S1 pins, 0.173 to
+       0.220 ns, tests/cases/README.rst); the tree stage of runs 33 to 35 ended at 0.126 ns
+   * - T1
+     - A gate copied into several regions would give a register behind a copy another clock in
+       the metal-only trial's netlist, which scripts/eco_patch cuts at each gate output by the
+       gate's name, and the trial would stop.
+     - medium
+     - No gate is copied. Each gate drives one root buffer, and the gate moves beside it, so the
+       root buffer is the buffer beside the gate for a tree over several regions.
+     - the tree stage of runs 33 to 35 (three gates moved, none copied); the trial of run 37
+   * - T2
+     - A clock stage after routing could break the slew at a register clock pin, which the ECO
+       used to hide with a buffer.
+     - medium
+     - The routed balance never lands a unit on a net with registers, an SRAM tap on a leaf
+       keeps its registers within 0.15 ns, a resized leaf too, and the SRAM lead stage's report
+       and every ECO round fail on a register clock pin over 0.15 ns at slow.
+     - the report of runs 34 to 36 (up to 0.150, 0.131 and 0.131 ns); the ECO's stop on release
+       1.3's database
+   * - T3
+     - The balance's added delay could move the SRAM branches' taps out of their lead, and push
+       the latest register past 2.5 ns.
+     - medium
+     - The branches are tapped after the register tree is built, and every predicted shift of a
+       tree net moves the branches below it too. The sizes' window ends at the latest register,
+       so no size makes it later.
+     - run 36: latest register 2.269 ns, eight SRAM clocks in the window, L4 and L6 outside
+   * - T4
+     - A synthesis change for R31 after the breakdown would move the placement, the scan
+       stitching and every arrival, so measures judged on the old placement might not hold.
+     - medium
+     - The breakdown is release 1.3's (run 31). The measures were judged on run 31's placement
+       (run 33) and again on the new synthesis's (runs 34 to 36).
+     - runs/clock-tree.rst, Trials
+   * - T5
+     - The record holds no clock figure and its 2% slack tolerance is wider than both timing
+       margins, so a clean run could build another tree and still pass the record.
+     - medium
+     - The clean run at the record's thread count must repeat the development build's tree
+       stage and SRAM lead stage logs and its final DEF apart from dates.
+     - the clean run of release 1.4 (not yet run)
+   * - T6
+     - A second detailed route in one OpenROAD session crashed in pin access once the tree nets
+       carried their spacing rule (run 33).
+     - medium
+     - The SRAM lead stage runs each round in a session of its own.
+     - runs 34 to 37

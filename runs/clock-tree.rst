@@ -294,3 +294,261 @@ What stays weak or unchecked:
 - After the ECO the skew has 21 ps left against the goal, and a later change to the tree or to
   the registers under the three moved nets can use it up. check_clock_tree now fails on skew
   alone when that happens.
+
+Release 1.3's tree by group
+---------------------------
+
+.. image:: tree-1.3.png
+
+The picture is release 1.3's final database with its hand-off extraction at slow, each ``clk``
+register coloured by its clock arrival, from ``make tree-picture`` (flow/tree_report.tcl and
+flow/tree_picture.py).
+
+Release 1.3's final database (run 31) with the hand-off extraction at slow, the figures that
+check_clock_tree judges, gives 0.478 ns of skew between ``clk`` registers (2.073 to 2.550 ns, mean
+2.292 ns), where the middle 98% lie within 0.26 ns (2.172 to 2.430 ns). The breakdown is
+``flow/tree_report.tcl`` on that database, and the group table ``scripts/tree_table`` on its
+register list. A group is a unit's clock gate domains, with the compositor's ranks apart. Slew is
+the worst at a register clock pin.
+
+=====================  =======  =========  ========  =====  ======  =====
+Group                  Domains  Registers  Earliest  Mean   Latest  Slew
+=====================  =======  =========  ========  =====  ======  =====
+free tree              1        1119       2.133     2.311  2.426   0.144
+color mapper gates     5        394        2.211     2.257  2.336   0.089
+compositor read        1        32         2.156     2.163  2.168   0.037
+compositor s1          1        84         2.203     2.277  2.550   0.129
+compositor s2          1        54         2.263     2.352  2.476   0.127
+compositor s3          1        296        2.073     2.290  2.442   0.100
+compositor s4          1        36         2.200     2.203  2.205   0.033
+compositor word0       1        32         2.233     2.239  2.247   0.036
+compositor word1       1        32         2.235     2.238  2.242   0.035
+dither gates           1        30         2.378     2.383  2.387   0.039
+output fifo gates      15       480        2.225     2.273  2.322   0.065
+power estimator gates  2        132        2.234     2.246  2.257   0.040
+regenerator gates      5        669        2.195     2.271  2.356   0.129
+registers gates        103      2450       2.153     2.304  2.414   0.120
+=====================  =======  =========  ========  =====  ======  =====
+
+The registers sit 7 to 15 cells below the ``clk`` port, most of them 10 to 13, because the tree
+builder balances each gated tree against the free tree with chains of delay buffers ahead of the
+gates. Every gate drives a single root buffer of its own tree.
+
+=====  =========  =====================  ============
+Cells  Registers  Arrival, ns            Tree nets
+=====  =========  =====================  ============
+7      34         2.263 to 2.330         40
+8      20         2.385 to 2.476         54
+9      266        2.073 to 2.284         140
+10     1165       2.133 to 2.393         342
+11     1251       2.156 to 2.442         367
+12     1460       2.139 to 2.550         397
+13     1477       2.155 to 2.422         280
+14     166        2.341 to 2.420         36
+=====  =========  =====================  ============
+
+Each level of the tree, by its driver's count of cells below the ``clk`` port, with the nets that
+drive tree cells, the half perimeter of each net's pins and the slew at its loads:
+
+=====  ====  ==========  ===============  ===========  ===============
+Cells  Nets  Above leaf  Pin span, um     Median span  Slew, worst/med
+=====  ====  ==========  ===============  ===========  ===============
+1      2     2           139 to 308       308          0.065 / 0.065
+2      3     3           91 to 207        123          0.067 / 0.038
+3      4     4           129 to 245       216          0.076 / 0.073
+4      7     7           88 to 812        122          0.177 / 0.049
+5      13    13          28 to 538        187          0.624 / 0.078
+6      24    24          9 to 540         76           0.284 / 0.073
+7      40    37          7 to 530         59           0.158 / 0.057
+8      54    50          6 to 557         154          0.162 / 0.062
+9      140   92          4 to 634         90           0.192 / 0.055
+10     342   112         4 to 672         67           0.182 / 0.046
+11     367   151         5 to 1017        86           0.340 / 0.086
+12     397   92          7 to 614         127          0.143 / 0.043
+13     280   9           10 to 371        103          0.115 / 0.050
+14     36    1           22 to 135        80           0.094 / 0.036
+15     1     0           14 to 14         14           0.050 / 0.050
+=====  ====  ==========  ===============  ===========  ===============
+
+The ends of the spread have four causes.
+
+- Registers on nets above the leaves. 54 registers hang on a net that also drives tree buffers,
+  33 on ``sg13g2_buf_8`` level nets of the free tree and 21 on ``sg13g2_buf_16`` nets of gated
+  trees, one stage above their neighbours. The tree builder left 26 of them; the others sit on
+  five leaf nets that the balance chose as new taps for tree buffers. They hold the earliest arrivals: the S3 register
+  ``s3_pixel[15]`` at 2.073 ns, and free-tree flops of the pixel input, gain filter and compositor
+  at 2.133 to 2.19 ns. The level nets that carry them span up to 670 um, with up to 0.144 ns of
+  slew at the registers.
+- Clock gates away from their roots. The S2 gate stands 180 um from its tree's root and drives it
+  with a 0.624 ns slew that the tree builder's estimates did not see, and the scalar shadow gate
+  105 um with 0.284 ns. S2's registers arrive at 2.262 to 2.476 ns. Every other gate is within
+  51 um of its root, with 0.13 to 0.18 ns of slew at its output.
+- Registers spread under one leaf. S1's leaf ``clknet_4_4__leaf_u_compositor/s1_clock`` drives six
+  data flops beside the pixel ports and others 300 um away. The routed extraction read 0.173 to
+  0.220 ns of slew at them, and the ECO gave each a ``sg13g2_buf_8`` of its own, which put them at
+  2.506 to 2.550 ns, the latest of the tree. Three more S1 leaves read 0.18 to 0.21 ns on the tree
+  stage's estimates with their registers together but their buffer away from them.
+- The south edge. The free tree's leaves at the lattice capture flops along L4 to L7 take 0.29 to
+  0.32 ns from leaf buffer to register, against 0.20 ns for a typical ``sg13g2_buf_4`` leaf,
+  because their parent nets are long and slow, and they arrive at 2.43 to 2.47 ns before the
+  balance. The ``clk`` port is on the north edge and the tree's root near the core centre.
+
+The ten SRAM branches each hang a buffer of their own beside the macro pin, on an ungated tree
+net. Nine are 0.305 to 0.450 ns ahead of the mean register. L4 is 0.003 ns ahead on a level-11 net,
+because within 400 um of its pin no ungated net is early enough.
+
+=======  =============  =====  ==========  ============
+Macro    Branch buffer  Cells  Clock, ns   Ahead, ns
+=======  =============  =====  ==========  ============
+L0       sg13g2_buf_4   10     1.842       0.450
+L1       sg13g2_buf_8   9      1.884       0.408
+L2       sg13g2_buf_8   10     1.919       0.373
+L3       sg13g2_buf_8   10     1.987       0.305
+L4       sg13g2_buf_8   11     2.289       0.003
+L5       sg13g2_buf_8   7      1.874       0.418
+L6       sg13g2_buf_4   10     1.856       0.436
+L7       sg13g2_buf_8   9      1.915       0.377
+G0       sg13g2_buf_8   9      1.870       0.422
+G1       sg13g2_buf_4   9      1.907       0.385
+=======  =============  =====  ==========  ============
+
+Cells counts the cells from the ``clk`` port to the branch buffer's tap, and Ahead the lead on the
+mean register arrival.
+
+The measures at the tree stage
+------------------------------
+
+Each measure below names the group that it moves and what it was expected to gain, from the
+breakdown above. All are in flow/cts.tcl and run right after the tree builder and its fanout split,
+before the SRAM branches are tapped.
+
+- Registers on leaves (54 registers, 2.073 to 2.19 ns). Every register on a net that also drives
+  tree buffers goes behind a ``sg13g2_buf_4`` leaf of its own on that net, grouped by position
+  within 150 um. Expected: one leaf stage later, about 0.15 ns, so the earliest register rises to
+  the middle 98%'s lower end (2.17 ns on run 31).
+- Clock gates beside their roots (S2 and the scalar shadow gate). A gate more than 50 um from the
+  root buffer of its tree moves beside it, so that the long wire lies on the buffered free tree.
+  Every gate drives one root buffer, which serves as the buffer beside the gate for a tree that
+  spans several regions, so no gate is copied and the metal-only trial's netlist cut at each gate
+  output is unchanged. Expected: S2's gate slew from 0.62 to about 0.13 ns, the other gates'
+  figure, and its 54 registers into the middle, as run 29 showed on run 24's placement.
+- Wide leaves (S1's leaves near the pixel ports). A leaf whose registers see more than 0.13 ns of
+  slew at slow on the tree stage's estimates is mended by position: its buffer moves to the centre
+  of its registers, and where they span more than 150 um the other groups get copies of the leaf
+  buffer on the same parent. Where the parent has no room, the groups hang behind new leaf buffers,
+  one stage later. The estimates read 0.21 ns where the routed extraction read 0.23 ns on run 31.
+  Expected: the six S1 flops need no clock buffer from the ECO and arrive with S1's other
+  registers, 2.20 to 2.28 ns on run 31, in place of 2.506 to 2.550 ns.
+- Far SRAM taps (L4, and L6 and L0 when they fall short). A branch still under the lead window
+  after the four rounds takes a relay buffer beside a tap up to 1,000 um away, which drives the
+  long wire to the branch buffer, so that the wire loads no register net. Three rounds measure the
+  relay's delay and pick the tap again. Expected: L4 into the window, where no tap within 400 um
+  was early enough in five attempts.
+- Spacing rule above the leaves (R34). After the stage's timing repair, every clock net that drives
+  tree cells (635 nets in run 35) is routed at twice the spacing on Metal2 to Metal5. The rule is
+  set after repair because repair_timing stops with ODB-0445 on a tree built with one. Leaves keep
+  the default rule, since they carry most of the clock wire. Expected: no overflow; the flow has no
+  crosstalk analysis, so the rule is the protection.
+- Slew criterion. The stage ends by holding every register clock pin to 0.15 ns at slow on its own
+  estimates, and fails otherwise. The SRAM lead stage's report holds the same limit on its result's
+  extraction, and the ECO stops on it (below).
+
+- The routed balance keeps the registers on leaves. It never moves a tree buffer or gate onto a
+  net with registers, as it did onto five leaf nets in run 31, and an SRAM branch takes a leaf as
+  its tap only if the leaf's registers stay within 0.15 ns of slew with the new stub, taken as
+  twice its delay.
+
+Buffer sizes stay the power plan's (``sg13g2_buf_4`` leaves, ``sg13g2_buf_8`` levels,
+``sg13g2_buf_16`` roots); the breakdown showed no level short of drive once the registers were
+off the level nets.
+
+The tree stage's estimates now predict the routed arrivals closely. On run 33, the routed extraction
+read each register 0.041 ns later than the tree stage's estimate, with a spread of 0.017 ns, and
+each gate domain's mean 0.013 to 0.081 ns later.
+
+Trials
+------
+
+Each trial ran the tree stage and routing at 8 threads, outside the flow, with the figures on the
+routing stage's extraction at slow before any balance or ECO, and then the SRAM lead stage with
+its balance. Run 33 used release 1.3's spare-cell database (run 31's placement). Synthesis then
+kept the mirrored selects and colour bits apart (R31), which changed the netlist and the
+placement, so run 34 and the development build (run 35) start from the new spare-cell database.
+Run 34 had no far taps.
+
+==========================================  ==============  ==============  ==============  ==============
+Figure at slow, routing stage's extraction  Run 31 (1.3)    Run 33          Run 34          Run 35
+==========================================  ==============  ==============  ==============  ==============
+Registers above the leaves                  26              0               0               0
+S2 gate's output slew                       0.675 ns        0.133 ns        0.130 ns        0.130 ns
+Register clock pins, tree stage estimates   up to 0.21 ns   up to 0.126 ns  up to 0.126 ns  up to 0.126 ns
+Register arrivals                           1.990-2.768 ns  1.929-2.306 ns  1.882-2.378 ns  1.892-2.397 ns
+Skew                                        0.777 ns        0.378 ns        0.496 ns        0.505 ns
+Middle 98%                                  2.116-2.483 ns  1.955-2.227 ns  1.900-2.272 ns  1.913-2.293 ns
+==========================================  ==============  ==============  ==============  ==============
+
+The gates beside their roots and the registers on leaves did what was expected of them: S2's
+slew fell to the other gates' figure and its registers moved into the middle (1.954 to 1.992 ns in
+run 33), and no register is left above the leaves. On the new placement the spread before the
+balance is wider again (0.505 ns in run 35). Its late end is the free tree's leaves at the far
+edge (up to 2.397 ns) and S1's groups that the wide-leaf step hung one stage later for want of
+room on their parent (up to 2.340 ns). Its early end is whole gate domains whose trees the tree
+builder's delay chains balance only coarsely, the scalar shadow and S7 trees at 1.892 to 1.968 ns.
+The latest register is 2.40 ns before the balance, against 2.77 ns in run 31.
+
+The SRAM lead stage of run 33 crashed in the detailed router's pin access (signal 11) in its
+second round, the second detailed route of that session, once the tree nets carried their spacing
+rule. Run 31 had made the same kind of second route without a rule, and clearing the rule of the
+nets that the stage destroys did not help. The stage now runs each round in a session of its own,
+the second from the first round's database and its extraction, which runs 34 to 37 passed.
+
+The balance on the new tree
+---------------------------
+
+The SRAM lead stage then trims the tree in two rounds, each on its own extraction at slow. Its
+moves are predicted by the stub model (flow/tree_balance.tcl), which missed by 30 to 40 ps a round
+on the new tree: run 35's first round predicted 0.306 ns and measured 0.346 ns, and its second
+round predicted 0.289 ns and measured 0.328 ns. The misses come from moves that change a buffer's
+input slew, which the model does not see. In run 34, one second-round move of a level buffer onto
+an earlier net took the output FIFO's entry 7 from 2.111 ns to 1.913 ns, 0.2 ns earlier, and it
+became the earliest domain of the tree.
+
+So the last round now balances by buffer size alone. Every tree buffer on the path of a register
+below the window may take a smaller size in its place, which adds delay below it and keeps every
+connection. Each size is tried with ``replace_cell``, measured at a register under the buffer and
+put back, as the SRAM branches' sizes are, and the size that lowers the registers' distance outside
+the window most without raising the predicted skew is kept. The window then ends at the latest
+register, since no size makes a branch earlier. A leaf keeps its registers' clock pins within
+0.15 ns at slow. The kept sizes are set after the incremental global route starts, so only the
+resized buffers' nets are routed again.
+
+Run 36 ran that second round on run 35's first-round database at 6 threads, outside the flow.
+It resized 19 tree buffers to ``sg13g2_buf_4``: S7's root and four of its level buffers, the
+regenerator's estimate root and two of its level buffers, two of S3's level buffers, the roots of
+S1, S2, S8, the scalar shadow and one FIFO entry, and four level buffers of the free tree. Each
+moved its registers 0.027 to 0.182 ns later.
+
+==================================  ==================  ==================
+Second round, on its own extraction  Run 35, moves        Run 36, sizes
+==================================  ==================  ==================
+Start                               0.346 ns            0.346 ns
+Predicted                           0.289 ns            0.276 ns
+Measured after routing              0.328 ns            0.281 ns
+Register arrivals                   1.904 to 2.232 ns   1.988 to 2.269 ns
+Mean register arrival               2.073 ns            2.100 ns
+Register clock pin slew             up to 0.131 ns      up to 0.131 ns
+SRAM clocks in the lead window      7 of 10             8 of 10
+==================================  ==================  ==================
+
+The sizes predicted the skew within 5 ps. The latest register rises to 2.269 ns, which leaves
+0.23 ns under the plan's 2.5 ns for the ECO's diodes and the hand-off extraction, and the skew
+leaves 19 ps under 0.3 ns. Leaf and level sizes stay the power plan's elsewhere.
+
+Of the SRAM clocks, L4 stays outside the window in both runs (0.541 and 0.568 ns ahead): its
+relay from the tree stage lands it 0.07 ns early on the routed layout, and the stage looks for
+taps only within 400 um of the branch buffer, where every net is later. L6 left its relay for a
+near tap in run 35's first round and stays 0.23 to 0.26 ns ahead. L4's address and enable paths
+read -0.36 ns of setup at slow before the ECO, because its clock is that early.
+
+Run 37 is the development build of commit 96db973, with that second round in the flow, recorded
+with ``--record``; its figures follow in the release record.

@@ -299,6 +299,42 @@ the flow's own reports on estimated parasitics. Cell area is standard cells with
      - 0
      - 
      - 
+   * - 33, tree built to the plan, release 1.3's placement
+     - 37024f4 with the tree stage of 178f5b5 (run 31's spare-cell database)
+     - routing, SRAM lead stage to its second route
+     - -0.58 ns, global route
+     - -8.88 ns
+     - -0.06 ns
+     - 0
+     - 0 router markers
+     - 
+   * - 34, tree built to the plan, new placement
+     - 178f5b5 without far SRAM taps
+     - SRAM lead stage, a session a round
+     - -0.66 ns, global route
+     - -10.07 ns
+     - -0.13 ns
+     - 0
+     - 0 router markers
+     - 
+   * - 35, development build
+     - 178f5b5 with the SRAM lead stage in two sessions
+     - SRAM lead stage, stopped in the ECO
+     - -0.363 ns before the ECO
+     - 
+     - -0.021 ns before the ECO
+     - 0
+     - 0 router markers
+     - 
+   * - 36, balance by buffer size
+     - 96db973 (second round on run 35's first-round database)
+     - SRAM lead stage
+     - 
+     - 
+     - 
+     - 0
+     - 0 router markers
+     - 
 
 Run 5's whole sign-off run failed only ``slack`` (setup at the slow corner) and ``electrical``
 (SRAM read-data capacitance and slew); its figures are in runs/signoff.csv. Against run 3,
@@ -357,8 +393,20 @@ fanout; the check now sets diodes aside and passed on the same database with the
 an empty build folder, the release run (runs/release-1.3.rst). Run 32 ran that commit's SRAM lead
 stage at 4 threads on run 29's routed database, outside the flow (runs/power.rst).
 
+Runs 33 to 36 built the tree of release 1.4 (runs/clock-tree.rst, from section Release 1.3's tree by
+group). All ran at 8 threads except run 36 (6 threads), and outside the flow except run 35. Run 33
+ran the new tree stage and routing on run 31's spare-cell database and the SRAM lead stage on the
+result, which crashed in its second detailed route (signal 11). Run 34 ran the same tree stage,
+without far SRAM taps, on the spare-cell database of the new synthesis, and the SRAM lead stage with
+a session a round. Run 35 is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in the development
+build of commit 178f5b5 with the two-session SRAM lead stage, stopped in the ECO once run 36 had
+shown the better balance. Run 36 ran the second round of the SRAM lead stage with balance by buffer
+size on run 35's first-round database. Run 37 is ``make signoff SIGNOFF_FLAGS=--record THREADS=8``
+in the development build of commit 96db973, which reuses run 35's stages up to routing; it had not
+finished when these records were last written.
+
 Records: first-pass.rst (runs 1 and 2), synthesis-slots.rst (slot count), capture-flops.rst
 (run 4), port-cones.rst (RTL changes after run 5), floorplan-arrangements.rst (runs 6 and 7),
-clock-tree.rst (runs 8 to 10, 13 and 22), eco.rst (runs 9, 11, 15 and 18 to 21), port-buffers.rst
+clock-tree.rst (runs 8 to 10, 13, 22 and 33 to 36), eco.rst (runs 9, 11, 15 and 18 to 21), port-buffers.rst
 (run 12), release.rst (run 15), liberty-revision.rst (runs 16 to 19), release-1.1.rst (run 19), release-1.2.rst and
 metal-eco-trial.rst (runs 21, 24, 27 and 31), power.rst (runs 23 to 27, 29, 30 and 32), release-1.3.rst (runs 30 and 31).
