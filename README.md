@@ -9,6 +9,8 @@ gain that the frame's own power estimate caps. The plan is doc/plan.rst, the por
 are in doc/interface.rst, the review of the plan is doc/design_review.rst, and what chip
 integration needs is in doc/integration.rst.
 
+![Floorplan of release 1.3: macros, pin groups, units and spare clusters](runs/floorplan.png)
+
 ![Routed layout of release 1.3](runs/layout.png)
 
 ![Spare clusters of release 1.3, marked in red](runs/spares.png)
@@ -28,6 +30,47 @@ the command does not judge, and scripts/check_clock_tree measures them: the tree
 latest register and lattice L4's clock lead miss the plan's goals (signoff/pending). The script
 passes only with those three listed misses, so the block is not signed off as the project defines
 it.
+
+## Floorplan
+
+The floorplan picture is drawn from release 1.3's final DEF by `make floorplan-picture`
+(flow/floorplan_picture.py). The eight lattice macros stand in two rows along the north and south
+edges, L0 to L3 and L4 to L7, each row with a gap of about 146 um at its centre. The glyph macros
+G0 and G1 sit on the west edge at mid-height, with the compositor's glyph channel between them.
+Pixels enter on the west edge above G0 and leave on the east edge at mid-height. The register
+port, the sensor pins, the clocks and the resets share the north gap, and the scan ports and
+`test_mode` the south gap. The compositor fills the south-west quarter, the colour mapper the band
+above L5 to L7 with its capture flops along both macro rows, the regenerator the centre, and the
+register file spreads over the centre and north. The gain filter holds the north-west corner and
+the power estimator the north-east, and the output FIFO lies at the east edge next to the output
+pins. The 65 spare clusters of the current flow (62 in release 1.3) are spread on a grid over the
+core.
+
+## Release 1.4, in progress
+
+Release 1.4 builds the gated clock tree to the plan's goals at the tree stage, so that the routed
+balance and the SRAM lead stage only trim it. The record of the work is runs/clock-tree.rst (from
+section Release 1.3's tree by group), and the measures are:
+
+- The tree stage (flow/cts.tcl) hangs every register on a leaf, moves each clock gate beside its
+  tree's root, mends the leaves whose registers spread over several regions, taps a late SRAM
+  branch through a relay buffer from up to 1,000 um away, and routes the clock nets above the
+  leaves at twice the spacing, since the flow has no crosstalk analysis. It fails on a register
+  clock pin over 0.15 ns at slow.
+- The SRAM lead stage runs each of its two rounds in a session of its own, and its last round
+  balances by buffer size alone, measured with `replace_cell`.
+- The routed ECO adds nothing to a clock net and stops on a register clock pin over 0.15 ns at
+  slow.
+- Synthesis keeps the mirrored vertex selects and the lowest colour bits apart (R31), and the
+  hand-off views add an early copy of each timing model for hold (R32).
+
+On the same routing stage's extraction the tree's skew before any balance fell from 0.777 ns
+(run 31) to 0.378 ns on release 1.3's placement (run 33), and is 0.505 ns on the new synthesis's
+placement (run 35). After the SRAM lead stage it read 0.328 ns with the balance's moves in both
+rounds (run 35) and 0.281 ns with sizes in the last round (run 36), with the latest register at
+2.269 ns. Those are the stage's own figures before the ECO; the hand-off figures, timing, power and
+the trial come with the development build of commit 96db973 (run 37), which had not finished when
+this page was last written, and then with the clean run.
 
 ## Release 1.3
 
@@ -156,7 +199,9 @@ scaled by 1.12 and 0.88 for the slow and fast corners, so figures at those corne
 Weak points that the checks do not show:
 
 - Hold at fast has 0.059 ns to spare, at glyph G1's data input from the register bridge. The
-  views check's hold difference at `scan_out[4]` reads 0.108 ns against its 0.12 ns tolerance.
+  views check's hold difference at `scan_out[4]` reads 0.108 ns against its 0.12 ns tolerance,
+  because the model's clock-to-output tables are the late arrival; with the early copies of the
+  current flow, release 1.3's views read 0.036 ns against 0.05 ns.
 - Lattice L0's address and enable paths kept +0.032 ns of setup at slow after the SRAM lead stage
   moved its clock earlier, before the ECO repaired them (runs/release-1.3.rst).
 - The ECO's own setup figure has equalled sign-off's in runs 20, 21, 27 and 30 (+0.106 ns at slow in
@@ -172,7 +217,15 @@ Weak points that the checks do not show:
   release 1.2's eco_1.odb did in its first setup repair (runs/eco.rst). Run 27's second round
   repaired without it, and run 30 met both targets after one round.
 - Sign-off's `rtl` check proves 5,702 of 6,017 registers' next states against the RTL in run 31;
-  the rest, among them the 37 retimed registers, rest on 64 random runs of 20,000 cycles.
+  the rest rest on 64 random runs of 20,000 cycles with no difference. Synthesis merges 22 RTL
+  flops into flops with the same next state (mirrored vertex selects, digit-0 Booth signs, one
+  product bit shared by the three channels, the lowest colour bits) and removes 15 constant
+  product bits. Release 1.2's netlist had the same merges, but release 1.3's check leaves these 37
+  registers without a partner, so the 223 registers that read them are compared on random cycles
+  only. The other 92 are proof time-outs on the compositor's blend sums (89) and the node datapath
+  (3), whose logic is that of release 1.2. The current flow keeps the selects and colour bits
+  apart, and the check on its synthesized netlist proves 5,815 of 6,031 registers; the Booth signs,
+  the shared product bit, the constants and the time-outs stay.
 - The metal-only stage has no antenna repair. OpenROAD inserted no jumper on the routed database,
   so the stage stops on a changed net over the ratio (runs/metal-eco-trial.rst).
 
@@ -185,6 +238,7 @@ Weak points that the checks do not show:
 | `make finish views` | spare cells, clock tree, routing, extraction, the SRAM clock lead stage, ECO, fill, GDS and the hand-off views (build/views) with their check |
 | `make trial` | the metal-only ECO trial: eco/trial.patch on a copy of the sources, its synthesis, the change list and the change on the final layout (build/trial) |
 | `make signoff` | everything above, the project's own checks, the whole sign-off run, then the trial and its own sign-off run |
+| `make floorplan-picture`, `make tree-picture` | the floorplan picture and the clock tree picture of the final layout (build/flow/floorplan.png, build/flow/tree.png) |
 
 Stages rebuild when the content of an input changes. Results go to build/, which can be a link
 to a cache folder. `signoff run signoff/renderer.toml -D flow=FOLDER` judges another run of the
