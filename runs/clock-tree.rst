@@ -545,9 +545,11 @@ The sizes predicted the skew within 5 ps. The latest register rises to 2.269 ns,
 leaves 19 ps under 0.3 ns. Leaf and level sizes stay the power plan's elsewhere.
 
 Of the SRAM clocks, L4 stays outside the window in both runs (0.541 and 0.568 ns ahead): its
-relay from the tree stage lands it 0.07 ns early on the routed layout, and the stage looks for
-taps only within 400 um of the branch buffer, where every net is later. L6 left its relay for a
-near tap in run 35's first round and stays 0.23 to 0.26 ns ahead. L4's address and enable paths
+relay from the tree stage lands it 0.07 ns early on the routed layout. L6 left its relay for a
+near tap in run 35's first round and stays 0.23 to 0.26 ns ahead. For both the stage found no tap
+within 400 um of the branch buffer and no buffer size that brings the clock into the window
+without raising the predicted skew, because the nets there drive the far edge's leaves, the latest
+of the tree. L4's address and enable paths
 read -0.36 ns of setup at slow before the ECO, because its clock is that early.
 
 Run 37 is the development build of commit 96db973, with that second round in the flow, recorded
