@@ -548,8 +548,8 @@ Of the SRAM clocks, L4 stays outside the window in both runs (0.541 and 0.568 ns
 relay from the tree stage lands it 0.07 ns early on the routed layout. L6 left its relay for a
 near tap in run 35's first round and stays 0.23 to 0.26 ns ahead. For both the stage found no tap
 within 400 um of the branch buffer and no buffer size that brings the clock into the window
-without raising the predicted skew, because the nets there drive the far edge's leaves, the latest
-of the tree. L4's address and enable paths
+without raising the predicted skew, most likely because the nets there carry the far edge's
+leaves, the latest of the tree; this was not traced further. L4's address and enable paths
 read -0.36 ns of setup at slow before the ECO, because its clock is that early.
 
 Run 37 is the development build of commit 96db973, with that second round in the flow, recorded
