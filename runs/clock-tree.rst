@@ -458,6 +458,11 @@ before the SRAM branches are tapped.
   its tap only if the leaf's registers stay within 0.15 ns of slew with the new stub, taken as
   twice its delay.
 
+The stage adds 18 leaf buffers (``sg13g2_buf_4``) and 3 relays (``sg13g2_buf_8``) in run 35, 332 um2
+in all, and copies no gate. After the tree stage the design area is 1,504,394 um2, 66% of the core
+with the macros, against release 1.3's 1,504,247 um2 (run 31); the floorplan's utilization is
+56.25% against 56.18%, from synthesis's 17 more flops (R31).
+
 Buffer sizes stay the power plan's (``sg13g2_buf_4`` leaves, ``sg13g2_buf_8`` levels,
 ``sg13g2_buf_16`` roots); the breakdown showed no level short of drive once the registers were
 off the level nets.
