@@ -171,7 +171,7 @@ $(FLOW_DIR)/spares.png: $(VIEWS_DIR)/$(TOP)_spares.tsv flow/spare_picture.py
 .PHONY: floorplan-picture
 floorplan-picture: $(FLOW_DIR)/floorplan.png
 
-$(FLOW_DIR)/floorplan.png: $(FLOW_DIR)/final.gds flow/floorplan_picture.py
+$(FLOW_DIR)/floorplan.png: $(FLOW_DIR)/final.gds flow/floorplan_picture.py flow/picture_tools.py
 	klayout -zz -r flow/floorplan_picture.py -rd def_file=$(FLOW_DIR)/final.def -rd lef_files="$(CELL_LEF) $(SRAM_LEF)" \
 		-rd png_file=$@
 
@@ -181,7 +181,7 @@ $(FLOW_DIR)/floorplan.png: $(FLOW_DIR)/final.gds flow/floorplan_picture.py
 tree-picture: $(FLOW_DIR)/tree.png
 
 $(FLOW_DIR)/tree.png: $(VIEWS_DIR)/$(TOP)_slow.spef flow/tree_report.tcl flow/clock_procs.tcl flow/tree_picture.py \
-		$(BACK_SETUP)
+		flow/picture_tools.py $(BACK_SETUP)
 	DB=$(FLOW_DIR)/final.odb SPEF=$(VIEWS_DIR)/$(TOP)_slow.spef OUT=$(FLOW_DIR)/tree_registers.tsv \
 		OUT_CELLS=$(FLOW_DIR)/tree_cells.tsv $(OPENROAD) flow/tree_report.tcl > $(FLOW_DIR)/tree_report.log 2>&1 \
 		|| (tail -20 $(FLOW_DIR)/tree_report.log; exit 1)

@@ -1,6 +1,14 @@
+import os
 import re
+import sys
 
 import pya
+
+# Put the script's folder on the module path, since klayout -r leaves it off, and write no
+# bytecode cache, so that a run leaves nothing in flow/.
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+sys.dont_write_bytecode = True
+import picture_tools
 
 # Floorplan picture of the final DEF, units by colour:
 # klayout -zz -r flow/floorplan_picture.py -rd def_file=... -rd lef_files="..." -rd png_file=...
@@ -60,131 +68,46 @@ def pin_group(name):
     return "other"
 
 
-def macro_label(name):
-    match = re.search(r"u_(lattice|glyph)(\d+)/", name)
-    if not match:
-        raise RuntimeError("floorplan_picture: no label for macro " + name)
-    return ("L" if match.group(1) == "lattice" else "G") + match.group(2)
-
-
 # CELL SIZES
-sizes = {}
-macro_classes = {}
-for path in lef_files.split():
-    macro = None
-    with open(path) as handle:
-        for line in handle:
-            fields = line.split()
-            if not fields:
-                continue
-            if fields[0] == "MACRO":
-                macro = fields[1]
-            elif macro and fields[0] == "CLASS":
-                macro_classes[macro] = fields[1]
-            elif macro and fields[0] == "SIZE":
-                sizes[macro] = (float(fields[1]), float(fields[3]))
-            elif fields[0] == "END" and fields[1:] == [macro]:
-                macro = None
-if not sizes:
-    raise RuntimeError("floorplan_picture: no cell size in " + lef_files)
-
+sizes, macro_classes, _ = picture_tools.read_cells("floorplan_picture", lef_files)
 
 # DEF SECTIONS
-# Only the die, the components and the pins are read; parsing stops at the first section after
-# both, so the routing is never scanned.
-def statements(handle, section):
-    tokens = []
-    for line in handle:
-        fields = line.split()
-        if fields[:2] == ["END", section]:
-            return
-        for field in fields:
-            if field == ";":
-                if tokens:
-                    yield tokens
-                tokens = []
-            else:
-                tokens.append(field)
-
-
-design = None
-units_per_um = None
-die = None
+# Only the die, the components and the pins are read.
 components = []
 pins = []
-with open(def_file) as handle:
-    for line in handle:
-        fields = line.split()
-        if fields[:1] == ["DESIGN"]:
-            design = fields[1]
-        elif fields[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
-            units_per_um = int(fields[3])
-        elif fields[:1] == ["DIEAREA"]:
-            die = [int(value) for value in fields if re.fullmatch(r"-?\d+", value)]
-        elif fields[:1] == ["COMPONENTS"]:
-            for tokens in statements(handle, "COMPONENTS"):
-                if tokens[0] != "-":
-                    continue
-                name, master = tokens[1], tokens[2]
-                for index, token in enumerate(tokens):
-                    if token in ("PLACED", "FIXED"):
-                        x, y = int(tokens[index + 2]), int(tokens[index + 3])
-                        components.append((name, master, x, y, tokens[index + 5]))
-                        break
-        elif fields[:1] == ["PINS"]:
-            for tokens in statements(handle, "PINS"):
-                if tokens[0] != "-" or "POWER" in tokens or "GROUND" in tokens:
-                    continue
-                for index, token in enumerate(tokens):
-                    if token in ("PLACED", "FIXED"):
-                        pins.append((tokens[1], int(tokens[index + 2]), int(tokens[index + 3])))
-                        break
-        if components and pins:
-            break
-if design is None or units_per_um is None or die is None or len(die) != 4:
-    raise RuntimeError("floorplan_picture: no design, units or die area in " + def_file)
+
+
+def read_components(handle):
+    for tokens in picture_tools.statements(handle, "COMPONENTS"):
+        if tokens[0] != "-":
+            continue
+        name, master = tokens[1], tokens[2]
+        for index, token in enumerate(tokens):
+            if token in ("PLACED", "FIXED"):
+                x, y = int(tokens[index + 2]), int(tokens[index + 3])
+                components.append((name, master, x, y, tokens[index + 5]))
+                break
+
+
+def read_pins(handle):
+    for tokens in picture_tools.statements(handle, "PINS"):
+        if tokens[0] != "-" or "POWER" in tokens or "GROUND" in tokens:
+            continue
+        for index, token in enumerate(tokens):
+            if token in ("PLACED", "FIXED"):
+                pins.append((tokens[1], int(tokens[index + 2]), int(tokens[index + 3])))
+                break
+
+
+design, units_per_um, die = picture_tools.read_def("floorplan_picture", def_file,
+                                                   {"COMPONENTS": read_components, "PINS": read_pins})
 if not components or not pins:
     raise RuntimeError("floorplan_picture: no placed components or pins in " + def_file)
 die_x0, die_y0, die_x1, die_y1 = die
 um = units_per_um
 
 # LAYOUT
-layout = pya.Layout()
-layout.dbu = 1.0 / um
-top = layout.create_cell("floorplan")
-layer_numbers = {}
-
-
-def layer(name):
-    if name not in layer_numbers:
-        layer_numbers[name] = layout.layer(pya.LayerInfo(len(layer_numbers) + 1, 0, name))
-    return layer_numbers[name]
-
-
-def box(name, x0, y0, x1, y1):
-    top.shapes(layer(name)).insert(pya.Box(int(x0), int(y0), int(x1), int(y1)))
-
-
-def ring(name, x0, y0, x1, y1, width):
-    outer = pya.Region(pya.Box(int(x0), int(y0), int(x1), int(y1)))
-    top.shapes(layer(name)).insert(outer - outer.sized(-int(width)))
-
-
-generator = pya.TextGenerator.default_generator()
-
-
-def big_text(name, string, x, y, height_um):
-    region = generator.text(string, layout.dbu, height_um / (generator.dheight() - generator.dline_width()))
-    centre = region.bbox().center()
-    region.move(int(x) - centre.x, int(y) - centre.y)
-    top.shapes(layer(name)).insert(region)
-
-
-# Small text uses the view's own bitmap font, which keeps its pixel size at any zoom.
-def small_text(string, x, y):
-    label = pya.Text(string, pya.Trans(pya.Point(int(x), int(y))))
-    label.valign = pya.Text.VAlignCenter
-    top.shapes(layer("text")).insert(label)
+drawing = picture_tools.Drawing("floorplan", um)
 
 
 # CELLS BY UNIT
@@ -228,9 +151,9 @@ for unit in sorted(unit for unit in cell_counts if unit and unit not in colours)
 other_count = 0
 for unit, cell_box in placed_cells:
     if unit in legend_units:
-        box("unit " + unit, *cell_box)
+        drawing.box("unit " + unit, *cell_box)
     else:
-        box("other", *cell_box)
+        drawing.box("other", *cell_box)
         other_count += 1
 if not legend_units:
     raise RuntimeError("floorplan_picture: no unit cells in " + def_file)
@@ -239,16 +162,17 @@ if not legend_units:
 if not macros:
     raise RuntimeError("floorplan_picture: no macro in " + def_file)
 for name, (x0, y0, x1, y1) in macros:
-    box("macro", x0, y0, x1, y1)
-    big_text("macro label", macro_label(name), (x0 + x1) / 2, (y0 + y1) / 2, LABEL_UM)
+    drawing.box("macro", x0, y0, x1, y1)
+    label = picture_tools.macro_label("floorplan_picture", name)
+    drawing.big_text("macro label", label, (x0 + x1) / 2, (y0 + y1) / 2, LABEL_UM)
 
 # SPARE CLUSTERS
 if not spare_boxes:
     raise RuntimeError("floorplan_picture: no spare_* cell in " + def_file)
 margin = SPARE_MARGIN_UM * um
 for boxes in spare_boxes.values():
-    ring("spare", min(b[0] for b in boxes) - margin, min(b[1] for b in boxes) - margin,
-         max(b[2] for b in boxes) + margin, max(b[3] for b in boxes) + margin, SPARE_LINE_UM * um)
+    drawing.ring("spare", min(b[0] for b in boxes) - margin, min(b[1] for b in boxes) - margin,
+                 max(b[2] for b in boxes) + margin, max(b[3] for b in boxes) + margin, SPARE_LINE_UM * um)
 
 # PINS
 # Each pin is drawn as a short bar outside the die edge nearest to it, so a bus reads as one bar.
@@ -260,14 +184,14 @@ for name, x, y in pins:
     pin_counts[group] = pin_counts.get(group, 0) + 1
     edge = min((x - die_x0, "west"), (die_x1 - x, "east"), (y - die_y0, "south"), (die_y1 - y, "north"))[1]
     if edge == "west":
-        box("pin " + group, die_x0 - depth, y - half, die_x0, y + half)
+        drawing.box("pin " + group, die_x0 - depth, y - half, die_x0, y + half)
     elif edge == "east":
-        box("pin " + group, die_x1, y - half, die_x1 + depth, y + half)
+        drawing.box("pin " + group, die_x1, y - half, die_x1 + depth, y + half)
     elif edge == "south":
-        box("pin " + group, x - half, die_y0 - depth, x + half, die_y0)
+        drawing.box("pin " + group, x - half, die_y0 - depth, x + half, die_y0)
     else:
-        box("pin " + group, x - half, die_y1, x + half, die_y1 + depth)
-ring("die", die_x0, die_y0, die_x1, die_y1, DIE_LINE_UM * um)
+        drawing.box("pin " + group, x - half, die_y1, x + half, die_y1 + depth)
+drawing.ring("die", die_x0, die_y0, die_x1, die_y1, DIE_LINE_UM * um)
 
 # TITLE
 gap = 2 * depth
@@ -275,8 +199,8 @@ left = die_x0 - gap
 right = die_x1 + gap
 um_per_px = (right - left) / um / WIDTH_PX
 title_y = die_y1 + gap + TITLE_PX * um_per_px * um
-small_text("%s floorplan, die %.0f x %.0f um" % (design, (die_x1 - die_x0) / um, (die_y1 - die_y0) / um),
-           die_x0, title_y)
+title = "%s floorplan, die %.0f x %.0f um" % (design, (die_x1 - die_x0) / um, (die_y1 - die_y0) / um)
+drawing.small_text(title, die_x0, title_y)
 
 # LEGEND
 # Units in two columns under the die, then the macros and spares, then the pins.
@@ -302,54 +226,31 @@ for column, width in zip(columns, widths):
     for row, (name, label) in enumerate(column):
         y = legend_y - row * pitch
         if name == "spare":
-            ring(name, x, y, x + swatch * 1.6, y + swatch, SPARE_LINE_UM * um)
+            drawing.ring(name, x, y, x + swatch * 1.6, y + swatch, SPARE_LINE_UM * um)
         else:
-            box(name, x, y, x + swatch * 1.6, y + swatch)
-        small_text(label, x + swatch * 2.2, y + swatch / 2)
+            drawing.box(name, x, y, x + swatch * 1.6, y + swatch)
+        drawing.small_text(label, x + swatch * 2.2, y + swatch / 2)
     x += width + spacing
 bottom = legend_y - (max(len(column) for column in columns) - 1) * pitch - gap
 extent = pya.DBox(left / um, bottom / um, right / um, (title_y + gap) / um)
 
 # VIEW
-view = pya.LayoutView()
-view.show_layout(layout, False)
-view.max_hier()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "true")
-view.set_config("text-color", "#%06x" % TEXT_COLOUR)
-view.set_config("text-lazy-rendering", "false")
-view.set_config("apply-text-trans", "false")
-
-
-def show(name, colour, frame=None, width=1):
-    if name not in layer_numbers:
-        return
-    properties = pya.LayerPropertiesNode()
-    info = layout.get_info(layer_numbers[name])
-    properties.source = "%d/%d@1" % (info.layer, info.datatype)
-    properties.fill_color = colour
-    properties.frame_color = colour if frame is None else frame
-    properties.dither_pattern = 0
-    properties.width = width
-    view.insert_layer(view.end_layers(), properties)
-
+drawing.start_view(TEXT_COLOUR)
 
 # Layers listed last are drawn on top.
-show("die", 0x000000)
-show("other", OTHER_COLOUR)
+drawing.show("die", 0x000000)
+drawing.show("other", OTHER_COLOUR)
 for unit in legend_units:
-    show("unit " + unit, colours[unit])
-show("macro", MACRO_COLOUR, frame=0x405060)
-show("spare", SPARE_COLOUR)
+    drawing.show("unit " + unit, colours[unit])
+drawing.show("macro", MACRO_COLOUR, frame=0x405060)
+drawing.show("spare", SPARE_COLOUR)
 for group, _, colour in PIN_GROUPS:
-    show("pin " + group, colour)
-show("macro label", TEXT_COLOUR)
+    drawing.show("pin " + group, colour)
+drawing.show("macro label", TEXT_COLOUR)
 # The text layer's own colour is the background, so that only the text, not its origin mark, is seen.
-show("text", 0xffffff)
+drawing.show("text", 0xffffff)
 
-height_px = int(round(WIDTH_PX * extent.height() / extent.width()))
-view.save_image_with_options(png_file, WIDTH_PX, height_px, 0, 1, 0, extent, False)
+height_px = drawing.save(png_file, WIDTH_PX, extent)
 print("floorplan_picture: %d unit cells, %d other cells, %d macros, %d spare clusters, %d pins, %d x %d px"
       % (len(placed_cells) - other_count, other_count, len(macros), len(spare_boxes), len(pins),
          WIDTH_PX, height_px))

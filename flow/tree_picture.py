@@ -1,6 +1,13 @@
-import re
+import os
+import sys
 
 import pya
+
+# Put the script's folder on the module path, since klayout -r leaves it off, and write no
+# bytecode cache, so that a run leaves nothing in flow/.
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+sys.dont_write_bytecode = True
+import picture_tools
 
 # Clock tree picture of the final DEF with the register and cell lists of flow/tree_report.tcl:
 # klayout -zz -r flow/tree_picture.py -rd def_file=... -rd lef_files="..." -rd registers=... -rd cells=...
@@ -48,14 +55,7 @@ ORIENTATIONS = {"N": pya.Trans.R0, "W": pya.Trans.R90, "S": pya.Trans.R180, "E":
 
 
 def fail(message):
-    raise RuntimeError("tree_picture: " + message)
-
-
-def macro_label(name):
-    match = re.search(r"u_(lattice|glyph)(\d+)/", name)
-    if not match:
-        fail("no label for macro " + name)
-    return ("L" if match.group(1) == "lattice" else "G") + match.group(2)
+    picture_tools.fail("tree_picture", message)
 
 
 # TABLES
@@ -89,112 +89,65 @@ if unknown_kinds:
     fail("unknown cell kind %s in the cell list" % ", ".join(unknown_kinds))
 
 # CELL SIZES AND MACRO PINS
-sizes = {}
-macro_classes = {}
-pin_boxes = {}
-for path in lef_files.split():
-    macro = None
-    pin = None
-    with open(path) as handle:
-        for line in handle:
-            fields = line.split()
-            if not fields:
-                continue
-            if fields[0] == "MACRO":
-                macro = fields[1]
-            elif macro and fields[0] == "CLASS" and pin is None:
-                macro_classes[macro] = fields[1]
-            elif macro and fields[0] == "SIZE":
-                sizes[macro] = (float(fields[1]), float(fields[3]))
-            elif macro and fields[0] == "PIN":
-                pin = fields[1]
-            elif pin and fields[0] == "RECT" and macro_classes.get(macro) == "BLOCK":
-                pin_boxes.setdefault((macro, pin), [float(value) for value in fields[1:5]])
-            elif fields[0] == "END" and pin and fields[1:] == [pin]:
-                pin = None
-            elif fields[0] == "END" and fields[1:] == [macro]:
-                macro = None
-if not sizes:
-    fail("no cell size in " + lef_files)
-
+sizes, macro_classes, pin_boxes = picture_tools.read_cells("tree_picture", lef_files)
 
 # DEF SECTIONS
 # The die, the macros and the ports are read, then only the SRAM clock nets in the routing.
-def statements(handle, section):
-    tokens = []
-    for line in handle:
-        fields = line.split()
-        if fields[:2] == ["END", section]:
-            return
-        for field in fields:
-            if field == ";":
-                if tokens:
-                    yield tokens
-                tokens = []
-            else:
-                tokens.append(field)
-
-
 sram_nets = set(row["output_net"] for row in cells if row["kind"] == "sram_branch")
-design = None
-units_per_um = None
-die = None
 macros = {}
 ports = set()
 net_pins = {}
-with open(def_file) as handle:
+
+
+def read_macros(handle):
+    for tokens in picture_tools.statements(handle, "COMPONENTS"):
+        if tokens[0] != "-" or macro_classes.get(tokens[2]) != "BLOCK":
+            continue
+        for index, token in enumerate(tokens):
+            if token in ("PLACED", "FIXED"):
+                macros[tokens[1]] = (tokens[2], int(tokens[index + 2]), int(tokens[index + 3]),
+                                     tokens[index + 5])
+                break
+        else:
+            fail("macro %s is not placed in %s" % (tokens[1], def_file))
+
+
+def read_ports(handle):
+    for tokens in picture_tools.statements(handle, "PINS"):
+        if tokens[0] == "-":
+            ports.add(tokens[1])
+
+
+# A net's connections come before its first "+" and may span lines.
+def read_sram_nets(handle):
+    name = None
     for line in handle:
-        fields = line.split()
-        if fields[:1] == ["DESIGN"]:
-            design = fields[1]
-        elif fields[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
-            units_per_um = int(fields[3])
-        elif fields[:1] == ["DIEAREA"]:
-            die = [int(value) for value in fields if re.fullmatch(r"-?\d+", value)]
-        elif fields[:1] == ["COMPONENTS"]:
-            for tokens in statements(handle, "COMPONENTS"):
-                if tokens[0] != "-" or macro_classes.get(tokens[2]) != "BLOCK":
-                    continue
-                for index, token in enumerate(tokens):
-                    if token in ("PLACED", "FIXED"):
-                        macros[tokens[1]] = (tokens[2], int(tokens[index + 2]), int(tokens[index + 3]),
-                                             tokens[index + 5])
-                        break
-                else:
-                    fail("macro %s is not placed in %s" % (tokens[1], def_file))
-        elif fields[:1] == ["PINS"]:
-            for tokens in statements(handle, "PINS"):
-                if tokens[0] == "-":
-                    ports.add(tokens[1])
-        elif fields[:1] == ["NETS"]:
-            # A net's connections come before its first "+" and may span lines.
-            name = None
-            for line in handle:
-                if line.startswith("END NETS"):
-                    break
-                fields = line.split()
-                if fields[:1] == ["-"]:
-                    name = fields[1] if fields[1] in sram_nets else None
-                    if name:
-                        net_pins[name] = []
-                        fields = fields[2:]
-                if name:
-                    for index, token in enumerate(fields):
-                        if token.startswith("+") or token == ";":
-                            name = None
-                            break
-                        if token == "(":
-                            net_pins[name].append((fields[index + 1], fields[index + 2]))
-                if len(net_pins) == len(sram_nets) and name is None:
-                    break
+        if line.startswith("END NETS"):
             break
-if design is None or units_per_um is None or die is None or len(die) != 4:
-    fail("no design, units or die area in " + def_file)
+        fields = line.split()
+        if fields[:1] == ["-"]:
+            name = fields[1] if fields[1] in sram_nets else None
+            if name:
+                net_pins[name] = []
+                fields = fields[2:]
+        if name:
+            for index, token in enumerate(fields):
+                if token.startswith("+") or token == ";":
+                    name = None
+                    break
+                if token == "(":
+                    net_pins[name].append((fields[index + 1], fields[index + 2]))
+        if len(net_pins) == len(sram_nets) and name is None:
+            break
+
+
+design, units_per_um, die = picture_tools.read_def("tree_picture", def_file, {
+    "COMPONENTS": read_macros, "PINS": read_ports, "NETS": read_sram_nets})
 if not macros:
     fail("no macro in " + def_file)
 if not ports:
     fail("no port in " + def_file)
-labels = dict((name, macro_label(name)) for name in macros)
+labels = dict((name, picture_tools.macro_label("tree_picture", name)) for name in macros)
 if len(set(labels.values())) != len(labels):
     fail("two macros with one label in " + def_file)
 die_x0, die_y0, die_x1, die_y1 = die
@@ -243,20 +196,7 @@ for row in by_kind["sram_branch"]:
     sram_links.append((row, inst, pin_centre))
 
 # LAYOUT
-layout = pya.Layout()
-layout.dbu = 1.0 / um
-top = layout.create_cell("tree")
-layer_numbers = {}
-
-
-def layer(name):
-    if name not in layer_numbers:
-        layer_numbers[name] = layout.layer(pya.LayerInfo(len(layer_numbers) + 1, 0, name))
-    return layer_numbers[name]
-
-
-def insert(name, shape):
-    top.shapes(layer(name)).insert(shape)
+drawing = picture_tools.Drawing("tree", um)
 
 
 def dbu(value_um):
@@ -274,48 +214,34 @@ def px(value):
 
 
 def square(name, x, y, half):
-    insert(name, pya.Box(dbu(x - half), dbu(y - half), dbu(x + half), dbu(y + half)))
+    drawing.insert(name, pya.Box(dbu(x - half), dbu(y - half), dbu(x + half), dbu(y + half)))
 
 
 def diamond(name, x, y, half):
     points = [(x - half, y), (x, y + half), (x + half, y), (x, y - half)]
-    insert(name, pya.Polygon([pya.Point(dbu(a), dbu(b)) for a, b in points]))
+    drawing.insert(name, pya.Polygon([pya.Point(dbu(a), dbu(b)) for a, b in points]))
 
 
 def triangle(name, x, y, half):
     points = [(x - half, y - half * 0.8), (x, y + half), (x + half, y - half * 0.8)]
-    insert(name, pya.Polygon([pya.Point(dbu(a), dbu(b)) for a, b in points]))
+    drawing.insert(name, pya.Polygon([pya.Point(dbu(a), dbu(b)) for a, b in points]))
 
 
 def dot(name, x, y, radius):
-    insert(name, pya.Polygon.ellipse(pya.Box(dbu(x - radius), dbu(y - radius), dbu(x + radius), dbu(y + radius)), 16))
+    circle = pya.Box(dbu(x - radius), dbu(y - radius), dbu(x + radius), dbu(y + radius))
+    drawing.insert(name, pya.Polygon.ellipse(circle, 16))
 
 
-generator = pya.TextGenerator.default_generator()
-
-
-def big_text(name, string, x, y, height_um):
-    region = generator.text(string, layout.dbu, height_um / (generator.dheight() - generator.dline_width()))
-    centre = region.bbox().center()
-    region.move(dbu(x) - centre.x, dbu(y) - centre.y)
-    insert(name, region)
-
-
-# Small text uses the view's own bitmap font, which keeps its pixel size at any zoom.
 def small_text(string, x, y, align=pya.Text.HAlignLeft):
-    label = pya.Text(string, pya.Trans(pya.Point(dbu(x), dbu(y))))
-    label.valign = pya.Text.VAlignCenter
-    label.halign = align
-    insert("text", label)
+    drawing.small_text(string, dbu(x), dbu(y), align)
 
 
 # MACROS
 for name in sorted(macros):
     box = macro_transform(name) * pya.DBox(0, 0, *sizes[macros[name][0]])
-    insert("macro", pya.Box(dbu(box.left), dbu(box.bottom), dbu(box.right), dbu(box.top)))
-    big_text("macro label", labels[name], box.center().x, box.center().y, LABEL_UM)
-insert("die", pya.Region(pya.Box(die_x0, die_y0, die_x1, die_y1))
-       - pya.Region(pya.Box(die_x0, die_y0, die_x1, die_y1)).sized(-dbu(px(1.5))))
+    drawing.box("macro", dbu(box.left), dbu(box.bottom), dbu(box.right), dbu(box.top))
+    drawing.big_text("macro label", labels[name], dbu(box.center().x), dbu(box.center().y), LABEL_UM)
+drawing.ring("die", die_x0, die_y0, die_x1, die_y1, dbu(px(1.5)))
 
 # REGISTERS BY ARRIVAL
 arrivals = [row["arrival_ns"] for row in registers]
@@ -368,8 +294,8 @@ for row in sorted(registers, key=lambda row: abs(colour_position(row["arrival_ns
 
 # TREE CELLS
 for row, inst, pin_centre in sram_links:
-    insert("sram line", pya.Path([pya.Point(dbu(row["x_um"]), dbu(row["y_um"])),
-                                  pya.Point(dbu(pin_centre.x), dbu(pin_centre.y))], dbu(px(LINE_PX))))
+    drawing.insert("sram line", pya.Path([pya.Point(dbu(row["x_um"]), dbu(row["y_um"])),
+                                          pya.Point(dbu(pin_centre.x), dbu(pin_centre.y))], dbu(px(LINE_PX))))
     dot("sram line", pin_centre.x, pin_centre.y, px(2.5))
 for row in by_kind["level"]:
     square("level", row["x_um"], row["y_um"], px(LEVEL_PX))
@@ -393,7 +319,7 @@ bar_height = px(BAR_PX[1])
 for step in range(COLOUR_STEPS):
     x0 = bar_x0 + bar_width * step / COLOUR_STEPS
     x1 = bar_x0 + bar_width * (step + 1) / COLOUR_STEPS
-    insert("arrival %d" % step, pya.Box(dbu(x0), dbu(bar_top - bar_height), dbu(x1), dbu(bar_top)))
+    drawing.insert("arrival %d" % step, pya.Box(dbu(x0), dbu(bar_top - bar_height), dbu(x1), dbu(bar_top)))
 small_text("clock arrival at slow, ns, median %.3f" % median, bar_x0, bar_top + px(10))
 
 
@@ -411,8 +337,8 @@ while tick < late:
 ticks.append((late, "%.3f" % late, pya.Text.HAlignRight))
 for arrival, label, align in ticks:
     x = bar_x(arrival)
-    insert("tick", pya.Box(dbu(x - px(0.5)), dbu(bar_top - bar_height - px(4)), dbu(x + px(0.5)),
-                           dbu(bar_top - bar_height)))
+    drawing.insert("tick", pya.Box(dbu(x - px(0.5)), dbu(bar_top - bar_height - px(4)), dbu(x + px(0.5)),
+                                   dbu(bar_top - bar_height)))
     small_text(label, x, bar_top - bar_height - px(12), align)
 small_text("colours saturate outside %.3f to %.3f" % (low, high), bar_x0, bar_top - bar_height - px(28))
 
@@ -454,47 +380,24 @@ bottom = min(bar_top - bar_height - px(40), legend_top - 2 * pitch - px(MARGIN_P
 extent = pya.DBox(left, bottom, right, title_y + px(MARGIN_PX))
 
 # VIEW
-view = pya.LayoutView()
-view.show_layout(layout, False)
-view.max_hier()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "true")
-view.set_config("text-color", "#%06x" % TEXT_COLOUR)
-view.set_config("text-lazy-rendering", "false")
-view.set_config("apply-text-trans", "false")
-
-
-def show(name, colour, frame=None, width=1):
-    if name not in layer_numbers:
-        return
-    properties = pya.LayerPropertiesNode()
-    info = layout.get_info(layer_numbers[name])
-    properties.source = "%d/%d@1" % (info.layer, info.datatype)
-    properties.fill_color = colour
-    properties.frame_color = colour if frame is None else frame
-    properties.dither_pattern = 0
-    properties.width = width
-    view.insert_layer(view.end_layers(), properties)
-
+drawing.start_view(TEXT_COLOUR)
 
 # Layers listed last are drawn on top.
-show("macro", MACRO_COLOUR, frame=MACRO_FRAME)
-show("macro label", MACRO_TEXT)
-show("die", 0x000000)
-show("sram line", SRAM_COLOUR)
+drawing.show("macro", MACRO_COLOUR, frame=MACRO_FRAME)
+drawing.show("macro label", MACRO_TEXT)
+drawing.show("die", 0x000000)
+drawing.show("sram line", SRAM_COLOUR)
 for step in range(COLOUR_STEPS):
-    show("arrival %d" % step, colour_of(step_arrival(step)))
-show("level", LEVEL_COLOUR)
-show("gate", GATE_COLOUR, frame=0xffffff)
-show("sram", SRAM_COLOUR, frame=0x000000, width=2)
-show("eco", ECO_COLOUR, frame=0x000000, width=2)
-show("tick", TEXT_COLOUR)
+    drawing.show("arrival %d" % step, colour_of(step_arrival(step)))
+drawing.show("level", LEVEL_COLOUR)
+drawing.show("gate", GATE_COLOUR, frame=0xffffff)
+drawing.show("sram", SRAM_COLOUR, frame=0x000000, width=2)
+drawing.show("eco", ECO_COLOUR, frame=0x000000, width=2)
+drawing.show("tick", TEXT_COLOUR)
 # The text layer's own colour is the background, so that only the text, not its origin mark, is seen.
-show("text", 0xffffff)
+drawing.show("text", 0xffffff)
 
-height_px = int(round(WIDTH_PX * extent.height() / extent.width()))
-view.save_image_with_options(png_file, WIDTH_PX, height_px, 0, 1, 0, extent, False)
+height_px = drawing.save(png_file, WIDTH_PX, extent)
 print("tree_picture: %d registers, arrival %.3f to %.3f ns at slow, %d gates, %d level, %d leaf, %d SRAM branch, "
       "%d ECO buffers, %d cells of the %s trees left out, %d x %d px"
       % (len(registers), early, late, len(by_kind["gate"]), len(by_kind["level"]), len(by_kind["leaf"]),
