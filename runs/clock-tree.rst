@@ -558,4 +558,8 @@ leaves, the latest of the tree; this was not traced further. L4's address and en
 read -0.36 ns of setup at slow before the ECO, because its clock is that early.
 
 Run 37 is the development build of commit 96db973, with that second round in the flow, recorded
-with ``--record``; its figures follow in the release record.
+with ``--record``. Its SRAM lead stage, at 8 threads, repeated run 36's result to the last digit:
+the same 19 sizes, 0.281 ns of skew, 1.988 to 2.269 ns, SRAM leads and register clock pin slew up
+to 0.131 ns. Its ECO started at -0.357 ns of setup at slow and -0.019 ns of hold at fast (L6's
+data inputs, whose clock is the latest of the macros), and needed a second round for that hold
+path. The hand-off figures follow in the release record.
