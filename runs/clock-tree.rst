@@ -560,6 +560,10 @@ read -0.36 ns of setup at slow before the ECO, because its clock is that early.
 Run 37 is the development build of commit 96db973, with that second round in the flow, recorded
 with ``--record``. Its SRAM lead stage, at 8 threads, repeated run 36's result to the last digit:
 the same 19 sizes, 0.281 ns of skew, 1.988 to 2.269 ns, SRAM leads and register clock pin slew up
-to 0.131 ns. Its ECO started at -0.357 ns of setup at slow and -0.019 ns of hold at fast (L6's
-data inputs, whose clock is the latest of the macros), and needed a second round for that hold
-path. The hand-off figures follow in the release record.
+to 0.131 ns. Its ECO started at -0.357 ns of setup at slow and -0.019 ns of hold at fast, at L6's
+``A_DIN[3]``, whose clock is the latest of the macros. Setup reached +0.116 and +0.120 ns after
+the first and second rounds, but hold at that pin read -0.019 and -0.020 ns on each round's own
+extraction, while the resizer's hold repair, on its estimates, read +0.052 ns and left it. With
+three rounds the stage fails after its last one, so run 37 had no hand-off layout when this record
+was last written. The path must be mended where the estimate and the extraction part, or by an
+explicit delay at that pin, before the release can be built.

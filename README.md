@@ -69,8 +69,10 @@ On the same routing stage's extraction the tree's skew before any balance fell f
 placement (run 35). After the SRAM lead stage it read 0.328 ns with the balance's moves in both
 rounds (run 35) and 0.281 ns with sizes in the last round (run 36), with the latest register at
 2.269 ns. Those are the stage's own figures before the ECO; the hand-off figures, timing, power and
-the trial come with the development build of commit 96db973 (run 37), which had not finished when
-this page was last written, and then with the clean run.
+the trial come with the development build of commit 96db973 (run 37) and then with the clean run.
+Run 37's ECO met setup but not hold at lattice L6's data input `A_DIN[3]` (-0.020 ns at fast on
+its own extraction after two rounds), which the resizer's estimate reads as met, so it had no
+hand-off layout when this page was last written.
 
 ## Release 1.3
 
