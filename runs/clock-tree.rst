@@ -563,7 +563,7 @@ the same 19 sizes, 0.281 ns of skew, 1.988 to 2.269 ns, SRAM leads and register 
 to 0.131 ns. Its ECO started at -0.357 ns of setup at slow and -0.019 ns of hold at fast, at L6's
 ``A_DIN[3]``, whose clock is the latest of the macros. Setup reached +0.116 and +0.120 ns after
 the first and second rounds, but hold at that pin read -0.019 and -0.020 ns on each round's own
-extraction, while the resizer's hold repair, on its estimates, read +0.052 ns and left it. With
-three rounds the stage fails after its last one, so run 37 had no hand-off layout when this record
-was last written. The path must be mended where the estimate and the extraction part, or by an
+extraction, while the resizer's hold repair, on its estimates, read +0.052 ns and left it. The
+third round changed nothing at that pin either, and the stage fails after its last round when a
+target is still missed, so run 37 had no hand-off layout when this record was last written. The path must be mended where the estimate and the extraction part, or by an
 explicit delay at that pin, before the release can be built.
