@@ -146,6 +146,7 @@ module renderer #(
   logic          late_swap_event;
   logic          cancel_event;
   logic [12:0]   gain_used;
+  logic [12:0]   gain_rendered;
   logic [12:0]   gain_target;
   logic [39:0]   estimate_used;
   logic [11:0]   line_length;
@@ -407,7 +408,7 @@ module renderer #(
       .gain_target          (gain_target),
       .gain_start           (gain_start),
       .gain_estimate        (gain_estimate),
-      .gain_used            (gain_used),
+      .gain_rendered        (gain_rendered),
       .gain_done            (gain_done),
       .gain_next            (gain_next),
       .gain_capped          (gain_capped)
@@ -433,6 +434,7 @@ module renderer #(
       .gain_next           (gain_next),
       .gain_capped         (gain_capped),
       .gain_used           (gain_used),
+      .gain_rendered       (gain_rendered),
       .estimate_used       (estimate_used),
       .active_bank         (active_bank),
       .build_done          (build_done),

@@ -24,7 +24,7 @@ module renderer_gain_filter (
 
     input  logic        gain_start,
     input  logic [39:0] gain_estimate,
-    input  logic [12:0] gain_used,
+    input  logic [12:0] gain_rendered,
     output logic        gain_done,
     output logic [12:0] gain_next,
     output logic        gain_capped
@@ -187,7 +187,7 @@ module renderer_gain_filter (
   // Each division step takes three cycles. The trial subtraction runs as a low and a high half
   // with the borrow registered between them, and the remainder is chosen in the third cycle
   // from a registered sign, because the choice fans out to the whole remainder.
-  // gain_estimate and gain_used hold from gain_start to gain_done. A new gain_start restarts
+  // gain_estimate and gain_rendered hold from gain_start to gain_done. A new gain_start restarts
   // the computation.
   typedef enum logic [1:0] {
     CAP_IDLE,
@@ -223,7 +223,7 @@ module renderer_gain_filter (
   logic [13:0] gain_raised;
   logic [13:0] gain_candidate;
 
-  assign multiply_sum  = {1'b0, cap_work[44:32]} + (cap_work[0] ? {1'b0, gain_used} : 14'd0);
+  assign multiply_sum  = {1'b0, cap_work[44:32]} + (cap_work[0] ? {1'b0, gain_rendered} : 14'd0);
   assign multiply_next = {multiply_sum, cap_work[31:1]};
 
   // Restoring division: remainder in [52:13], dividend bits leave at [12], quotient enters at [0]
@@ -238,10 +238,10 @@ module renderer_gain_filter (
                                    : {divide_shifted[39:0], cap_work[11:0], 1'b0};
 
   // Next gain before the target bound
-  assign gain_raised    = {1'b0, gain_used} + {1'b0, cap_rise};
+  assign gain_raised    = {1'b0, gain_rendered} + {1'b0, cap_rise};
   assign gain_candidate = cap_over  ? {1'b0, cap_work[12:0]} :
                           cap_under ? gain_raised :
-                                      {1'b0, gain_used};
+                                      {1'b0, gain_rendered};
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -54,11 +54,18 @@ module renderer_pixel_input (
   logic        count_learned_before;
   logic [11:0] line_length_before;
   logic [11:0] line_count_before;
+  logic [11:0] line_pixels_before;
+  logic [11:0] frame_lines_before;
+  logic        line_wide_before;
+  logic        frame_tall_before;
+  logic        length_wide_before;
+  logic        count_tall_before;
   logic        predicted_done_before;
   logic        armed_before;
   logic [15:0] idle_step;
   logic        idle_match;
   logic        ended_before;
+  logic        ended_once_before;
   logic [12:0] blanking_step;
   logic        blanking_long_before;
 
@@ -108,32 +115,73 @@ module renderer_pixel_input (
 
   // LEARNED GEOMETRY
   // Lengths count from a marker only, so a stream picked up mid-line or mid-frame teaches nothing.
-  logic line_seen;
-  logic frame_seen;
-  logic length_update;
-  logic count_update;
-  logic length_learned;
-  logic count_learned;
+  // They have 12-bit counts of their own, because x and y wrap at 2,048. A line or frame that
+  // went past 2,048 is marked wide or tall and is never predicted, whatever its count reads.
+  logic        line_seen;
+  logic        frame_seen;
+  logic        length_update;
+  logic        count_update;
+  logic        length_learned;
+  logic        count_learned;
+  logic [11:0] line_pixels;
+  logic [11:0] line_pixels_step;
+  logic [11:0] frame_lines;
+  logic [11:0] frame_lines_step;
+  logic        line_wide;
+  logic        frame_tall;
+  logic        length_wide;
+  logic        count_tall;
 
   assign line_seen     = line_seen_before | (s0_valid & line_start);
   assign frame_seen    = frame_seen_before | (s0_valid & s0_sof);
   assign length_update = s0_valid & line_start & line_seen_before;
   assign count_update  = s0_valid & s0_sof & frame_seen_before;
 
+  assign line_pixels_step = line_pixels_before + 12'd1;
+  assign frame_lines_step = frame_lines_before + 12'd1;
+
+  always_comb begin
+    line_pixels = line_pixels_before;
+    line_wide   = line_wide_before;
+    frame_lines = frame_lines_before;
+    frame_tall  = frame_tall_before;
+    if (s0_valid) begin
+      if (line_start) begin
+        line_pixels = 12'd1;
+        line_wide   = 1'b0;
+      end else begin
+        line_pixels = line_pixels_step;
+        line_wide   = line_wide_before | (line_pixels_step == 12'd2049);
+      end
+      if (s0_sof) begin
+        frame_lines = 12'd1;
+        frame_tall  = 1'b0;
+      end else if (s0_sol) begin
+        frame_lines = frame_lines_step;
+        frame_tall  = frame_tall_before | (frame_lines_step == 12'd2049);
+      end
+    end
+  end
+
   assign length_learned = length_learned_before | length_update;
   assign count_learned  = count_learned_before | count_update;
-  assign line_length    = length_update ? {1'b0, x_before} + 12'd1 : line_length_before;
-  assign line_count     = count_update ? {1'b0, y_before} + 12'd1 : line_count_before;
+  assign line_length    = length_update ? line_pixels_before : line_length_before;
+  assign line_count     = count_update ? frame_lines_before : line_count_before;
+  assign length_wide    = length_update ? line_wide_before : length_wide_before;
+  assign count_tall     = count_update ? frame_tall_before : count_tall_before;
 
   assign geometry_valid = length_learned & count_learned;
 
   // FRAME END
+  // predicted_done marks a frame end of either kind in this frame, so the predicted end comes at
+  // most once a frame and never after an idle end.
   logic predicted_end;
   logic idle_end;
   logic predicted_done;
   logic armed;
 
   assign predicted_end = s0_valid & length_learned_before & count_learned_before
+                       & ~length_wide_before & ~count_tall_before
                        & (s0_sof | ~predicted_done_before)
                        & ({1'b0, s0_x} == line_length_before - 12'd1)
                        & ({1'b0, s0_y} == line_count_before - 12'd1);
@@ -146,7 +194,7 @@ module renderer_pixel_input (
       predicted_done = predicted_end | (predicted_done_before & ~s0_sof);
       armed          = ~predicted_end;
     end else begin
-      predicted_done = predicted_done_before;
+      predicted_done = predicted_done_before | idle_end;
       armed          = armed_before & ~idle_end;
     end
   end
@@ -162,10 +210,14 @@ module renderer_pixel_input (
   assign idle_step_next = (idle_count != 16'hFFFF) ? idle_count + 16'd1 : idle_count;
 
   // LATE PIXELS AND BLANKING
+  // The blanking is judged at every start of frame, from the latest frame end in whichever frame
+  // it fell, and reads short until the first frame end after reset.
   logic        ended;
+  logic        ended_once;
   logic [12:0] blanking_count;
 
   assign ended         = frame_end | (ended_before & ~(s0_valid & s0_sof));
+  assign ended_once    = ended_once_before | frame_end;
   assign late_pixel    = s0_valid & ~s0_sof & ended_before;
   assign frame_had_end = ~started | ended;
 
@@ -181,8 +233,8 @@ module renderer_pixel_input (
     end
   end
 
-  assign blanking_long = (s0_valid & s0_sof & ended_before) ? (blanking_step > 13'(BLANKING_LONG))
-                                                            : blanking_long_before;
+  assign blanking_long = (s0_valid & s0_sof) ? (ended_once_before & (blanking_step > 13'(BLANKING_LONG)))
+                                           : blanking_long_before;
 
   // STATE REGISTERS
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -198,11 +250,18 @@ module renderer_pixel_input (
       count_learned_before  <= 1'b0;
       line_length_before    <= '0;
       line_count_before     <= '0;
+      line_pixels_before    <= '0;
+      frame_lines_before    <= '0;
+      line_wide_before      <= 1'b0;
+      frame_tall_before     <= 1'b0;
+      length_wide_before    <= 1'b0;
+      count_tall_before     <= 1'b0;
       predicted_done_before <= 1'b0;
       armed_before          <= 1'b0;
       idle_step             <= '0;
       idle_match            <= 1'b0;
       ended_before          <= 1'b0;
+      ended_once_before     <= 1'b0;
       blanking_step         <= '0;
       blanking_long_before  <= 1'b0;
     end else begin
@@ -217,11 +276,18 @@ module renderer_pixel_input (
       count_learned_before  <= count_learned;
       line_length_before    <= line_length;
       line_count_before     <= line_count;
+      line_pixels_before    <= line_pixels;
+      frame_lines_before    <= frame_lines;
+      line_wide_before      <= line_wide;
+      frame_tall_before     <= frame_tall;
+      length_wide_before    <= length_wide;
+      count_tall_before     <= count_tall;
       predicted_done_before <= predicted_done;
       armed_before          <= armed;
       idle_step             <= idle_step_next;
       idle_match            <= idle_step_next == idle_limit;
       ended_before          <= ended;
+      ended_once_before     <= ended_once;
       blanking_step         <= blanking_count + 13'd1;
       blanking_long_before  <= blanking_long;
     end

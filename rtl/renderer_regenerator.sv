@@ -21,6 +21,7 @@ module renderer_regenerator (
     input  logic [12:0]  gain_next,
     input  logic         gain_capped,
     output logic [12:0]  gain_used,
+    output logic [12:0]  gain_rendered,
     output logic [39:0]  estimate_used,
 
     output logic         active_bank,
@@ -59,6 +60,8 @@ module renderer_regenerator (
   logic         cancelled_next;
   logic         active_bank_next;
   logic [12:0]  gain_used_next;
+  logic [12:0]  gain_previous;
+  logic [12:0]  gain_previous_next;
   logic [12:0]  gain_built;
   logic [12:0]  gain_built_next;
   logic         capped;
@@ -75,8 +78,9 @@ module renderer_regenerator (
   logic         node_flush;
   logic         node_finished;
 
-  // Events are applied in their order in a frame: chain progress, frame end, late pixel, start of
-  // frame. Each step sees the outcome of the steps before it in the same cycle.
+  // Events are applied in their order in a frame: chain progress, late pixel, frame end, start of
+  // frame. Each step sees the outcome of the steps before it in the same cycle, so a pixel that is
+  // both late and a frame end cancels the earlier chain and starts its own.
   always_comb begin
     state_next         = state;
     wait_count_next    = wait_count;
@@ -85,6 +89,7 @@ module renderer_regenerator (
     cancelled_next     = cancelled;
     active_bank_next   = active_bank;
     gain_used_next     = gain_used;
+    gain_previous_next = gain_previous;
     gain_built_next    = gain_built;
     capped_next        = capped;
     build_done_next    = build_done;
@@ -135,6 +140,18 @@ module renderer_regenerator (
       default: ;
     endcase
 
+    // Late pixel: cancel the chain of this frame's end
+    if (late_pixel & build_done & cancelable_next & (state_next != REGEN_IDLE)) begin
+      node_flush         = 1'b1;
+      node_start         = 1'b0;
+      gain_start_next    = 1'b0;
+      estimate_used_load = 1'b0;
+      state_next         = REGEN_IDLE;
+      cancelable_next    = 1'b0;
+      cancelled_next     = 1'b1;
+      cancel_next        = 1'b1;
+    end
+
     // Frame end: start a chain, or replace a running or waiting one after long blanking
     if (frame_end & build_done) begin
       if ((state_next == REGEN_IDLE) | blanking_long) begin
@@ -150,21 +167,10 @@ module renderer_regenerator (
       cancelled_next = 1'b0;
     end
 
-    // Late pixel: cancel the chain of this frame's end
-    if (late_pixel & build_done & cancelable_next & (state_next != REGEN_IDLE)) begin
-      node_flush         = 1'b1;
-      node_start         = 1'b0;
-      gain_start_next    = 1'b0;
-      estimate_used_load = 1'b0;
-      state_next         = REGEN_IDLE;
-      cancelable_next    = 1'b0;
-      cancelled_next     = 1'b1;
-      cancel_next        = 1'b1;
-    end
-
     // Start of frame: swap a ready bank, note a late one, restart a frame without a rebuild
     if (sof_accepted & build_done) begin
-      restart = ~frame_had_end | cancelled_next;
+      restart            = ~frame_had_end | cancelled_next;
+      gain_previous_next = gain_used;
       case (state_next)
         REGEN_READY: begin
           active_bank_next = ~active_bank;
@@ -205,6 +211,7 @@ module renderer_regenerator (
       cancelled       <= 1'b0;
       active_bank     <= 1'b0;
       gain_used       <= 13'd4096;
+      gain_previous   <= 13'd4096;
       gain_built      <= 13'd4096;
       capped          <= 1'b0;
       build_done      <= 1'b0;
@@ -219,6 +226,7 @@ module renderer_regenerator (
       cancelled       <= cancelled_next;
       active_bank     <= active_bank_next;
       gain_used       <= gain_used_next;
+      gain_previous   <= gain_previous_next;
       gain_built      <= gain_built_next;
       capped          <= capped_next;
       build_done      <= build_done_next;
@@ -229,6 +237,8 @@ module renderer_regenerator (
   end
 
   // ESTIMATE REGISTERS
+  // The gain filter's g is the gain of the lattice that rendered the estimated frame, taken with
+  // the estimate: after a start of frame, the gain in use before that start's swap.
   logic estimate_clk;
   logic estimate_used_clk;
 
@@ -249,8 +259,10 @@ module renderer_regenerator (
   always_ff @(posedge estimate_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       gain_estimate <= '0;
+      gain_rendered <= 13'd4096;
     end else begin
       gain_estimate <= wait_previous ? estimate_previous : estimate_running;
+      gain_rendered <= wait_previous ? gain_previous : gain_used;
     end
   end
 
