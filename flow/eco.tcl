@@ -127,6 +127,29 @@ if {$round > $rounds} {
   if {$hold_slack < $hold_target} { report_shortfall hold fast min $hold_slack $hold_target }
   error "eco: $start.odb misses its target after $rounds rounds"
 }
+
+# HOLD ON THE EXTRACTION
+# Endpoints under the hold target on this round's start extraction, with the setup slack at the
+# same pin. The resizer later times a changed net on its placement estimate, which read L6's
+# A_DIN[3] 0.07 ns better than its extraction in run 37, so it left that pin in every round.
+# Path objects do not outlive the next timing query, so the pins are read off first.
+set hold_ends {}
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_target \
+    -group_path_count 200 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[get_cells -quiet -of_objects $pin] eq ""} continue
+  lappend hold_ends [get_full_name $pin] [get_property $path slack]
+}
+proc pin_slack {name corner path_delay} {
+  set path [lindex [find_timing_paths -to [get_pins $name] -path_delay $path_delay -corner $corner] 0]
+  if {$path eq ""} { return 1e9 }
+  return [get_property $path slack]
+}
+set extracted_hold {}
+foreach {name slack} $hold_ends {
+  lappend extracted_hold [list $name $slack [pin_slack $name slow max]]
+}
+puts "eco: [llength $extracted_hold] endpoints under the hold target on the start extraction"
 unset_path_exceptions -from [get_ports {scan_en test_mode}]
 
 # SPARE CELLS
@@ -169,6 +192,51 @@ repair_timing -setup -setup_margin 0.12 -repair_tns 100
 # the first round had routed. The changed nets go back to placement estimates here.
 est::set_parasitics_src placement
 repair_design -slew_margin 20 -cap_margin 20
+
+# Each endpoint that misses hold on the start extraction gets sg13g2_buf_2 stages at the pin, one
+# at a time, until their delay on estimates covers the pin's shortfall on the extraction. A stage
+# is kept only while the pin's setup slack stays above the repair's setup margin.
+set delay_buffer sg13g2_buf_2
+set delay_stages 0
+foreach endpoint $extracted_hold {
+  lassign $endpoint name extracted_slack setup_room
+  set shortfall [expr {$hold_target + 0.02 - $extracted_slack}]
+  set gained 0.0
+  for {set stage 0} {$stage < 4 && $gained < $shortfall} {incr stage} {
+    set pin [get_pins $name]
+    set hold_before [pin_slack $name fast min]
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set buffer_name "hold_delay_${round}_$delay_stages"
+    insert_buffer -buffer_cell $delay_buffer -load_pins $pin -location [list $x $y] \
+      -buffer_name $buffer_name -net_name "hold_delay_net_${round}_$delay_stages"
+    set step [expr {[pin_slack $name fast min] - $hold_before}]
+    set setup_after [pin_slack $name slow max]
+    if {$setup_after < 0.12 || $step <= 0.0} {
+      # Taken out by hand, because remove_buffers with a name it cannot match strips every buffer.
+      set stub [$iterm getNet]
+      set buffer ""
+      foreach other [$stub getITerms] {
+        if {[$other isOutputSignal]} { set buffer [$other getInst] }
+      }
+      set feed [[$buffer findITerm A] getNet]
+      $iterm disconnect
+      $iterm connect $feed
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $stub
+      puts [format "eco: %s, no delay stage kept (setup %+.3f ns, hold step %+.3f ns)" $name \
+        $setup_after $step]
+      break
+    }
+    set gained [expr {$gained + $step}]
+    incr delay_stages
+  }
+  puts [format "eco: %s at %+.3f ns on the extraction (setup %+.3f ns), %.3f ns of delay added" \
+    $name $extracted_slack $setup_room $gained]
+}
+puts "eco: $delay_stages delay stages at endpoints that miss hold on the start extraction"
 
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.12
 report_own_timing "after repair, touched nets on estimates"
