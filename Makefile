@@ -59,7 +59,7 @@ $(FLOW_DIR)/synth.v: $(call hashed,design.json $(RTL_FILES) flow/synth.tcl $(CEL
 		$(SLOW_LIBERTY) $(SRAM_SLOW_LIBERTY))
 	@mkdir -p $(FLOW_DIR)
 	yosys -c flow/synth.tcl > $(FLOW_DIR)/synth.log 2>&1 || (tail -20 $(FLOW_DIR)/synth.log; exit 1)
-	scripts/check_cells $@ --allow $(SRAM)
+	scripts/check_cells $@ --allow $(SRAM) --approved $(CELLS_DIR)/approved.txt
 
 # FLOORPLAN
 $(FLOW_DIR)/floorplan.odb: $(call hashed,$(FLOW_DIR)/synth.v flow/floorplan.tcl flow/corners.tcl \
@@ -72,7 +72,7 @@ $(FLOW_DIR)/place.odb: $(call hashed,$(FLOW_DIR)/floorplan.odb flow/place.tcl fl
 		$(FUNC_SDC) $(SHIFT_SDC) $(CELLS_DIR)/dont_use.tcl $(KIT_VIEWS))
 	openroad -no_init -no_splash -exit flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 \
 		|| (tail -20 $(FLOW_DIR)/place.log; exit 1)
-	scripts/check_cells $@ --allow $(SRAM)
+	scripts/check_cells $@ --allow $(SRAM) --approved $(CELLS_DIR)/approved.txt
 
 # Layout picture of the placement, drawn from the DEF in batch mode.
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/place_picture.py
@@ -81,7 +81,7 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/place_picture.py
 
 # CHECKS
 check_cells: $(FLOW_DIR)/synth.v
-	scripts/check_cells $(FLOW_DIR)/synth.v --allow $(SRAM)
+	scripts/check_cells $(FLOW_DIR)/synth.v --allow $(SRAM) --approved $(CELLS_DIR)/approved.txt
 
 check_floorplan: $(FLOW_DIR)/place.odb
 	scripts/check_floorplan $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/place.odb

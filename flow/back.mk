@@ -34,12 +34,12 @@ $(call hashed,$(FLOW_DIR)/eco.odb): $(FLOW_DIR)/eco.odb
 $(FLOW_DIR)/spares.odb: $(call hashed,$(FLOW_DIR)/place.odb flow/spares.tcl flow/spare_plan.txt \
 		flow/spare_check.tcl flow/back_setup.tcl)
 	$(OPENROAD) flow/spares.tcl > $(FLOW_DIR)/spares.log 2>&1 || (tail -20 $(FLOW_DIR)/spares.log; exit 1)
-	scripts/check_cells $@ --allow $(SRAM)
+	scripts/check_cells $@ --allow $(SRAM) --approved $(CELLS_DIR)/approved.txt
 
 # CLOCK TREE
 $(FLOW_DIR)/cts.odb: $(call hashed,$(FLOW_DIR)/spares.odb flow/cts.tcl flow/clock_procs.tcl flow/scan.tcl flow/spare_check.tcl $(BACK_SETUP))
 	$(OPENROAD) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || (tail -20 $(FLOW_DIR)/cts.log; exit 1)
-	scripts/check_cells $@ --allow $(SRAM)
+	scripts/check_cells $@ --allow $(SRAM) --approved $(CELLS_DIR)/approved.txt
 
 # ROUTING
 $(FLOW_DIR)/route.odb: $(call hashed,$(FLOW_DIR)/cts.odb flow/route.tcl flow/spare_check.tcl $(BACK_SETUP))
@@ -107,12 +107,12 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/sram_lead_slow.spef $(FLOW_DIR)/sram_lead_fast.
 	done; \
 	grep -h "^eco:" $(FLOW_DIR)/eco_[0-9]*.log; \
 	cp $(FLOW_DIR)/eco_$$((round - 1)).odb $@
-	scripts/check_cells $@ --allow $(SRAM)
+	scripts/check_cells $@ --allow $(SRAM) --approved $(CELLS_DIR)/approved.txt
 
 # FILL, GDS AND PICTURE
 $(FLOW_DIR)/final.gds: $(call hashed,$(FLOW_DIR)/eco.odb flow/finish.tcl flow/spare_check.tcl flow/stream.py flow/picture.py)
 	$(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 || (tail -20 $(FLOW_DIR)/finish.log; exit 1)
-	scripts/check_cells $(FLOW_DIR)/final.v --allow $(SRAM)
+	scripts/check_cells $(FLOW_DIR)/final.v --allow $(SRAM) --approved $(CELLS_DIR)/approved.txt
 
 # HAND-OFF VIEWS
 # Two OpenROAD sessions for each corner, parasitics then model, so that no view mixes corners,
@@ -199,16 +199,31 @@ $(VIEWS_DIR)/cells/%: $(CELLS_DIR)/approved.txt
 
 # OWN CHECKS
 check-cells-back: $(FLOW_DIR)/cts.odb $(FLOW_DIR)/eco.odb $(FLOW_DIR)/final.gds
-	scripts/check_cells $(FLOW_DIR)/cts.odb --allow $(SRAM)
-	scripts/check_cells $(FLOW_DIR)/eco.odb --allow $(SRAM)
-	scripts/check_cells $(FLOW_DIR)/final.v --allow $(SRAM)
+	scripts/check_cells $(FLOW_DIR)/cts.odb --allow $(SRAM) --approved $(CELLS_DIR)/approved.txt
+	scripts/check_cells $(FLOW_DIR)/eco.odb --allow $(SRAM) --approved $(CELLS_DIR)/approved.txt
+	scripts/check_cells $(FLOW_DIR)/final.v --allow $(SRAM) --approved $(CELLS_DIR)/approved.txt
 
 check-scan: $(FLOW_DIR)/final.gds
 	scripts/check_scan $(FLOW_DIR)/final.v
 
+# The bad cases must fail on an unknown control output: a ready flop without a reset, and the
+# synthesized netlist with the build's done flag or the input credit count left without one. The
+# credit count shows only once the build after reset ends.
 RESET_X_NETLIST := $(FLOW_DIR)/synth.v
+RESET_X_DIR := $(BUILD)/reset_x
 check-reset-x: $(RESET_X_NETLIST)
 	scripts/check_reset_x $(RESET_X_NETLIST)
+	@mkdir -p $(RESET_X_DIR)
+	scripts/check_reset_x tests/cases/reset_x_unreset_ready.v | tee $(RESET_X_DIR)/unreset_ready.log; \
+		grep -q "^check_reset_x: FAIL, .*1 control output unknown" $(RESET_X_DIR)/unreset_ready.log
+	sed -f tests/cases/reset_x_unreset_build_done.sed $(RESET_X_NETLIST) > $(RESET_X_DIR)/unreset_build_done.v
+	! cmp -s $(RESET_X_NETLIST) $(RESET_X_DIR)/unreset_build_done.v
+	scripts/check_reset_x $(RESET_X_DIR)/unreset_build_done.v | tee $(RESET_X_DIR)/unreset_build_done.log; \
+		grep -q "^check_reset_x: FAIL, .*1 control output unknown" $(RESET_X_DIR)/unreset_build_done.log
+	sed -f tests/cases/reset_x_unreset_credit.sed $(RESET_X_NETLIST) > $(RESET_X_DIR)/unreset_credit.v
+	! cmp -s $(RESET_X_NETLIST) $(RESET_X_DIR)/unreset_credit.v
+	scripts/check_reset_x $(RESET_X_DIR)/unreset_credit.v | tee $(RESET_X_DIR)/unreset_credit.log; \
+		grep -q "^check_reset_x: FAIL, in_ready not high within .*1 control output unknown" $(RESET_X_DIR)/unreset_credit.log
 
 check-clock-tree: $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 	scripts/check_clock_tree $(FLOW_DIR)/final.odb --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) \

@@ -56,7 +56,7 @@ $(TRIAL_FLOW)/synth.v: $(TRIAL_DIR)/design.json $(call hashed,$(TRIAL_DIR)/src.s
 	@mkdir -p $(TRIAL_FLOW)
 	FLOW_DIR=$(TRIAL_FLOW) RTL_FILES="$$($(PYTHON) -c "import json; print(' '.join(json.load(open('$<'))['files']))")" \
 		yosys -c flow/synth.tcl > $(TRIAL_FLOW)/synth.log 2>&1 || (tail -20 $(TRIAL_FLOW)/synth.log; exit 1)
-	scripts/check_cells $@ --allow $(SRAM)
+	scripts/check_cells $@ --allow $(SRAM) --approved $(CELLS_DIR)/approved.txt
 
 # CHANGE LIST
 $(TRIAL_FLOW)/changes.json: $(call hashed,$(FLOW_DIR)/final.v $(TRIAL_FLOW)/synth.v $(wildcard scripts/eco_patch))
@@ -70,7 +70,7 @@ $(TRIAL_FLOW)/final.gds: $(call hashed,$(FLOW_DIR)/final.odb $(TRIAL_FLOW)/chang
 	@mkdir -p $(TRIAL_FLOW)
 	CHANGES=$(TRIAL_FLOW)/changes.json $(OPENROAD) flow/metal_eco.tcl > $(TRIAL_FLOW)/metal_eco.log 2>&1 \
 		|| (tail -20 $(TRIAL_FLOW)/metal_eco.log; exit 1)
-	scripts/check_cells $(TRIAL_FLOW)/final.v --allow $(SRAM)
+	scripts/check_cells $(TRIAL_FLOW)/final.v --allow $(SRAM) --approved $(CELLS_DIR)/approved.txt
 
 # TIMING AGAINST THE RELEASE
 # Each layout is extracted one corner a session. Setup is read at slow and hold at fast.

@@ -140,10 +140,12 @@ passes; release 1.2: 57.46 mW), and 38.61 mW scaled to the panel's own profile (
 Coverage is 99.5% of lines and 99.0% of branches, and the mutant check catches 30 of 30 and 20 of
 20. Gate-level simulation of the synthesized and routed netlists, equivalence of the routed
 netlist, the RTL check, the crossing check and the frozen check of the ECO against the routed
-database pass. The scan shift through all nine chains, the four-state reset check, the hand-off
-views check, the equivalence of the register file and the pixel input with the frozen RTL, the
-side-by-side run of the frozen and current output FIFOs and the comparison with release 1.2's
-block pass.
+database pass. The scan shift through all nine chains, the hand-off views check, the equivalence
+of the register file and the pixel input with the frozen RTL, the side-by-side run of the frozen
+and current output FIFOs and the comparison with release 1.2's block pass. The four-state reset
+check of the synthesized netlist runs 4,096 `clk` cycles past the core reset's release, through
+the build after reset (`in_ready` high after 2,197 cycles), a short frame and a register write and
+read, and passes with every control output known at every edge and changing after reset.
 
 `make check-compare` runs the whole block of release 1.2 (commit 3a1bf7f) and the current RTL side
 by side in one Verilator model. Both copies get the same inputs in every cycle: each bench case's
