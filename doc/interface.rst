@@ -305,17 +305,19 @@ copies, which take the working values at the first start of frame after ``CTRL.A
    * - 0x007
      - ``GEOMETRY``
      - RO
-     - [11:0] learned line length, [27:16] learned line count
+     - [11:0] line length, [27:16] line count, as learned last. Each is updated at the edge that
+       accepts the line start or start of frame that ends it and is counted in 12 bits, so a longer
+       line or frame reads modulo 4,096.
      - 0
    * - 0x008
      - ``LIMIT``
      - RW
-     - [31:0] power limit, compared with estimate [39:8]
+     - [31:0] power limit. The gain is capped when the estimate exceeds ``LIMIT`` x 256.
      - 0xFFFFFFFF
    * - 0x009
      - ``LIMIT_LOW``
      - RW
-     - [31:0] lower threshold, compared with estimate [39:8]
+     - [31:0] lower threshold. The gain may rise while estimate [39:8] is below ``LIMIT_LOW``.
      - 0xFFFFFFFF
    * - 0x00A
      - ``GAIN_STEP``
@@ -340,7 +342,7 @@ copies, which take the working values at the first start of frame after ``CTRL.A
    * - 0x00E
      - ``IDLE_LIMIT``
      - RW
-     - [15:0] idle cycles that end a frame
+     - [15:0] idle cycles that end a frame. 0 turns the idle end off.
      - 1024
    * - 0x00F
      - ``FILTERED``
@@ -442,7 +444,8 @@ Slot s exists for s below ``SPRITE_SLOTS``; the addresses of absent slots are un
      - the lattice bank the mapper reads
    * - 2
      - ``BUSY``
-     - a rebuild or its gain computation is running
+     - a rebuild is in its wait after a frame end or start of frame, its gain computation or its
+       build, and during the build after a core reset
    * - 3
      - ``READY``
      - a finished bank waits for its swap
@@ -456,6 +459,8 @@ Slot s exists for s below ``SPRITE_SLOTS``; the addresses of absent slots are un
      - ``CANCELLED``
      - a pixel after a frame end cancelled a rebuild
 
+``BUSY`` and ``READY`` follow a frame end, cancel, discard or swap within 3 ``clk`` edges.
+
 Apply
 -----
 
@@ -464,8 +469,8 @@ is set, every shadow copy takes its working value, the bit clears, and that pixe
 use the new values. So a multi-word field (a slot colour, the matrix, a curve) never shows half
 written. Without the apply bit, working registers can be written at any time and nothing changes at
 the pixels. A rebuild takes its own copy of the matrix, the tone curves, ``LIMIT``, ``LIMIT_LOW``
-and ``GAIN_STEP`` when its gain computation starts (section Shared resources), so an apply during a
-rebuild reaches the lattice only at a later rebuild.
+and ``GAIN_STEP`` at the edge after the one at which its gain computation starts (section Shared
+resources), so an apply at a later start of frame reaches the lattice only at a later rebuild.
 
 Frame end and rebuild
 ---------------------
@@ -474,32 +479,39 @@ The block learns the line length (pixels between two line starts) and the line c
 two frame starts) from the markers. A frame end is either of these events:
 
 - the predicted end: the pixel at y equal to the learned line count less one and x equal to the
-  learned line length less one, once both are learned, at most once a frame;
+  learned line length less one, once both are learned, at most once a frame and never after an idle
+  end of the same frame;
 - the idle end: ``IDLE_LIMIT`` consecutive cycles without an accepted pixel, when at least one pixel
   has been accepted since the latest start of frame or frame end.
 
-A predicted end is at the edge at which its pixel is accepted, and an idle end at the edge that
+No end is predicted while the line learned last is longer than 2,048 pixels or the frame learned
+last has more than 2,048 lines, because x and y wrap, and such frames have only the idle end. A
+predicted end is at the edge at which its pixel is accepted, and an idle end at the edge that
 completes the ``IDLE_LIMIT`` cycles. At a frame end, once the frame's power estimate is final (13
-cycles after the last pixel), the gain is computed and the regenerator rebuilds all 729 lattice nodes
-into the shadow bank. The gain computation starts 17 cycles after the frame end. A start of frame
-accepted in the 16 cycles after the frame end restarts that wait, and a start of frame that starts a
-rebuild itself (below) begins one, so in both cases the computation starts 16 cycles after the start
-of frame. The whole chain takes at most 4,096 cycles when no pixel is accepted, and each cycle in
-which the mapper reads the lattice delays it by one cycle. The finished bank (``READY``) becomes
-active at the next accepted start of frame, together with its gain.
+cycles after the last pixel), the gain is computed and the regenerator rebuilds all 729 lattice
+nodes into the shadow bank. The gain computation starts 17 cycles after the frame end. A start of
+frame accepted in the 16 cycles after the frame end restarts that wait, and a start of frame that
+starts a rebuild itself (below) begins one, so in both cases the computation starts 16 cycles after
+the start of frame. The whole chain takes at most 4,096 cycles when no pixel is accepted, and each
+cycle in which the mapper reads the lattice delays it by one cycle. The finished bank (``READY``)
+becomes active at the next accepted start of frame, together with its gain.
 
 - A pixel accepted without ``in_sof`` after a frame end and before the next start of frame cancels
   that rebuild and discards its bank (``CANCELLED``). The estimate keeps counting, and the next idle
-  end starts a rebuild again from the whole frame.
+  end starts a rebuild again from the whole frame. After a frame end that kept an earlier rebuild
+  (below), such a pixel cancels nothing and sets no ``CANCELLED``, and the frame starts no
+  one-frame-late rebuild at the next start of frame.
 - At a start of frame, if the frame before it ended without a rebuild from its whole estimate (its
   rebuild was cancelled and not restarted, or no frame end was seen), a rebuild starts from that
-  frame's estimate and acts one frame late.
+  frame's estimate and acts one frame late. A start of frame that meets a rebuild still running
+  starts no such rebuild, and the estimate of the frame before it is not used.
 - A start of frame that meets a running rebuild leaves it running (``LATE_SWAP``). Its bank becomes
   active at the first start of frame after it finishes.
 - At a frame end that meets a rebuild still running or a bank still waiting, the block discards
-  them and rebuilds from the new estimate when the last measured vertical blanking (cycles from
-  the previous frame end to the start of this frame) was at least 4,096 cycles. Otherwise it keeps
-  them, and this frame's estimate is not used.
+  them and rebuilds from the new estimate when the vertical blanking before this frame (cycles from
+  the latest frame end, in whichever frame it fell, to the start of this frame) was at least 4,096
+  cycles. Otherwise it keeps them, and this frame's estimate is not used. The blanking counts as
+  short until the first frame end after a core reset.
 - The bank that the mapper reads is never written, so every frame is rendered from one complete
   lattice.
 
@@ -544,9 +556,9 @@ The table gives the outcome wherever two requests meet on one register, macro or
        either side of the copy. Every word of a field is therefore written before ``APPLY`` is set.
    * - Apply and a rebuild's copy
      - A rebuild copies the shadow matrix, tone curves, ``LIMIT``, ``LIMIT_LOW`` and ``GAIN_STEP``
-       and the target gain at the edge at which its gain computation starts (section Frame end and
-       rebuild). An apply at a start of frame accepted before that edge is in the rebuild. An apply
-       at that edge or later reaches the lattice only at a later rebuild.
+       and the target gain at the edge after the one at which its gain computation starts (section
+       Frame end and rebuild). An apply at a start of frame accepted at the computation start or
+       earlier is in the rebuild, and a later one reaches the lattice only at a later rebuild.
    * - Sensor sample and a gain computation
      - A computation takes the target gain as it stands when it starts. A sample at least 90 cycles
        before the start is in it, a sample after the start is not, and in between the order is free.
