@@ -43,7 +43,7 @@ port, the sensor pins, the clocks and the resets share the north gap, and the sc
 above L5 to L7 with its capture flops along both macro rows, the regenerator the centre, and the
 register file spreads over the centre and north. The gain filter holds the north-west corner and
 the power estimator the north-east, and the output FIFO lies at the east edge next to the output
-pins. The 65 spare clusters of the current flow (62 in release 1.3) are spread on a grid over the
+pins. The 64 spare clusters of the current flow (62 in release 1.3) are spread on a grid over the
 core.
 
 ## Release 1.4, in progress
