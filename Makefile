@@ -125,12 +125,15 @@ own-checks: check-cells-back check-scan check-reset-x check-clock-tree check-tm2
 
 # EQUIVALENCE WITH THE FROZEN RTL
 # The register file and the pixel input were rewritten after the freeze without a change of
-# function; both are proven against the frozen commit, and the check must fail on a broken copy.
+# function, and both are proven against the frozen commit. The pixel input has since taken the
+# frame-end, blanking and geometry repairs, so its frozen side gets the same repairs written in the
+# frozen structure. The check must fail on a broken copy.
 FROZEN_RTL := b56496d
 .PHONY: check-equiv
 check-equiv:
 	scripts/check_equiv --top renderer_registers --param SPRITE_SLOTS=4 --old $(FROZEN_RTL) --out $(BUILD)/equiv/registers
-	scripts/check_equiv --top renderer_pixel_input --old $(FROZEN_RTL) --unmatched line_start \
+	scripts/check_equiv --top renderer_pixel_input --old $(FROZEN_RTL) \
+		--old-patch tests/cases/equiv_frozen_pixel_repair.patch --unmatched line_start \
 		--unmatched predicted_end --unmatched idle_end --out $(BUILD)/equiv/pixel_input
 	scripts/check_equiv --top renderer_registers --param SPRITE_SLOTS=4 --old $(FROZEN_RTL) \
 		--patch tests/cases/equiv_wrong_reset.patch --out $(BUILD)/equiv/registers_bad \
