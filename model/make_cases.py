@@ -562,7 +562,96 @@ def case_short_blank(slots):
     long_blank()
     case.frame(image(10, 8), 16)
     long_blank()
+
+    late_restart_gain(case)
+    blanking_after_frame_without_end(case)
     return case
+
+
+def late_restart_gain(case):
+    width = 40
+    idle_limit = 60000
+    grey = [[rgb(1600, 1600, 1600)] * width for _ in range(4)]
+
+    # a limit of 1 brings the gain down to 1
+    case.write(rm.LIMIT, 1)
+    case.write(rm.GAIN_STEP, 300)
+    case.write(rm.IDLE_LIMIT, idle_limit)
+    case.write(rm.AMBIENT_MAP, 4096)
+    case.apply()
+    case.frame(grey)
+    case.idle(idle_limit + REBUILD_BLANK)
+    case.status_checks()
+    case.read(rm.GEOMETRY)
+    for _ in range(2):
+        case.frame(grey)
+        case.idle(REBUILD_BLANK)
+        case.status_checks()
+    case.write(rm.LIMIT, 0xFFFFFFFF)
+    case.apply()
+    case.idle(1000)
+
+    # frame A ends by its predicted end and frame B follows 20 cycles later
+    case.frame(grey)
+    gain_a = case.model.gain_used
+    case.idle(20)
+
+    # frame B has a short line 3, so it ends neither predicted nor idle; its line blanking lets the
+    # rebuild of frame A finish before frame C
+    tall = [[rgb(1600, 1600, 1600)] * (width - 2 if y == 3 else width) for y in range(40)]
+    case.frame(tall, 120)
+    case.idle(20)
+
+    # frame C swaps the bank of A in and starts the rebuild of B one frame late
+    case.frame(grey)
+    case.idle(6000)
+
+    # frame D shows the late rebuild
+    first = [[0x8A636A65F] + [rgb(1600, 1600, 1600)] * (width - 1)] + grey[1:]
+    case.frame(first, between={1: lambda c: c.read(rm.GAIN)})
+    late_gain = case.model.gain_used
+    case.idle(REBUILD_BLANK)
+    case.status_checks()
+    if gain_a != 1 or late_gain != 301:
+        raise SystemExit('short_blank: frame A gain %d, late rebuild gain %d' % (gain_a, late_gain))
+
+
+def blanking_after_frame_without_end(case):
+    idle_limit = 6000
+    dark = [[0] * 20 for _ in range(3)]
+    white = [[0xFFFFFFFFF] * 20 for _ in range(3)]
+
+    case.write(rm.IDLE_LIMIT, idle_limit)
+    case.write(rm.GAIN_STEP, 4096)
+    case.write(rm.LIMIT, 600)
+    case.write(rm.LIMIT_LOW, 500)
+    case.apply()
+    case.frame(dark)
+    case.idle(idle_limit + REBUILD_BLANK)
+    case.status_checks()
+    case.frame(dark)
+    case.idle(idle_limit)
+    case.read(rm.GEOMETRY)
+
+    # frame A ends predicted, frame B has a short last line and is followed by less than IDLE_LIMIT
+    case.frame(dark)
+    case.idle(300)
+    case.frame([[0] * 20, [0] * 20, [0] * 18])
+    case.idle(5000)
+
+    # frame C starts the rebuild of B, and its own end after a long blanking replaces it
+    case.frame(white)
+    case.idle(REBUILD_BLANK)
+    case.status_checks()
+    case.idle(700)
+
+    # frame D is capped
+    case.frame(dark, between={1: lambda c: c.read(rm.GAIN)})
+    capped_gain = case.model.gain_used
+    case.idle(REBUILD_BLANK)
+    case.status_checks()
+    if capped_gain >= 4096:
+        raise SystemExit('short_blank: frame D is not capped')
 
 
 # FRAME END
@@ -623,7 +712,78 @@ def case_frame_end(slots):
     case.frame(image(8), line_blank)
     case.idle(REBUILD_BLANK)
     case.status_checks()
+
+    late_pixels_on_last_position(case, rng)
+    long_geometry(case, rng)
     return case
+
+
+def late_pixels_on_last_position(case, rng):
+    idle_limit = 400
+
+    def image():
+        lines = flat(20, 3, (2600, 2400, 2200), rng, 300)
+        lines[2] = lines[2][:18]
+        return lines
+
+    # two frames teach length 20 and count 3, and their short last line has no predicted end
+    case.write(rm.IDLE_LIMIT, idle_limit)
+    case.apply()
+    case.frame(image())
+    case.idle(20)
+    case.frame(image())
+    case.idle(5000)
+
+    # two pixels after the idle end complete the last line, the second on the learned last position
+    case.frame(image())
+    case.idle(idle_limit + 350)
+    case.pixel(rgb(2600, 2400, 2200))
+    case.idle(2)
+    case.pixel(rgb(2500, 2300, 2100))
+
+    # the idle end after them rebuilds from the whole frame; CAPPED is masked because the gain
+    # computation may still run at the first read
+    case.idle(idle_limit + 305)
+    case.read(rm.STATUS, 0x7F & ~rm.STATUS_CAPPED)
+    case.idle(REBUILD_BLANK)
+    case.status_checks()
+    case.write(rm.STATUS, rm.STATUS_CANCELLED)
+    case.frame(image())
+    case.idle(idle_limit + REBUILD_BLANK)
+    case.status_checks()
+
+
+def long_geometry(case, rng):
+    idle_limit = 1024
+
+    def pixels(count):
+        return [rgb(2000 + rng.randrange(300), 1800, 1600) for _ in range(count)]
+
+    case.write(rm.IDLE_LIMIT, idle_limit)
+    case.apply()
+
+    # frames of 2,049 lines; the learned count of 3 ends the first one at line 2
+    tall = [pixels(1) for _ in range(2049)]
+    blanks = [0] * 2048
+    blanks[2] = 400
+    case.frame(tall, blanks)
+    case.idle(idle_limit + REBUILD_BLANK)
+    case.status_checks()
+    case.read(rm.GEOMETRY)
+    case.write(rm.STATUS, rm.STATUS_CANCELLED)
+    case.frame([pixels(1) for _ in range(2049)], between={4: lambda c: c.read(rm.GEOMETRY)})
+    case.idle(idle_limit + REBUILD_BLANK)
+    case.status_checks()
+    case.read(rm.GEOMETRY)
+
+    # lines of 2,049 pixels
+    case.frame([pixels(2049), pixels(2049)])
+    case.idle(20)
+    case.read(rm.GEOMETRY)
+    case.frame([pixels(2049), pixels(2049)])
+    case.idle(idle_limit + REBUILD_BLANK)
+    case.status_checks()
+    case.read(rm.GEOMETRY)
 
 
 # GLYPH

@@ -393,6 +393,7 @@ class RendererModel:
         self.end_cancelled = False
         self.idle_armed = False
         self.last_end_time = None
+        self.last_end_cancelled = False
 
         self.now = (0, 0, 0)
         self.pixel_count = 0
@@ -468,12 +469,12 @@ class RendererModel:
     def target(self):
         return target_gain(self.ambient, self.temperature, self.shadow)
 
-    def start_rebuild(self, kind, estimate):
+    def start_rebuild(self, kind, estimate, frame_gain):
         if self.last_sample_time is not None:
             if span(self.last_sample_time, self.now)[0] < MARGIN:
                 raise TimingError('sensor sample within %d cycles of a gain computation' % MARGIN)
         config = self.shadow
-        gain, capped = next_gain(self.target(), self.gain_used, estimate, config.limit,
+        gain, capped = next_gain(self.target(), frame_gain, estimate, config.limit,
                                  config.limit_low, config.gain_step)
         bank = 1 - self.active_bank
         self.write_bank(bank, build_lattice(config.matrix, config.tone, gain))
@@ -491,22 +492,24 @@ class RendererModel:
     def frame_end(self, kind):
         self.note('frame end (%s)' % kind)
         if self.rebuild is None:
-            self.start_rebuild(kind, self.running)
+            self.start_rebuild(kind, self.running, self.gain_used)
             self.end_started_rebuild = True
         else:
             if self.blanking_long is None:
                 raise TimingError('frame end meets a rebuild with an unclear last blanking')
             if self.blanking_long:
                 self.discard_rebuild('frame end after long blanking')
-                self.start_rebuild(kind, self.running)
+                self.start_rebuild(kind, self.running, self.gain_used)
                 self.end_started_rebuild = True
             else:
                 self.note('rebuild kept, estimate not used')
                 self.end_started_rebuild = False
         self.frame_end_seen = True
         self.end_cancelled = False
+        self.predicted_seen = True
         self.idle_armed = False
         self.last_end_time = self.now
+        self.last_end_cancelled = False
 
     def idle_end(self):
         end_time = later(self.last_pixel_time, self.shadow.idle_limit)
@@ -525,6 +528,7 @@ class RendererModel:
         self.discard_rebuild('late pixel')
         self.cancelled = True
         self.end_cancelled = True
+        self.last_end_cancelled = True
         self.end_started_rebuild = False
 
     def start_of_frame(self):
@@ -532,17 +536,20 @@ class RendererModel:
         restart = not had_end or self.end_cancelled
 
         # blanking measure
-        if self.frame_end_seen and self.pixels_since_sof > 0:
-            if self.end_cancelled:
-                self.blanking_long = None
+        # Counted from the latest frame end in whichever frame it fell, and short until the first
+        # end after reset. The model leaves it open while that end is a cancelled one.
+        if self.last_end_time is None:
+            self.blanking_long = False
+        elif self.last_end_cancelled:
+            self.blanking_long = None
+        else:
+            lo, hi = span(self.last_end_time, self.now)
+            if lo >= BLANKING_LONG + MARGIN:
+                self.blanking_long = True
+            elif hi <= BLANKING_LONG - MARGIN:
+                self.blanking_long = False
             else:
-                lo, hi = span(self.last_end_time, self.now)
-                if lo >= BLANKING_LONG + MARGIN:
-                    self.blanking_long = True
-                elif hi <= BLANKING_LONG - MARGIN:
-                    self.blanking_long = False
-                else:
-                    self.blanking_long = None
+                self.blanking_long = None
 
         # shadow copy
         applied = self.apply_pending
@@ -570,7 +577,7 @@ class RendererModel:
                 raise TimingError('restart at a start of frame that changes the target')
 
         # swap
-        swapped = False
+        frame_gain = self.gain_used
         if self.rebuild is not None:
             progress = self.rebuild_progress()
             if progress == 'uncertain':
@@ -580,7 +587,6 @@ class RendererModel:
                 self.active_bank = self.rebuild.bank
                 self.gain_used = self.rebuild.gain
                 self.rebuild = None
-                swapped = True
                 self.note('swap to bank %d gain %d' % (self.active_bank, self.gain_used))
             else:
                 if self.rebuild.kind == 'sof' or self.rebuild.frames_started > 0:
@@ -593,11 +599,9 @@ class RendererModel:
         self.previous = self.running
         self.running = 0
         if restart:
-            if swapped:
-                raise TimingError('restart at the start of frame of a swap')
             if self.rebuild is not None:
                 raise TimingError('restart needed while a rebuild is pending')
-            self.start_rebuild('sof', self.previous)
+            self.start_rebuild('sof', self.previous, frame_gain)
 
         self.pixels_since_sof = 0
         self.frame_end_seen = False
@@ -668,6 +672,8 @@ class RendererModel:
                 self.length_valid = True
             self.pixels_in_line = 0
         self.pixels_in_line += 1
+        if self.pixels_in_line > 0xFFF or self.lines_in_frame > 0xFFF:
+            raise TimingError('line or frame longer than the 12-bit geometry count')
 
         late = not sof and self.frame_end_seen
         if late:
@@ -682,9 +688,6 @@ class RendererModel:
         # predicted end
         if (self.length_valid and self.count_valid and not self.predicted_seen
                 and self.y == self.line_count - 1 and self.x == self.line_length - 1):
-            if late:
-                raise TimingError('predicted end on a late pixel')
-            self.predicted_seen = True
             self.frame_end('predicted')
 
         self.now = later(self.now, 1)
