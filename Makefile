@@ -151,13 +151,17 @@ check-fifo:
 		grep -q "check_fifo: FAIL, seed [0-9]*: [0-9]* cycles where the two FIFOs differ" $(BUILD)/fifo/wrong_pointer.log
 
 # The whole block of release 1.2 and the current RTL run side by side on every bench case and on
-# random traffic, and their ports are compared in every cycle. The check must fail on a broken copy.
+# random traffic, and their ports are compared in every cycle. Release 1.2's side carries the
+# frame-end, late-rebuild gain, blanking and geometry repairs, the only change of function since.
+# The check must fail on a broken copy.
 RELEASE_RTL := 3a1bf7f
+RELEASE_REPAIR := tests/cases/compare_release_repair.patch
 .PHONY: check-compare
 check-compare:
 	@mkdir -p $(BUILD)/compare
-	scripts/check_compare --old $(RELEASE_RTL) -j $(THREADS) --out $(BUILD)/compare/current
-	scripts/check_compare --old $(RELEASE_RTL) -j $(THREADS) --patch tests/cases/compare_wrong_vertex.patch \
+	scripts/check_compare --old $(RELEASE_RTL) --old-patch $(RELEASE_REPAIR) -j $(THREADS) --out $(BUILD)/compare/current
+	scripts/check_compare --old $(RELEASE_RTL) --old-patch $(RELEASE_REPAIR) -j $(THREADS) \
+		--patch tests/cases/compare_wrong_vertex.patch \
 		--out $(BUILD)/compare/wrong_vertex | tee $(BUILD)/compare/wrong_vertex.log; \
 		grep -q "check_compare: FAIL, [0-9]* of [0-9]* runs, first .*: [0-9]* cycles where the ports differ" \
 		$(BUILD)/compare/wrong_vertex.log
