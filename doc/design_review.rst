@@ -601,3 +601,65 @@ was built.
      - medium
      - The SRAM lead stage runs each round in a session of its own.
      - runs 34 to 37
+
+Reading of the frame-end logic
+------------------------------
+
+The frame-end, rebuild and gain rules of the interface were worked through at the ports with
+legal input after release 1.3, and the four-state reset check was read against what it can see.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R36
+     - Two pixels after an idle end, the second on the learned last position, gave a predicted
+       end that the same pixel cancelled again, and it disarmed the idle end. The frame's estimate
+       reached only a one-frame-late rebuild, so the next frame kept the old lattice.
+     - high
+     - A frame end of either kind marks the frame, so the predicted end comes at most once a frame
+       and never after an idle end. The regenerator applies a late pixel before a frame end of the
+       same cycle.
+     - bench ``frame_end``; the pixel input's proof against the frozen one with the same repair
+   * - R37
+     - A one-frame-late rebuild started by a start of frame that also swaps took g from the lattice
+       just swapped in (gain 601 where 301 was due), so a capped frame misses the limit by the
+       ratio of the two gains.
+     - high
+     - The regenerator takes the gain of the lattice that rendered the estimated frame together
+       with the estimate, and the gain filter holds it through the computation.
+     - bench ``short_blank``
+   * - R38
+     - After a frame without a frame end, the blanking rule used the blanking measured at an
+       earlier start of frame (300 cycles, where 5,359 had passed since the latest frame end),
+       kept the running rebuild and left the next frame uncapped.
+     - high
+     - The blanking is judged at every start of frame from the latest frame end, and reads short
+       until the first frame end after reset.
+     - bench ``short_blank``; the pixel input's proof
+   * - R39
+     - The learned line length and count came from the 11-bit positions, so 2,049 read as 1 and
+       the predicted end could fire at the first pixel of the last line.
+     - medium
+     - 12-bit counts of their own. A line or frame past 2,048 is marked and never predicted, so it
+       ends idle.
+     - bench ``frame_end``; the pixel input's proof
+   * - R40
+     - The four-state reset check stopped 4,000 ns after reset, 560 cycles into the build after
+       reset, so no control output left its reset value and an unknown at the build's end passed.
+     - medium
+     - The check runs 4,096 cycles past the release, fails if ``in_ready`` has not risen, offers
+       a frame and a register write and read, and fails on an output that never changes.
+     - scripts/check_reset_x with its three bad cases (tests/cases/README.rst)
+   * - R41
+     - A line-start pixel that both teaches a new line length and lies on the predicted position
+       (lines of one pixel after longer ones) is compared with the old length by the RTL and with
+       the new one by the reference model. The interface does not say which.
+     - low
+     - Open. The RTL keeps the frozen design's behaviour, and no case reaches the difference.
+     - none; ``frame_end`` orders its one-pixel frames to avoid it

@@ -654,6 +654,24 @@ panel's profile: the lattice macros went from 17.66 to 9.09 mW, the clock buffer
 No frozen-RTL proof covers the changed units. ``make check-compare`` runs release 1.2's block and
 the current RTL side by side on every bench case and on random traffic with backpressure, blanking
 and resets, and compares every port in every cycle, ``out_data`` while ``out_valid`` is low
-excepted. The register file and the pixel input are unchanged and still proved against the first
-freeze. Held operands for the interpolator need nothing beyond the S7 gate, and downsizing in the
-ECO was estimated under 1 mW, so neither was built.
+excepted. The register file is unchanged and still proved against the first freeze. Held operands
+for the interpolator need nothing beyond the S7 gate, and downsizing in the ECO was estimated
+under 1 mW, so neither was built.
+
+The freeze was reopened a third time for four faults of the frame-end logic, each shown at the
+ports with legal input (Design review, R36 to R39). Three of them let the power limit act a frame
+late or with the wrong gain.
+
+- The pixel input marks a frame end of either kind, so that the predicted end never follows an
+  idle end of the same frame, and the regenerator applies a late pixel before a frame end of the
+  same cycle.
+- The blanking is judged at every start of frame from the latest frame end, and reads short
+  until the first frame end after reset.
+- The line length and line count are learned in 12-bit counts of their own, and a line or frame
+  past 2,048 is never predicted.
+- The regenerator takes the gain of the lattice that rendered the estimated frame together with
+  the estimate, and the gain filter uses it as g.
+
+The pixel input is proved against the frozen one with the same repairs written in the frozen
+structure (tests/cases/equiv_frozen_pixel_repair.patch), and ``make check-compare`` gives release
+1.2's block the same RTL repair (tests/cases/compare_release_repair.patch).
