@@ -13,7 +13,7 @@ block, the testbench's accesses at a start of frame, and the vector cases that t
 regenerates (registers, short_blank and tear, whose STATUS reads change).
 
 diff --git a/doc/design_review.rst b/doc/design_review.rst
-index 23ce194..9f0e072 100644
+index cfd9619..36eb843 100644
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
 @@ -45,7 +45,8 @@ nothing. The last column names the bench run or flow run that covers the row.
@@ -27,7 +27,7 @@ index 23ce194..9f0e072 100644
     * - R6
       - A core reset just after the core's acknowledge raises ``reg_ack`` in reset with reset data,
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 3dfee1c..e1e1487 100644
+index be56ebe..bd8632f 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -279,8 +279,9 @@ copies, which take the working values at the first start of frame after ``CTRL.A
@@ -42,7 +42,7 @@ index 3dfee1c..e1e1487 100644
       - 0
     * - 0x003
       - ``DITHER``
-@@ -436,7 +437,9 @@ Slot s exists for s below ``SPRITE_SLOTS``; the addresses of absent slots are un
+@@ -438,7 +439,9 @@ Slot s exists for s below ``SPRITE_SLOTS``; the addresses of absent slots are un
       - Set when
     * - 0
       - ``LATE_SWAP``
@@ -53,18 +53,18 @@ index 3dfee1c..e1e1487 100644
     * - 1
       - ``ACTIVE_BANK``
       - the lattice bank the mapper reads
-@@ -494,8 +497,8 @@ active at the next accepted start of frame, together with its gain.
- - At a start of frame, if the frame before it ended without a rebuild from its whole estimate (its
+@@ -505,8 +508,8 @@ becomes active at the next accepted start of frame, together with its gain.
    rebuild was cancelled and not restarted, or no frame end was seen), a rebuild starts from that
-   frame's estimate and acts one frame late.
+   frame's estimate and acts one frame late. A start of frame that meets a rebuild still running
+   starts no such rebuild, and the estimate of the frame before it is not used.
 -- A start of frame that meets a running rebuild leaves it running (``LATE_SWAP``). Its bank becomes
 -  active at the first start of frame after it finishes.
 +- A start of frame that meets a running rebuild leaves it running and is a late start of frame
 +  (``LATE_SWAP``). Its bank becomes active at the first start of frame after it finishes.
  - At a frame end that meets a rebuild still running or a bank still waiting, the block discards
-   them and rebuilds from the new estimate when the last measured vertical blanking (cycles from
-   the previous frame end to the start of this frame) was at least 4,096 cycles. Otherwise it keeps
-@@ -558,12 +561,14 @@ The table gives the outcome wherever two requests meet on one register, macro or
+   them and rebuilds from the new estimate when the vertical blanking before this frame (cycles from
+   the latest frame end, in whichever frame it fell, to the start of this frame) was at least 4,096
+@@ -570,12 +573,14 @@ The table gives the outcome wherever two requests meet on one register, macro or
         the new shifts, and an earlier one with the old.
     * - Rebuild that finishes at a start of frame
       - When the last node is written at the edge where a start of frame is accepted, the bank becomes
@@ -82,7 +82,7 @@ index 3dfee1c..e1e1487 100644
       - The read returns the value from before the event (section Register port).
     * - Reads of ``ESTIMATE_LO`` and ``ESTIMATE_HI`` across a gain computation
 diff --git a/model/renderer_model.py b/model/renderer_model.py
-index 320fe6c..c78bb27 100644
+index df3f653..40231f4 100644
 --- a/model/renderer_model.py
 +++ b/model/renderer_model.py
 @@ -361,6 +361,7 @@ class RendererModel:
@@ -93,7 +93,7 @@ index 320fe6c..c78bb27 100644
          self.cancelled = False
  
          self.first_pixel = True
-@@ -586,7 +587,9 @@ class RendererModel:
+@@ -592,7 +593,9 @@ class RendererModel:
                  if self.rebuild.kind == 'sof' or self.rebuild.frames_started > 0:
                      raise TimingError('start of frame meets a rebuild not started at the last frame end')
                  self.rebuild.frames_started += 1
@@ -104,7 +104,7 @@ index 320fe6c..c78bb27 100644
                  self.note('late swap')
  
          # restart
-@@ -711,6 +714,7 @@ class RendererModel:
+@@ -714,6 +717,7 @@ class RendererModel:
          elif address == STATUS:
              if data & STATUS_LATE_SWAP:
                  self.late_swap = False
@@ -172,24 +172,33 @@ index 96b8544..a4f06f4 100644
      wait_record = 1'b0;
      replay_running = 1'b0;
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index 57016b1..72e5695 100644
+index ff6f994..a9878c0 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -64,9 +64,11 @@ the generator with ``SPRITE_SLOTS`` = 4.
-      - 5,064
-      - 4,864
-      - 58,757
+@@ -64,13 +64,16 @@ the generator with ``SPRITE_SLOTS`` = 4.
+      - 8,078
+      - 7,780
+      - 188,485
 -     - Two rounds of a 100-cycle vertical blanking (``LATE_SWAP``), then a frame end that meets a
 -       waiting bank after a long blanking. That bank comes from a frame without a frame end, so
 -       it is rebuilt at the next start of frame, and ``ESTIMATE_LO`` shows that frame's total.
+-       Then a one-frame-late rebuild started by a start of frame that also swaps, which must take
+-       the gain of the frame it estimates (1, so 301 and not 601), and a white frame after a frame
+-       without a frame end, whose end must discard the running rebuild, since the blanking counts
+-       from the latest frame end (5,359 cycles), and cap the next frame.
 +     - Two rounds of a 100-cycle vertical blanking, each making a start of frame late.
 +       ``STATUS.LATE_SWAP`` reads 0 within the first late frame and 1 within the second. Then a
 +       frame end meets a waiting bank after a long blanking. That bank comes from a frame without
 +       a frame end, so it is rebuilt at the next start of frame, and ``ESTIMATE_LO`` shows that
-+       frame's total.
++       frame's total. Then a one-frame-late rebuild started by a start of frame that also swaps,
++       which must take the gain of the frame it estimates (1, so 301 and not 601), and a white
++       frame after a frame without a frame end, whose end must discard the running rebuild, since
++       the blanking counts from the latest frame end (5,359 cycles), and cap the next frame. Each
++       of these two sequences has one late start of frame, so ``LATE_SWAP`` reads 0 after the
++       first and 1 after the second.
     * - ``frame_end``
-      - 1,786
-      - 1,664
+      - 14,359
+      - 14,192
 diff --git a/tests/cases/registers.stim b/tests/cases/registers.stim
 index 771eba1..025bc6b 100644
 --- a/tests/cases/registers.stim
@@ -220,7 +229,7 @@ index 771eba1..025bc6b 100644
  400000020000006A
  3000000200000040
 diff --git a/tests/cases/short_blank.stim b/tests/cases/short_blank.stim
-index af643b8..315f388 100644
+index 8a228c6..da8586e 100644
 --- a/tests/cases/short_blank.stim
 +++ b/tests/cases/short_blank.stim
 @@ -2061,7 +2061,7 @@
@@ -232,6 +241,24 @@ index af643b8..315f388 100644
  50000000000005DC
  2000000000000190
  100000138FA8C981
+@@ -7687,7 +7687,7 @@
+ 1000000640640640
+ 1000000640640640
+ 20000000000012BC
+-400000020000002B
++400000020000002A
+ 400000041000012D
+ 400000050000DB5C
+ 4000000600000000
+@@ -7757,7 +7757,7 @@
+ 1000000000000000
+ 1000000000000000
+ 2000000000002A2C
+-4000000200000029
++4000000200000028
+ 4000000410000259
+ 4000000500000000
+ 4000000600000000
 diff --git a/tests/cases/tear.stim b/tests/cases/tear.stim
 index 97e2fbf..e4d3c28 100644
 --- a/tests/cases/tear.stim
