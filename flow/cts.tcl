@@ -226,17 +226,24 @@ detailed_placement
 # leaf_span, and each other group gets a copy of the buffer on the same parent net, so that the
 # registers keep their stage count. Where the parent has no room, the groups hang behind new leaf
 # buffers on the leaf net instead, one stage later.
+# A leaf whose buffer stands more than leaf_reach from the centre of its registers is mended the
+# same way, whatever its estimate, because the estimate does not route round the macros (run 38:
+# S1 registers in the channel between G1 and G0 on a leaf above G0, 0.203 ns after routing).
 set cut_slew 0.13
+set leaf_reach 100.0
 estimate_parasitics -placement
 set leaves_cut 0
 foreach net [sorted_clock_nets $block] {
   lassign [net_loads $net] driver registers tree_loads
-  if {$driver eq "" || [llength $registers] < 2 || $tree_loads > 0} continue
+  if {$driver eq "" || ![llength $registers] || $tree_loads > 0} continue
   set worst 0.0
   foreach load $registers {
     set worst [expr {max($worst, [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max])}]
   }
-  if {$worst <= $cut_slew} continue
+  lassign [group_centre $registers] centre_x centre_y
+  lassign [$driver getAvgXY] ok driver_x driver_y
+  set reach [expr {(abs($driver_x - $centre_x) + abs($driver_y - $centre_y)) / 1000.0}]
+  if {$worst <= $cut_slew && $reach <= $leaf_reach} continue
   set leaf_inst [$driver getInst]
   if {![string match sg13g2_buf* [[$leaf_inst getMaster] getName]]} continue
   set parent [[$leaf_inst findITerm A] getNet]
@@ -258,11 +265,11 @@ foreach net [sorted_clock_nets $block] {
     }
     set how "new leaf buffers, one stage later"
   }
-  puts [format "cts: leaf %s at %.3f ns of slew cut into %d groups over %.0f um, %s" [$net getName] $worst \
-    [llength $groups] [load_span $registers] $how]
+  puts [format "cts: leaf %s at %.3f ns of slew, %.0f um from its registers, cut into %d groups over %.0f um, %s" \
+    [$net getName] $worst $reach [llength $groups] [load_span $registers] $how]
   incr leaves_cut
 }
-puts "cts: $leaves_cut wide leaves cut, $leaves_added leaf buffers added in all"
+puts "cts: $leaves_cut wide or far leaves mended, $leaves_added leaf buffers added in all"
 detailed_placement
 
 set_propagated_clock [all_clocks]
@@ -394,7 +401,7 @@ foreach branch $branches {
   set tap [pick_tap [ungated_tree_nets $block clk] $pin_xy [expr {$register_mean - $sram_lead}] [expr {$branch_delay + $relay_delay}]]
   set tap_reach 400.0
   set relay [odb::dbInst_create $block $branch_buffer "sram_clock_relay_$index"]
-  set relay_net [odb::dbNet_create $block "sram_clock_relay_$index"]
+  set relay_net [odb::dbNet_create $block "sram_clock_relay_net_$index"]
   $relay_net setSigType CLOCK
   set input [$buffer findITerm A]
   $input disconnect
