@@ -183,9 +183,25 @@ puts "eco: [llength $spares] spare cells and [llength $spare_nets] nets of spare
 # electrical limits again for the buffers that setup repair added, then hold. Slew and
 # capacitance keep a 20% margin. Hold repair keeps the setup margin, or it spends setup slack
 # down to zero.
+# A later round widens the setup margin by what the round before promised on its estimates
+# above this round's start extraction (run 38: +0.121 ns promised, +0.076 ns extracted), and
+# does not rebuffer, since rebuffering then stopped with RSZ-0074 on a net that the round before
+# had routed, whose global route reached one of its two pins.
+set setup_margin 0.12
+set buffering {}
+set previous_estimate $flow_dir/eco_[expr {$round - 1}].txt
+if {$round > 1} {
+  set channel [open $previous_estimate]
+  set promised [lindex [read $channel] 1]
+  close $channel
+  set setup_margin [expr {$setup_margin + max(0.0, $promised - $setup_slack)}]
+  set buffering -skip_buffering
+}
+puts [format "eco: round %d, setup margin %.3f ns%s" $round $setup_margin \
+  [expr {$round > 1 ? ", no rebuffering" : ""}]]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.12 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$buffering
 
 # repair_timing switches the changed nets to global-route estimates, and in run 18's second round
 # repair_design then stopped with RSZ-0074, finding no tree in the global routes of a net that
@@ -214,7 +230,7 @@ foreach endpoint $extracted_hold {
       -buffer_name $buffer_name -net_name "hold_delay_net_${round}_$delay_stages"
     set step [expr {[pin_slack $name fast min] - $hold_before}]
     set setup_after [pin_slack $name slow max]
-    if {$setup_after < 0.12 || $step <= 0.0} {
+    if {$setup_after < $setup_margin || $step <= 0.0} {
       # Taken out by hand, because remove_buffers with a name it cannot match strips every buffer.
       set stub [$iterm getNet]
       set buffer ""
@@ -238,7 +254,7 @@ foreach endpoint $extracted_hold {
 }
 puts "eco: $delay_stages delay stages at endpoints that miss hold on the start extraction"
 
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.12
+repair_timing -hold -hold_margin 0.05 -setup_margin $setup_margin
 report_own_timing "after repair, touched nets on estimates"
 
 # SRAM INPUTS
@@ -330,6 +346,11 @@ check_open_nets eco
 # CHECKPOINT
 check_placement
 report_own_timing "after routing, touched nets on estimates"
+set_false_path -from [get_ports {scan_en test_mode}]
+set channel [open $flow_dir/eco_$round.txt w]
+puts $channel "setup_estimate [sta::worst_slack -corner slow -max]"
+close $channel
+unset_path_exceptions -from [get_ports {scan_en test_mode}]
 report_stage
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
