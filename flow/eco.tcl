@@ -79,14 +79,15 @@ report_own_timing "$start.odb on its own extraction"
 check_clock_slews eco 0.15
 
 # TARGETS
-# Timed on its own extraction, a database passes at +0.1 ns of setup at slow and +0.03 ns of hold
-# at fast, on top of the SDC's uncertainty and derates. The repair aims 0.02 ns above both, so
-# that the touched nets, which it times on estimates, can lose that much in routing. Paths that
-# start at scan_en or test_mode are left out of the targets, because sign-off holds both by case
-# analysis in each mode and so times none of them. The repair still sees them.
+# Timed on its own extraction, which has read as sign-off does since run 20, a database passes at
+# +0.05 ns of setup at slow and +0.03 ns of hold at fast, on top of the SDC's uncertainty and
+# derates. The repair aims at +0.12 ns of setup and +0.05 ns of hold, so that the touched nets,
+# which it times on estimates, can lose some of it in routing. Paths that start at scan_en or
+# test_mode are left out of the targets, because sign-off holds both by case analysis in each mode
+# and so times none of them. The repair still sees them.
 set_false_path -from [get_ports {scan_en test_mode}]
 report_own_timing "$start.odb on its own extraction, paths from the test controls left out"
-set setup_target 0.1
+set setup_target 0.05
 set hold_target 0.03
 set setup_slack [sta::worst_slack -corner slow -max]
 set hold_slack [sta::worst_slack -corner fast -min]
