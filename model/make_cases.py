@@ -776,11 +776,27 @@ def long_geometry(case, rng):
     case.status_checks()
     case.read(rm.GEOMETRY)
 
+    # frames of 4,097 lines, whose count reads 1; without the tall mark the second one would
+    # end at line 2,048, where y wraps to 0, and line 2,049 would cancel its rebuild
+    case.frame([pixels(1) for _ in range(4097)])
+    case.idle(idle_limit + REBUILD_BLANK)
+    case.frame([pixels(1) for _ in range(4097)], between={4: lambda c: c.read(rm.GEOMETRY)})
+    case.idle(idle_limit + REBUILD_BLANK)
+    case.status_checks()
+    case.read(rm.GEOMETRY)
+
     # lines of 2,049 pixels
     case.frame([pixels(2049), pixels(2049)])
     case.idle(20)
     case.read(rm.GEOMETRY)
     case.frame([pixels(2049), pixels(2049)])
+    case.idle(idle_limit + REBUILD_BLANK)
+    case.status_checks()
+    case.read(rm.GEOMETRY)
+
+    # lines of 4,097 pixels, whose length reads 1; without the wide mark the learned count of 2
+    # would end this frame where x wraps to 0 in its second line
+    case.frame([pixels(4097), pixels(4097)])
     case.idle(idle_limit + REBUILD_BLANK)
     case.status_checks()
     case.read(rm.GEOMETRY)

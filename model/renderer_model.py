@@ -13,6 +13,8 @@ REBUILD_MAX = 4096
 BLANKING_LONG = 4096
 ESTIMATE_DELAY = 16
 SOF_GAP = 16
+POSITION_SPAN = 2048             # x and y wrap here
+GEOMETRY_MASK = 0xFFF            # learned length and count
 
 # REGISTER ADDRESSES
 ID = 0x000
@@ -368,6 +370,8 @@ class RendererModel:
         self.y = 0
         self.line_length = 0
         self.line_count = 0
+        self.length_wide = False
+        self.count_tall = False
         self.length_valid = False
         self.count_valid = False
         self.pixels_in_line = 0
@@ -655,7 +659,8 @@ class RendererModel:
         if sof:
             self.start_of_frame()
             if self.lines_in_frame > 0:
-                self.line_count = self.lines_in_frame
+                self.line_count = self.lines_in_frame & GEOMETRY_MASK
+                self.count_tall = self.lines_in_frame > POSITION_SPAN
                 self.count_valid = True
             self.lines_in_frame = 1
             self.x = 0
@@ -668,12 +673,11 @@ class RendererModel:
             self.x = (self.x + 1) & 0x7FF
         if line_start:
             if self.pixels_in_line > 0:
-                self.line_length = self.pixels_in_line
+                self.line_length = self.pixels_in_line & GEOMETRY_MASK
+                self.length_wide = self.pixels_in_line > POSITION_SPAN
                 self.length_valid = True
             self.pixels_in_line = 0
         self.pixels_in_line += 1
-        if self.pixels_in_line > 0xFFF or self.lines_in_frame > 0xFFF:
-            raise TimingError('line or frame longer than the 12-bit geometry count')
 
         late = not sof and self.frame_end_seen
         if late:
@@ -686,7 +690,10 @@ class RendererModel:
         self.last_pixel_time = self.now
 
         # predicted end
+        # A line or frame learned past 2,048 is never predicted, because x and y wrap and its
+        # count may have wrapped too.
         if (self.length_valid and self.count_valid and not self.predicted_seen
+                and not self.length_wide and not self.count_tall
                 and self.y == self.line_count - 1 and self.x == self.line_length - 1):
             self.frame_end('predicted')
 
@@ -768,8 +775,8 @@ class RendererModel:
         if address == ESTIMATE_HI:
             return (self.estimate_used >> 32) & 0xFF, (0xFF if gain_unclear else 0)
         if address == GEOMETRY:
-            return ((self.line_length & 0xFFF) if self.length_valid else 0) | \
-                   (((self.line_count & 0xFFF) if self.count_valid else 0) << 16), 0
+            return (self.line_length if self.length_valid else 0) | \
+                   ((self.line_count if self.count_valid else 0) << 16), 0
         if address == FILTERED:
             return self.ambient | self.temperature << 16, (0xFFFFFFFF if sample_unclear else 0)
         if address in self.masks:
