@@ -658,8 +658,10 @@ legal input after release 1.3, and the four-state reset check was read against w
      - scripts/check_reset_x with its three bad cases (tests/cases/README.rst)
    * - R41
      - A line-start pixel that both teaches a new line length and lies on the predicted position
-       (lines of one pixel after longer ones) is compared with the old length by the RTL and with
-       the new one by the reference model. The interface does not say which.
+       (lines of one pixel after longer ones) was compared with the old length by the RTL and with
+       the new one by the reference model, and the interface did not say which. Frames of lines of
+       4, 1 and 1 pixels gave a ``STATUS`` read of 00000020 where the model expected 00000024.
      - low
-     - Open. The RTL keeps the frozen design's behaviour, and no case reaches the difference.
-     - none; ``frame_end`` orders its one-pixel frames to avoid it
+     - The interface judges a pixel on the geometry learned before it, as the RTL and the frozen
+       design do, and the model follows.
+     - bench ``frame_end`` (two frames of lines of 4, 1 and 1 pixels)

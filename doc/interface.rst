@@ -479,8 +479,8 @@ The block learns the line length (pixels between two line starts) and the line c
 two frame starts) from the markers. A frame end is either of these events:
 
 - the predicted end: the pixel at y equal to the learned line count less one and x equal to the
-  learned line length less one, once both are learned, at most once a frame and never after an idle
-  end of the same frame;
+  learned line length less one, as learned before that pixel, once both are learned, at most once
+  a frame and never after an idle end of the same frame;
 - the idle end: ``IDLE_LIMIT`` consecutive cycles without an accepted pixel, when at least one pixel
   has been accepted since the latest start of frame or frame end.
 

@@ -801,6 +801,14 @@ def long_geometry(case, rng):
     case.status_checks()
     case.read(rm.GEOMETRY)
 
+    # a line start after a one-pixel line, judged on the length learned before it (4), not 1
+    for _ in range(2):
+        case.frame([pixels(4), pixels(1), pixels(1)])
+        case.idle(300)
+        case.read(rm.STATUS, 0x7F & ~rm.STATUS_CAPPED)
+        case.idle(idle_limit + REBUILD_BLANK)
+        case.status_checks()
+
 
 # GLYPH
 def case_glyph(slots):

@@ -656,6 +656,8 @@ class RendererModel:
                 raise TimingError('first pixel after reset without in_sof')
             self.first_pixel = False
         line_start = sof or sol
+        learned = (self.length_valid and self.count_valid and not self.length_wide
+                   and not self.count_tall, self.line_length, self.line_count)
         if sof:
             self.start_of_frame()
             if self.lines_in_frame > 0:
@@ -691,10 +693,10 @@ class RendererModel:
 
         # predicted end
         # A line or frame learned past 2,048 is never predicted, because x and y wrap and its
-        # count may have wrapped too.
-        if (self.length_valid and self.count_valid and not self.predicted_seen
-                and not self.length_wide and not self.count_tall
-                and self.y == self.line_count - 1 and self.x == self.line_length - 1):
+        # count may have wrapped too. A marker pixel is judged on the geometry learned before it.
+        predictable, length, count = learned
+        if (predictable and not self.predicted_seen
+                and self.y == count - 1 and self.x == length - 1):
             self.frame_end('predicted')
 
         self.now = later(self.now, 1)
