@@ -518,8 +518,8 @@ was built.
        listed under ``[[retimed]]`` with their reasons. The time-outs stay, listed in the
        README.
      - sign-off's ``rtl`` check (``--only rtl``, its own output folder) on the new synthesized
-       netlist, linked into an unplaced database, proved 5,815 of 6,031 registers; the layout's
-       figure comes with the development build's sign-off (run 37)
+       netlist, linked into an unplaced database, proved 5,815 of 6,031 registers; run 38's
+       sign-off proved 5,869 of 6,086 on the repaired RTL
    * - R32
      - The views check read a hold difference of 0.108 ns at ``scan_out[4]`` against its 0.12 ns
        tolerance. The model's one clock-to-output table per edge comes from the late arrival,
@@ -531,7 +531,8 @@ was built.
        like setup.
      - release 1.3's views with the early copies read 0.036, -0.029 and -0.026 ns at slow, typical
        and fast; the late slow model given as its own early copy failed with 42 misses, and a
-       views folder without early copies failed; ``make views`` in run 37
+       views folder without early copies failed; ``make views`` in run 38 read 0.024, 0.020 and
+       0.018 ns
    * - R33
      - The layout picture shows the die saturated with cells and wires, so the floorplan and the
        data flow cannot be read from it.
@@ -563,7 +564,8 @@ was built.
      - medium
      - No gate is copied. Each gate drives one root buffer, and the gate moves beside it, so the
        root buffer is the buffer beside the gate for a tree over several regions.
-     - the tree stage of runs 33 to 35 (three gates moved, none copied); the trial of run 37
+     - the tree stage of runs 33 to 35 and 38 (two or three gates moved, none copied); the trial
+       of run 38, SIGNOFF PASS
    * - T2
      - A clock stage after routing could break the slew at a register clock pin, which the ECO
        used to hide with a buffer.
@@ -580,7 +582,8 @@ was built.
      - The branches are tapped after the register tree is built, and every predicted shift of a
        tree net moves the branches below it too. The sizes' window ends at the latest register,
        so no size makes it later.
-     - run 36: latest register 2.269 ns, eight SRAM clocks in the window, L4 and L6 outside
+     - run 36: latest register 2.269 ns, eight SRAM clocks in the window, L4 and L6 outside;
+       run 38's final layout: 2.395 ns, all ten in the window
    * - T4
      - A synthesis change for R31 after the breakdown would move the placement, the scan
        stitching and every arrival, so measures judged on the old placement might not hold.
@@ -600,7 +603,7 @@ was built.
        carried their spacing rule (run 33).
      - medium
      - The SRAM lead stage runs each round in a session of its own.
-     - runs 34 to 37
+     - runs 34 to 38
 
 Reading of the frame-end logic
 ------------------------------

@@ -7,17 +7,17 @@ pins, and TopMetal2 over the block belongs to the chip. These notes list what th
 place, supply, clock, constrain and test the block. The ports and their behaviour are specified in
 the Renderer interface.
 
-The figures are those of release 1.3 (run 31), built by ``make signoff THREADS=8`` from a clean
-checkout of commit 37024f4 with an empty build folder, so no stage was reused. Against release
-1.2 (run 21) the function, ports, pins, outline, constraints and power grid are unchanged. The
-RTL reads four of the eight lattice SRAMs a pixel and gates the data flops of the pixel ranks, the
-clock tree has smaller buffers, and the layout was built anew, with 1,116 spare cells in 62
+The figures are those of release 1.4 (run 38). Run 38 is a development build, not a clean run.
+``make finish views`` and then ``make signoff`` with ``--record`` ran in one build folder, which was
+restarted at the stages that changed. Against release 1.3 (run 31) the ports, pins, outline,
+constraints and power grid are unchanged. The RTL mends four faults of the frame-end logic, the
+clock tree meets the plan's goals, and the layout was built anew, with 1,152 spare cells in 64
 clusters (section Spare cells). Sign-off, the models, the views' flat timing and the own clock
 tree check all read the kit's standard-cell Liberty (revision 0.1.4) at all three corners.
 
 Every figure that depends on the layout names its run, and most of them stand in the pin table and
 the two tables of the section Figures. Figures named "views" were measured by ``make views`` and
-its check on that layout, figures named "sign-off" come from the whole ``signoff run`` of run 31,
+its check on that layout, figures named "sign-off" come from the whole ``signoff run`` of run 38,
 and figures named "own check" come from the project's own checks that ``make signoff`` runs before
 it.
 
@@ -96,7 +96,7 @@ edge, in um from the lower left corner. Within a bus the bits are not in order, 
    * - Edge
      - Layer
      - Ports
-     - Positions (runs 21 and 31)
+     - Positions (runs 21, 31 and 38)
    * - west
      - Metal3
      - ``in_valid``, ``in_sof``, ``in_sol``, ``in_data[35:0]``, ``in_ready``
@@ -156,11 +156,11 @@ Static drop
 The limit is 3% of the supply on each rail, shared between the chip and the block. The block's own
 drop was measured by the sign-off run at the typical corner on the workload's power, with every
 TopMetal1 strap held ideal over its whole length (section Figures). The chip must therefore keep its
-own drop, from its supply to every point of every strap, within the rest of the 3%: 34.7 mV on
-``VDD`` and 35.2 mV on ``VSS`` at 1.20 V (run 31). The block draws about 33 mA on the workload
-(40.0 mW at 1.20 V, run 31; release 1.2 drew about 48 mA, 57.5 mW). On the panel's own profile
-(1920x720 at 60 Hz) the figure scaled from the units' power is 38.6 mW, about 32 mA
-(runs/power.rst).
+own drop, from its supply to every point of every strap, within the rest of the 3%: 35.1 mV on
+``VDD`` and 34.6 mV on ``VSS`` at 1.20 V (run 38). The block draws about 34 mA on the workload
+(40.5 mW at 1.20 V, run 38; release 1.2 drew about 48 mA, 57.5 mW). On the panel's own profile
+(1920x720 at 60 Hz) the figure scaled from the units' power is 39.1 mW, about 33 mA (run 38,
+scaled as in runs/power.rst).
 
 Clocks
 ------
@@ -168,7 +168,7 @@ Clocks
 ``clk`` (140 MHz, 7.1428 ns) and ``reg_clk`` (25 MHz, 40 ns) are asynchronous. Both run at 20 MHz
 (50 ns) in scan shift. Each has one root at its north pin, and the block's tree starts there. The
 chip should drive each clock pin as strongly as ``sg13g2_buf_4`` or more: the models were written
-at the slew that this driver gives at the pin (0.24 ns rising at ``clk``, slow, run 21), and a
+at the slew that this driver gives at the pin (0.22 ns rising at ``clk``, slow, run 38), and a
 slower edge adds insertion delay that the models do not show.
 
 The port budgets count from the mean clock arrival at the block's registers. The chip's registers
@@ -261,10 +261,10 @@ Full scan has nine chains. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 
    * - Chains
      - Clock
-     - Registers (run 31)
+     - Registers (run 38)
    * - 0 to 7
      - ``clk``
-     - 730 each, 5,840 in all
+     - 739 each, 5,912 in all
    * - 8
      - ``reg_clk``
      - 86
@@ -282,14 +282,16 @@ nothing to connect for it.
 Spare cells
 -----------
 
-From release 1.2 the block carries spare cells, 1,116 in 62 clusters in release 1.3, so that a
-logic change can be made in the metal layers alone. The view ``renderer_spares.tsv`` lists every spare with its name,
-cell, cluster, lower left corner in um from the block's origin and orientation, as DEF gives them.
-It is written by ``make views`` only when the routed spares match the plan (counts per cluster and
-a reach of 150 um from every standard cell to a cluster of each type, section Spare cells of the
-Renderer plan). Release 1.3's list is committed as runs/spares-1.3.tsv, a copy of the view that
-scripts/check_spares wrote in run 31 (``make check-spares``), so the chip team can plan a change
-without a build. Release 1.2's list stays as runs/spares-1.2.tsv.
+From release 1.2 the block carries spare cells, 1,152 in 64 clusters in release 1.4, so that a
+logic change can be made in the metal layers alone. The view ``renderer_spares.tsv`` lists every
+spare with its name, cell, cluster, lower left corner in um from the block's origin and
+orientation, as DEF gives them. It is written by ``make views`` only when the routed spares match
+the plan (counts per cluster and a reach of 150 um from every standard cell outside the pin
+channels between facing macros to a cluster of each type, section Spare cells of the Renderer
+plan). In run 38 that reach is at most 141.7 um. Release 1.4's list is committed
+as runs/spares-1.4.tsv, a copy of the view that scripts/check_spares wrote in run 38 (``make
+check-spares``), so the chip team can plan a change without a build. Release 1.3's list stays as
+runs/spares-1.3.tsv and release 1.2's as runs/spares-1.2.tsv.
 
 Each cluster holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, one each of
 ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux2_2``,
@@ -312,7 +314,7 @@ A chip-level ECO uses a spare as follows:
 - The spares are placed and fixed, so the change touches only wires and vias, on Metal1 to Metal5
   like the rest of the block. The block's own stage for such a change is flow/metal_eco.tcl
   (``make trial``), which takes a change list from scripts/eco_patch and was run on a trial change
-  in runs 21 and 31 (runs/metal-eco-trial.rst). The block's abstract and timing model must be
+  in runs 21, 31 and 38 (runs/metal-eco-trial.rst). The block's abstract and timing model must be
   written again from the changed layout.
 - A changed net must pass the antenna check as routed. The spares hold no diode, and the block's
   stage stops on a net over the ratio, since OpenROAD inserts no jumper on a routed database.
@@ -341,9 +343,9 @@ The model carries the block's on-chip variation in two ways, which the chip must
   (early 0.95, late 1.05).
 
 The writer takes each clock-to-output table from the late arrival, which the chip would also read
-for hold at the block's outputs. Through the block's clock tree the early arrival lies 0.07 to
-0.08 ns before it at slow, because the slow Liberty gives the early analysis the low end of each
-pin's capacitance range. So each corner also has ``renderer_CORNER_early.lib``, the same model
+for hold at the block's outputs. At slow the early arrival lies 0.020 to 0.077 ns before it (run
+38), because the slow Liberty gives the early analysis the low end of each pin's capacitance
+range. So each corner also has ``renderer_CORNER_early.lib``, the same model
 with every clock-to-output table moved by the nominal difference between the early and the late
 arrival of that output edge. The chip reads it for min delays and the model for max delays, in
 OpenSTA with ``read_liberty -min`` and ``read_liberty -max``.
@@ -369,12 +371,15 @@ of the comparison.
 The tolerances were set on the views of run 5, where setup agreed within 0.04 ns at every corner.
 At the outputs the model then read up to 0.10 ns more hold slack than the flat analysis, because
 the chip read hold from the late clock-to-output tables. From release 1.4 the check reads the early
-copy for min delays, as the chip must, and allows 0.05 ns for both setup and hold. Release 1.3's
-slow views, checked this way, read a hold difference of 0.036 ns at ``scan_out[3]``, against
-0.108 ns at ``scan_out[4]`` without the early copy. What remains at those outputs is the ``clk``
-port's 625 um wire to the tree's root, which the model writes from an ideal ramp at the port and
-the flat analysis times from the driving cell, net of that cell's delay into the model's lumped
-pin (+0.050 and -0.016 ns). A chip that times the block with its model sees the same figure.
+copy for min delays, as the chip must, and allows 0.05 ns for both setup and hold. Release 1.4's
+slow views read a largest hold difference of 0.024 ns, at ``scan_out[4]`` (run 38). Release 1.3's
+slow views, checked this way, read 0.036 ns at ``scan_out[3]``, against 0.108 ns at
+``scan_out[4]`` without the early copy. In release 1.3 what remained at those outputs was the
+``clk`` port's 625 um wire to the tree's root, which the model writes from an ideal ramp at the
+port and the flat analysis times from the driving cell, net of that cell's delay into the model's
+lumped pin (+0.050 and -0.016 ns). The wire and its two parts are release 1.3's figures (run 31)
+and were not read for release 1.4. A chip that times the block with its model sees the same
+difference.
 
 Estimates
 ---------
@@ -392,7 +397,7 @@ Figures
 Slow and fast figures rest on the scaled extraction, and fast figures through the SRAMs on their
 -55 C Liberty, so they are estimates (section Estimates).
 
-Layout and supply, run 31:
+Layout and supply, run 38:
 
 .. list-table::
    :header-rows: 1
@@ -411,17 +416,17 @@ Layout and supply, run 31:
      - ``VDD`` 24 at x = 61.48 + 75.6 k um, from y = 11.12 um to 1247.62 or 1248.03 um,
        ``VSS`` 25 at x = 23.68 + 75.6 k um, from y = 10.71 or 11.12 um to 1247.62 um (centres)
      - views
-   * - block's own static drop, typical, 40.0 mW
-     - ``VDD`` 1.25 mV (0.10%), ``VSS`` 0.81 mV (0.07%)
+   * - block's own static drop, typical, 40.5 mW
+     - ``VDD`` 0.85 mV (0.07%), ``VSS`` 1.39 mV (0.12%)
      - sign-off
    * - drop left to the chip at the straps
-     - ``VDD`` 34.7 mV (2.90%), ``VSS`` 35.2 mV (2.93%)
+     - ``VDD`` 35.1 mV (2.93%), ``VSS`` 34.6 mV (2.88%)
      - from the line above
    * - scan chains
-     - 0 to 7: 730 registers, 8: 86 registers
+     - 0 to 7: 739 registers, 8: 86 registers
      - own check (scan shift)
 
-Clocks and timing, run 31:
+Clocks and timing, run 38:
 
 .. list-table::
    :header-rows: 1
@@ -432,68 +437,72 @@ Clocks and timing, run 31:
      - Fast
      - Source
    * - ``clk`` mean arrival at the registers, from the pin edge
-     - 2.157 ns
-     - 1.343 ns
-     - 0.883 ns
+     - 2.107 ns
+     - 1.320 ns
+     - 0.878 ns
      - sign-off
    * - ``reg_clk`` mean arrival at the registers
-     - 0.607 ns
-     - 0.382 ns
-     - 0.248 ns
+     - 0.583 ns
+     - 0.367 ns
+     - 0.243 ns
      - sign-off
    * - ``clk`` insertion in the model, minimum to maximum clock tree path (rise)
-     - 1.548 to 2.241 ns
-     - 0.967 to 1.454 ns
-     - 0.631 to 1.001 ns
+     - 1.494 to 2.144 ns
+     - 0.933 to 1.356 ns
+     - 0.615 to 0.912 ns
      - views
    * - ``reg_clk`` insertion in the model
-     - 0.511 to 0.553 ns
-     - 0.325 to 0.354 ns
-     - 0.213 to 0.234 ns
+     - 0.461 to 0.582 ns
+     - 0.295 to 0.377 ns
+     - 0.197 to 0.259 ns
      - views
    * - ``clk`` skew between registers
-     - 0.446 ns
+     - 0.252 ns
      - 
      - 
      - sign-off (slow only)
    * - ``clk`` skew between registers, views' SPEF
-     - 0.478 ns
-     - 0.343 ns
-     - 0.264 ns
+     - 0.270 ns
+     - 0.174 ns
+     - 0.130 ns
      - own check (clock tree)
    * - skew of the registers on port paths
-     - 0.137 ns
-     - 0.097 ns
-     - 0.073 ns
+     - 0.129 ns
+     - 0.081 ns
+     - 0.063 ns
      - sign-off
    * - setup slack, functional
-     - +0.106 ns
-     - +1.701 ns
-     - +2.457 ns
+     - +0.067 ns
+     - +1.712 ns
+     - +2.427 ns
      - sign-off
    * - hold slack, functional
-     - +0.287 ns
-     - +0.136 ns
-     - +0.059 ns
+     - +0.258 ns
+     - +0.132 ns
+     - +0.039 ns
      - sign-off
    * - model against flat, largest setup difference
-     - +0.0361 ns
-     - +0.0294 ns
-     - -0.0260 ns
+     - +0.0236 ns
+     - +0.0200 ns
+     - +0.0181 ns
      - views check
    * - model against flat, largest hold difference
-     - +0.1082 ns
-     - +0.0838 ns
-     - +0.0685 ns
+     - +0.0236 ns
+     - +0.0201 ns
+     - +0.0180 ns
      - views check
 
 The insertion delays in the model start at the clock pin, after the pin's driver. The sign-off
 arrivals include the delay of the assumed driver into the pin, 0.18 ns on the early and 0.19 ns on
 the late path for ``clk`` at slow in run 21.
 
-Run 31's sign-off run inside ``make signoff`` passed (SIGNOFF PASS, 31 checks, the record
-included), and so did ``signoff run --release`` on the same commit (SIGNOFF PASS, 31 checks). The sign-off
-figures here come from the run inside ``make signoff``. The largest clock-pin slew is 100 ps at typical. The own clock tree check passes
-with three listed misses (signoff/pending): the ``clk`` skew at slow is 0.478 ns against the plan's
-0.3 ns, the latest register 2.550 ns against 2.5 ns, and lattice L4's clock leads the registers by
-0.003 ns against 0.3 to 0.5 ns, so the block is not signed off as the project defines it.
+Run 38's sign-off run inside ``make signoff`` passed (SIGNOFF PASS, 30 checks). The checks
+rebuilt, levels, faults and record did not apply to it, and ``--record`` wrote its figures to the
+record without comparing them. No ``signoff run --release`` was read for release 1.4. The sign-off
+figures here come from the run inside ``make signoff``. The largest clock-pin slew is 78 ps at
+typical.
+
+The own clock tree check passes with no listed miss and meets the plan's goals at slow. The
+``clk`` skew is 0.270 ns against 0.3 ns, the latest register arrives at 2.395 ns against 2.5 ns,
+and all ten SRAM clocks lead the mean register arrival by 0.322 to 0.497 ns, inside the window of
+0.3 to 0.5 ns. The largest clock net fanout is 8, at its limit.

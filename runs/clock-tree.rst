@@ -533,17 +533,17 @@ regenerator's estimate root and two of its level buffers, two of S3's level buff
 S1, S2, S8, the scalar shadow and one FIFO entry, and four level buffers of the free tree. Each
 moved its registers 0.027 to 0.182 ns later.
 
-==================================  ==================  ==================
-Second round, on its own extraction  Run 35, moves        Run 36, sizes
-==================================  ==================  ==================
-Start                               0.346 ns            0.346 ns
-Predicted                           0.289 ns            0.276 ns
-Measured after routing              0.328 ns            0.281 ns
-Register arrivals                   1.904 to 2.232 ns   1.988 to 2.269 ns
-Mean register arrival               2.073 ns            2.100 ns
-Register clock pin slew             up to 0.131 ns      up to 0.131 ns
-SRAM clocks in the lead window      7 of 10             8 of 10
-==================================  ==================  ==================
+===================================  =================  =================
+Second round, on its own extraction  Run 35, moves      Run 36, sizes
+===================================  =================  =================
+Start                                0.346 ns           0.346 ns
+Predicted                            0.289 ns           0.276 ns
+Measured after routing               0.328 ns           0.281 ns
+Register arrivals                    1.904 to 2.232 ns  1.988 to 2.269 ns
+Mean register arrival                2.073 ns           2.100 ns
+Register clock pin slew              up to 0.131 ns     up to 0.131 ns
+SRAM clocks in the lead window       7 of 10            8 of 10
+===================================  =================  =================
 
 The sizes predicted the skew within 5 ps. The latest register rises to 2.269 ns, which leaves
 0.23 ns under the plan's 2.5 ns for the ECO's diodes and the hand-off extraction, and the skew
@@ -567,3 +567,38 @@ extraction, while the resizer's hold repair, on its estimates, read +0.052 ns an
 third round changed nothing at that pin either, and the stage fails after its last round when a
 target is still missed, so run 37 had no hand-off layout when this record was last written. The path must be mended where the estimate and the extraction part, or by an
 explicit delay at that pin, before the release can be built.
+
+The tree on the repaired RTL
+----------------------------
+
+Run 38 is the development build of the frame-end repairs (commit 8597989 and the flow commits
+after it, up to 1a16901), at 8 threads in a clone of its own with an empty build folder. It
+brought out two faults of the tree stage that the earlier placements had not shown.
+
+- Six S1 data flops in the channel between G1 and G0 hung on a leaf whose ``sg13g2_buf_16`` stood
+  above G0, 340 um from them. The placement estimate read 0.08 ns of slew there, but the routed
+  net goes round the macro, and the SRAM lead stage's check stopped on 0.203 ns at slow. The tree
+  stage now mends a leaf whose buffer stands more than 100 um from the centre of its registers as
+  it mends a wide one, whatever its estimate. On run 38's placement that moved 42 leaves, 36 of
+  them buffers moved to their registers and the rest split by position, and the stage's estimate
+  of the register clock pin slew fell from 0.130 to 0.113 ns.
+- The relay buffer's output net had the relay's own instance name, so the extraction's nodes on
+  that net (``sram_clock_relay_1:37`` and the like) were read as pins of the instance and dropped,
+  450 warnings on each read. The net now has a name of its own. Runs 36 and 37 had the same
+  fault on L4's relay, which may explain why L4 stayed outside its window there.
+
+==========================================  ==================  ==================
+Figure at slow, own extraction              Run 37              Run 38
+==========================================  ==================  ==================
+Skew before any balance (routing stage)     0.505 ns (run 35)   0.395 ns
+After the first round, measured             0.346 ns            0.331 ns
+After the second round, predicted           0.276 ns            0.271 ns
+Register clock pin slew after the stage     up to 0.131 ns      up to 0.124 ns
+Mean register arrival                       2.100 ns            2.240 ns
+SRAM clocks in the lead window              8 of 10             10 of 10
+==========================================  ==================  ==================
+
+Run 38's first round made ten moves and its second four sizes, among them the roots of S1, S7
+and the R channel's S8. All ten SRAM clocks lead the mean register arrival by 0.322 to 0.497 ns
+after the stage, L2 and L5 nearest the window's lower end. The hand-off figures of the tree are
+check_clock_tree's in the release record.

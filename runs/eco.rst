@@ -254,3 +254,39 @@ meet this. The failure comes within 2 minutes of the session's start, so it is c
 copy of the stage with ``est::set_parasitics_src placement`` also before the first repair stopped
 in the same way on the same net, so that line does not prevent it. A second round that has to
 repair after a round like run 21's can stop with RSZ-0074, and that stays open.
+
+Run 38: hold on the extraction, later rounds and the setup target
+-----------------------------------------------------------------
+
+Run 37's ECO kept -0.020 ns of hold at L6's ``A_DIN[3]`` through three rounds, because the
+resizer read that pin 0.07 ns better on its estimates than the round's own extraction did. Each
+round now lists the endpoints under the hold target on its start extraction, before any repair,
+and gives each a stage of ``sg13g2_buf_2`` at the pin, one at a time, until the stages' delay on
+estimates covers the pin's shortfall plus 0.02 ns; a stage that leaves setup at the pin under the
+repair's margin is taken out again by hand. The approved list has no delay cell. The resizer's
+own hold repair follows. On run 38's SRAM lead database one endpoint was under the target, a scan
+input of the colour mapper at -0.005 ns, and took one stage.
+
+Run 38's rounds showed why the setup target could not be met:
+
+.. code-block:: text
+
+   eco: round 1, sram_lead.odb on its own extraction, ..., setup at slow -0.205 ns, hold at fast -0.005 ns
+   eco: round 1, after routing, touched nets on estimates, setup at slow +0.129 ns, hold at fast -0.057 ns
+   eco: round 2, eco_1.odb on its own extraction, ..., setup at slow +0.048 ns, hold at fast +0.039 ns
+   eco: round 2, after routing, touched nets on estimates, setup at slow +0.121 ns, hold at fast +0.059 ns
+   eco: round 3, eco_2.odb on its own extraction, ..., setup at slow +0.076 ns, hold at fast +0.039 ns
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_regenerator/_5114_/Y' and net 'u_regenerator/_1325_' at grid (961200, 378000): found route to 1 pins, expected 2
+
+Each round promised 0.05 to 0.08 ns more on its estimates than its routed result gave on the next
+round's extraction. The worst paths run through the node datapath from ``gain_built`` and the
+pixel input's learned length, with the launch clock up to 0.38 ns later than the capture clock.
+The third round then stopped with RSZ-0074 in the rebuffering move, on a net that the second round
+had routed, as in runs 18 and 21. A third round from the same eco_2.odb without rebuffering, run
+by hand, swapped seven pins for +0.115 ns on estimates, and its own extraction read +0.048 ns.
+
+So a round after the first does not rebuffer, and widens its setup margin by the shortfall of its
+start extraction against the estimate that the round before wrote after routing (eco_N.txt). The
+setup target on a round's own extraction is +0.05 ns. It was +0.1 ns when the stage judged its
+estimates, which read up to 0.075 ns above sign-off (runs 15 and 18, table above); a round's own
+extraction has read as sign-off does since run 20. The repair still aims at +0.12 ns.

@@ -356,3 +356,27 @@ trial's sign-off run            SIGNOFF PASS, 31 checks
 The changed register's figures are the flow's own (build/trial/flow/timing.txt), the others
 sign-off's. The development build of the same flow (run 30) gave the same figures and SIGNOFF PASS
 with 30 checks.
+
+Trial on release 1.4 (run 38)
+-----------------------------
+
+``make signoff`` made the trial on release 1.4's final layout (run 38), with eco/trial.patch
+rebased onto the frame-end repairs; the change is the same. The stage took seven spares
+(``check_spare_cells: 1145 spares as listed, 7 used``), among them ``spare_c26_sdfrbpq_2_1`` for
+``u_registers/late_swap_once_reg``, whose clock pin joined leaf net ``clknet_leaf_10_clk`` 27.1 um
+away, and routed 16 nets again.
+
+==============================  ======================
+Figure                          Trial on run 38
+==============================  ======================
+nets routed again               16
+setup at slow, hold at fast     +0.067 ns, +0.017 ns
+changed register, setup, hold   2.035 ns, 0.017 ns
+power on the workload           40.55 mW
+trial's sign-off run            SIGNOFF PASS, 30 checks
+==============================  ======================
+
+The changed register's figures are the flow's own (build/trial/flow/timing.txt), the others
+sign-off's. The trial's worst hold path is the changed register's own input, 0.017 ns, against
+the block's 0.039 ns. The trial's sign-off run wrote its figures to the record without comparing
+them, and no clean run of the trial has been made.

@@ -335,6 +335,24 @@ the flow's own reports on estimated parasitics. Cell area is standard cells with
      - 0
      - 0 router markers
      - 
+   * - 37, development build
+     - 96db973
+     - ECO round 3, stopped with the session
+     - +0.120 ns before round 3
+     - 
+     - -0.020 ns before round 3
+     - 0
+     - 0 router markers
+     - 
+   * - 38, development build of the frame-end repairs
+     - 8597989, flow up to 1a16901 (clean clone, stages restarted where the flow changed)
+     - sign-off, own checks, trial
+     - +0.067 ns
+     - 0
+     - +0.039 ns
+     - 0
+     - pass
+     - 1,021,430 um2 with 15,909 um2 of spares
 
 Run 5's whole sign-off run failed only ``slack`` (setup at the slow corner) and ``electrical``
 (SRAM read-data capacitance and slew); its figures are in runs/signoff.csv. Against run 3,
@@ -402,11 +420,19 @@ a session a round. Run 35 is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` i
 build of commit 178f5b5 with the two-session SRAM lead stage, stopped in the ECO once run 36 had
 shown the better balance. Run 36 ran the second round of the SRAM lead stage with balance by buffer
 size on run 35's first-round database. Run 37 is ``make signoff SIGNOFF_FLAGS=--record THREADS=8``
-in the development build of commit 96db973, which reuses run 35's stages up to routing; it had not
-finished when these records were last written.
+in the development build of commit 96db973, which reuses run 35's stages up to routing; its ECO
+was in its third round, with hold at L6's ``A_DIN[3]`` still at -0.020 ns, when the session that
+ran it ended, and it has no result beyond that.
+
+Run 38 is the development build of the frame-end repairs: ``make finish views THREADS=8`` in a
+fresh clone of commit 8597989 with an empty build folder, on another machine, then again from the
+stage that changed after each flow commit pulled into the clone: from spares (the plan's 64
+clusters), from the tree stage (far leaves, the relay's net name) and from the ECO (hold on the
+extraction, the later rounds' margin, the setup target), and finally ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8`` (runs/release-1.4.rst).
 
 Records: first-pass.rst (runs 1 and 2), synthesis-slots.rst (slot count), capture-flops.rst
 (run 4), port-cones.rst (RTL changes after run 5), floorplan-arrangements.rst (runs 6 and 7),
-clock-tree.rst (runs 8 to 10, 13, 22 and 33 to 36), eco.rst (runs 9, 11, 15 and 18 to 21), port-buffers.rst
+clock-tree.rst (runs 8 to 10, 13, 22 and 33 to 38), eco.rst (runs 9, 11, 15, 18 to 21 and 38), port-buffers.rst
 (run 12), release.rst (run 15), liberty-revision.rst (runs 16 to 19), release-1.1.rst (run 19), release-1.2.rst and
-metal-eco-trial.rst (runs 21, 24, 27 and 31), power.rst (runs 23 to 27, 29, 30 and 32), release-1.3.rst (runs 30 and 31).
+metal-eco-trial.rst (runs 21, 24, 27 and 31), power.rst (runs 23 to 27, 29, 30 and 32), release-1.3.rst (runs 30 and 31), release-1.4.rst (run 38).

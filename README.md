@@ -9,70 +9,85 @@ gain that the frame's own power estimate caps. The plan is doc/plan.rst, the por
 are in doc/interface.rst, the review of the plan is doc/design_review.rst, and what chip
 integration needs is in doc/integration.rst.
 
-![Floorplan of release 1.3: macros, pin groups, units and spare clusters](runs/floorplan.png)
+![Floorplan of release 1.4: macros, pin groups, units and spare clusters](runs/floorplan.png)
 
-![Routed layout of release 1.3](runs/layout.png)
+![Routed layout of release 1.4](runs/layout.png)
 
-![Spare clusters of release 1.3, marked in red](runs/spares.png)
+![Spare clusters of release 1.4, marked in red](runs/spares.png)
 
-**Release 1.3 is commit 37024f4: `signoff run --release` gives SIGNOFF PASS (31 checks, the record
-included) on the kit's cell Liberty, revision 0.1.4, at 40.03 mW on the workload against the goal
-of 49.0 mW** (run 31, runs/release-1.3.rst). Its layout was built by one uninterrupted `make signoff THREADS=8` from a
-clean checkout of that commit with an empty build folder, after a development build of the same
-flow (run 30) had recorded both configurations' figures in runs/signoff.csv. The same run built
-the metal-only ECO trial on the release layout, whose own configuration gave SIGNOFF PASS with 31
-checks (runs/metal-eco-trial.rst). Release 1.3 has the function, ports, outline, budgets, clocks, modes
-and cell list of release 1.2 (commit 3a1bf7f, run 21, 57.46 mW); release 1.1 is commit 781980e
-(run 19) and release 1.0 commit 15760bd (run 15).
+**Release 1.4 is commit 6c7c95f with the layout of run 38, the development build of the
+flow at commit 1a16901: its whole `signoff run` gives SIGNOFF PASS (30 checks, the record written) on the kit's cell Liberty, revision 0.1.4, at
+40.54 mW on the workload against the goal of 49.0 mW, and every project check passes with no
+listed miss** (runs/release-1.4.rst). It repairs four faults of the frame-end logic and meets the
+plan's clock tree goals: skew 0.270 ns, latest register 2.395 ns and all ten SRAM clocks 0.322 to
+0.497 ns ahead of the registers. A clean `make signoff` of the record commit with an empty build
+folder has not been run yet, so the record has not been reproduced. Release 1.3 is commit 37024f4
+(run 31, 40.03 mW), release 1.2 commit 3a1bf7f (run 21), release 1.1 commit 781980e (run 19) and
+release 1.0 commit 15760bd (run 15).
 
 The sign-off verdict is the `signoff` command's. The plan also sets goals for the clock tree that
-the command does not judge, and scripts/check_clock_tree measures them: the tree's skew, its
-latest register and lattice L4's clock lead miss the plan's goals (signoff/pending). The script
-passes only with those three listed misses, so the block is not signed off as the project defines
-it.
+the command does not judge, and scripts/check_clock_tree measures them; all three are met, and
+signoff/pending lists nothing.
 
 ## Floorplan
 
-The floorplan picture is drawn from release 1.3's final DEF by `make floorplan-picture`
+The floorplan picture is drawn from release 1.4's final DEF (run 38) by `make floorplan-picture`
 (flow/floorplan_picture.py). The eight lattice macros stand in two rows along the north and south
 edges, L0 to L3 and L4 to L7, each row with a gap of about 146 um at its centre. The glyph macros
 G0 and G1 sit on the west edge at mid-height, with the compositor's glyph channel between them.
 Pixels enter on the west edge above G0 and leave on the east edge at mid-height. The register
 port, the sensor pins, the clocks and the resets share the north gap, and the scan ports and
-`test_mode` the south gap. The compositor fills the south-west quarter, the colour mapper the band
-above L5 to L7 with its capture flops along both macro rows, the regenerator the centre, and the
-register file spreads over the centre and north. The gain filter holds the north-west corner and
-the power estimator the north-east, and the output FIFO lies at the east edge next to the output
-pins. The 64 spare clusters of the current flow (62 in release 1.3) are spread on a grid over the
-core.
+`test_mode` the south gap. The compositor fills the south-west quarter, the colour mapper the
+south-east above L6 and L7 with its capture flops along both macro rows, the regenerator the
+centre and south, and the register file spreads over the centre and north. The gain filter holds
+the north-west corner and the power estimator the north-east, and the output FIFO lies at the east
+edge next to the output pins. The 64 spare clusters are spread on a grid over the core.
 
-## Release 1.4, in progress
+## Release 1.4
 
-Release 1.4 builds the gated clock tree to the plan's goals at the tree stage, so that the routed
-balance and the SRAM lead stage only trim it. The record of the work is runs/clock-tree.rst (from
-section Release 1.3's tree by group), and the measures are:
+Release 1.4 repairs four faults of the frame-end logic and builds the gated clock tree to the
+plan's goals at the tree stage.
 
-- The tree stage (flow/cts.tcl) hangs every register on a leaf, moves each clock gate beside its
-  tree's root, mends the leaves whose registers spread over several regions, taps a late SRAM
-  branch through a relay buffer from up to 1,000 um away, and routes the clock nets above the
-  leaves at twice the spacing, since the flow has no crosstalk analysis. It fails on a register
-  clock pin over 0.15 ns at slow.
-- The SRAM lead stage runs each of its two rounds in a session of its own, and its last round
-  balances by buffer size alone, measured with `replace_cell`.
-- The routed ECO adds nothing to a clock net and stops on a register clock pin over 0.15 ns at
-  slow.
-- Synthesis keeps the mirrored vertex selects and the lowest colour bits apart (R31), and the
-  hand-off views add an early copy of each timing model for hold (R32).
+- A predicted end never follows an idle end of the same frame, so two late pixels that end on
+  the learned last position no longer lose the frame's rebuild (design review R36).
+- A one-frame-late rebuild takes the gain of the lattice that rendered its frame, not the one
+  swapped in at the same start of frame (R37).
+- The blanking is judged at every start of frame from the latest frame end, also after a frame
+  without one (R38).
+- The line length and line count are learned in 12-bit counts of their own, and a line or frame
+  past 2,048 ends idle (R39).
 
-On the same routing stage's extraction the tree's skew before any balance fell from 0.777 ns
-(run 31) to 0.378 ns on release 1.3's placement (run 33), and is 0.505 ns on the new synthesis's
-placement (run 35). After the SRAM lead stage it read 0.328 ns with the balance's moves in both
-rounds (run 35) and 0.281 ns with sizes in the last round (run 36), with the latest register at
-2.269 ns. Those are the stage's own figures before the ECO; the hand-off figures, timing, power and
-the trial come with the development build of commit 96db973 (run 37) and then with the clean run.
-Run 37's ECO met setup but not hold at lattice L6's data input `A_DIN[3]` (-0.020 ns at fast on
-its own extraction after two rounds), which the resizer's estimate reads as met, so it had no
-hand-off layout when this page was last written.
+The repairs follow the rules of doc/interface.rst, section Frame end and rebuild. The bench's
+`frame_end` and `short_blank` cases carry a sequence for each fault, which fails on the RTL before
+the repair, and the pixel input's proof against the frozen RTL and the comparison with release
+1.2's block give their reference side the same repair. The four-state reset check now runs
+through the build after reset and a first frame and register access (R40).
+
+The tree stage hangs every register on a leaf, moves each clock gate beside its tree's root,
+mends leaves whose registers spread over several regions or whose buffer stands more than 100 um
+from them, taps a late SRAM branch through a relay buffer, and routes the clock nets above the
+leaves at twice the spacing. The SRAM lead stage trims the routed tree in two rounds, the last by
+buffer size alone. The routed ECO adds nothing to a clock net, mends hold misses of its start
+extraction at the pin, and judges setup at +0.05 ns on its own extraction (runs/eco.rst).
+
+| Figure | Release 1.3 (run 31) | Release 1.4 (run 38) | Goal or limit |
+|---|---|---|---|
+| Power on the workload at typical | 40.03 mW | 40.54 mW | 49.0 mW |
+| Setup at slow, func | +0.106 ns | +0.067 ns | 0 |
+| Hold at fast, func | +0.059 ns | +0.039 ns | 0 |
+| Cells after synthesis, four slots | 40,116 | 40,496 | about 32,000 |
+| Cell area after routing | 1,011,635 um2 | 1,021,430 um2 | |
+| Clock skew at slow (check_clock_tree) | 0.478 ns | 0.270 ns | 0.3 ns |
+| Latest register at slow (check_clock_tree) | 2.550 ns | 2.395 ns | 2.5 ns |
+| SRAM clocks ahead of the registers | 9 of 10, L4 0.003 ns | 10 of 10, 0.322 to 0.497 ns | 0.3 to 0.5 ns |
+| Register clock pin slew at slow, after the SRAM lead stage | | up to 0.124 ns | 0.15 ns (flow) |
+
+Setup is lower than release 1.3's because the routed ECO now stops at +0.05 ns on its own
+extraction: the worst paths run through the node datapath from `gain_built` and from the pixel
+input's learned length, with the launch clock up to 0.38 ns later than the capture clock, and the
+estimate-driven repair could not promise more (runs/eco.rst). The worst setup path ends at the
+node datapath's `lattice_write_data[5]` and the worst hold path at lattice L5's data input, from
+`lattice_write_data[4]`.
 
 ## Release 1.3
 
@@ -109,107 +124,92 @@ with its extra rules passes on the release GDS
 
 ## Targets
 
-Measured on release 1.3 (run 31, commit 37024f4) by the whole `signoff run` and the project's own
-checks, unless the row says otherwise. Release 1.2's figure (run 21) follows in brackets where it
-differs.
+Measured on release 1.4 (run 38) by the whole `signoff run` and the project's own checks, unless
+the row says otherwise. Release 1.3's figure (run 31) follows in brackets where it differs.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.2 ns uncertainty | 140 MHz (7.1428 ns), slack >= 0 | +0.106 ns (func), +4.243 ns (shift), kit Liberty 0.1.4 [+0.117 ns, +4.176 ns] | yes |
-| Hold at fast, 50 ps uncertainty | slack >= 0 | +0.059 ns (func), +0.066 ns (shift) [+0.046 ns, +0.105 ns] | yes |
+| Core clock, setup at slow 1.08 V 125 C, 5% OCV, 0.2 ns uncertainty | 140 MHz (7.1428 ns), slack >= 0 | +0.067 ns (func), +4.257 ns (shift), kit Liberty 0.1.4 [+0.106 ns, +4.243 ns] | yes |
+| Hold at fast, 50 ps uncertainty | slack >= 0 | +0.039 ns (func), +0.063 ns (shift) [+0.059 ns, +0.066 ns] | yes |
 | Register-port clock and scan shift | 25 MHz functional, 20 MHz shift, asynchronous to clk | both modes timed; crossings bounded to 7.0 ns and listed | yes |
-| Port budgets | 2.9 / 3.2 / 3.6 / 20 ns, 40% elsewhere | sdc check passes; port skew 0.137 ns [0.120 ns] | yes |
+| Port budgets | 2.9 / 3.2 / 3.6 / 20 ns, 40% elsewhere | sdc check passes; port skew 0.137 ns in release 1.3, not read for 1.4 | yes |
 | Pixel latency, transfer to transfer | at most 12 cycles | 12 (bench `workload`) | yes |
 | Throughput | 1 pixel a cycle | 1.000 (bench `workload`) | yes |
-| Outline | near 3:2, 56% starting utilization, fixed at freeze | die 1872.48 x 1258.74 um (1.49:1, 2,356,965 um2, in the locked range), 56.18% at the floorplan [56.35%] | yes |
+| Outline | near 3:2, 56% starting utilization, fixed at freeze | die 1872.48 x 1258.74 um (1.49:1, 2,356,965 um2, in the locked range), 56.49% at the floorplan [56.18%] | yes |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | routing check passes, check_tm2 reads no TopMetal2 shape | yes |
-| Static IR drop | within 3% a rail | 0.10% (1.25 mV) on VDD, 0.07% (0.81 mV) on VSS, fed at the TopMetal1 pins [0.12%] | yes |
-| Power on the workload at typical (release 1.3's goal, `[[goal]]`) | at most 49.0 mW | 40.03 mW [57.46 mW] | yes |
+| Static IR drop | within 3% a rail | 0.07% (0.85 mV) on VDD, 0.12% (1.39 mV) on VSS, fed at the TopMetal1 pins [0.10%, 0.07%] | yes |
+| Power on the workload at typical (release 1.3's goal, `[[goal]]`) | at most 49.0 mW | 40.54 mW [40.03 mW] | yes |
 | Approved cell list | no instance off the list | 0 in the synthesized, spare-stage, post-CTS, ECO and routed netlists, spares included (check_cells) | yes |
 | Slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over its limit at any corner | yes |
-| Clock-pin slew | 150 ps at typical | 100 ps at most (sign-off `clocks`) [76 ps] | yes |
-| DRC and LVS | kit decks, no waiver | pass, pass; the deck with its extra rules passes too (signoff/renderer_drc.toml, 862 rules) | yes |
-| Size | about 32,000 cells | 40,116 logic cells after synthesis at four slots [40,552] | over the plan |
-| Spare cells (plan, Spare cells) | about 1% to 2% of the logic area, every cell within 150 um of each type | 1,116 cells in 62 clusters, 15,412 um2, farthest cell 142.2 um outside the pin channels (check_spares) [1,080 in 60] | yes |
-| Metal-only ECO trial | base layers, pins, outline and ports of the release unchanged | 0 cells added, removed, moved or resized, 9 spares used, 18 nets routed again; setup +0.106 ns, hold +0.059 ns; trial's sign-off SIGNOFF PASS [6 spares, 22 nets] | yes |
-| Clock tree skew and insertion (plan's goals, check_clock_tree) | 0.3 ns, 2.5 ns | 0.478 ns, 2.550 ns at most [0.277 ns, 1.96 ns] | no |
-| SRAM clock lead (plan's goal, check_clock_tree) | 0.3 to 0.5 ns ahead of the registers | glyph 0.421 and 0.385 ns and lattice L0 to L3 and L5 to L7 0.305 to 0.450 ns, but L4 0.003 ns [L3, L6 and L7 outside] | no |
+| Clock-pin slew | 150 ps at typical | sign-off `clocks` passes (100 ps at most in release 1.3) | yes |
+| DRC and LVS | kit decks, no waiver | pass, pass; the deck with its extra rules passed on release 1.3's GDS (signoff/renderer_drc.toml, 862 rules), not run on 1.4's | yes |
+| Size | about 32,000 cells | 40,496 logic cells after synthesis at four slots [40,116] | over the plan |
+| Spare cells (plan, Spare cells) | about 1% to 2% of the logic area, every cell within 150 um of each type | 1,152 cells in 64 clusters, 15,909 um2, farthest cell 141.7 um outside the pin channels (check_spares) [1,116 in 62] | yes |
+| Metal-only ECO trial | base layers, pins, outline and ports of the release unchanged | 7 spares used, 16 nets routed again; setup +0.067 ns, hold +0.017 ns (trial timing); trial's sign-off SIGNOFF PASS, its frozen check included [9 spares, 18 nets] | yes |
+| Clock tree skew and insertion (plan's goals, check_clock_tree) | 0.3 ns, 2.5 ns | 0.270 ns, 2.395 ns at most [0.478 ns, 2.550 ns] | yes |
+| SRAM clock lead (plan's goal, check_clock_tree) | 0.3 to 0.5 ns ahead of the registers | all ten 0.322 to 0.497 ns [L4 0.003 ns] | yes |
 
-Power on the workload is 40.03 mW at the typical corner against the goal of 49.0 mW (`goals`
-passes; release 1.2: 57.46 mW), and 38.61 mW scaled to the panel's own profile (runs/power.rst).
-Coverage is 99.5% of lines and 99.0% of branches, and the mutant check catches 30 of 30 and 20 of
-20. Gate-level simulation of the synthesized and routed netlists, equivalence of the routed
+Power on the workload is 40.54 mW at the typical corner against the goal of 49.0 mW (`goals`
+passes; release 1.3: 40.03 mW, release 1.2: 57.46 mW). Coverage is 99.5% of lines and 99.1% of
+branches. The mutant check caught 30 of 30 and 19 of 20 in run 38. The survivor held the pixel
+input's `frame_tall_before` at 0, which only a frame of more than 4,096 lines can show; `frame_end`
+now has such frames, and lines of 4,097 pixels, and fails on that mutant and on `line_wide_before`
+held at 0 (patched copies, bench only; the mutant check was not run again). Gate-level simulation of the synthesized and routed netlists, equivalence of the routed
 netlist, the RTL check, the crossing check and the frozen check of the ECO against the routed
 database pass. The scan shift through all nine chains, the hand-off views check, the equivalence
-of the register file and the pixel input with the frozen RTL, the side-by-side run of the frozen
-and current output FIFOs and the comparison with release 1.2's block pass. The four-state reset
+of the register file with the frozen RTL and of the pixel input with the frozen RTL given the same
+repairs, the side-by-side run of the frozen and current output FIFOs and the comparison with
+release 1.2's block given the same repairs pass. The four-state reset
 check of the synthesized netlist runs 4,096 `clk` cycles past the core reset's release, through
 the build after reset (`in_ready` high after 2,197 cycles), a short frame and a register write and
 read, and passes with every control output known at every edge and changing after reset.
 
-`make check-compare` runs the whole block of release 1.2 (commit 3a1bf7f) and the current RTL side
-by side in one Verilator model. Both copies get the same inputs in every cycle: each bench case's
+`make check-compare` runs the whole block of release 1.2 (commit 3a1bf7f), with the frame-end
+repairs applied (tests/cases/compare_release_repair.patch), and the current RTL side by side in
+one Verilator model. Both copies get the same inputs in every cycle: each bench case's
 stimulus, once with `out_ready` high and once under random backpressure, and three seeds of 200,000
 cycles of random traffic with resets. Every output port is compared at every falling `clk` edge,
 except `out_data` while `out_valid` is low, which the interface does not specify. `reg_rdata` is
 compared in every cycle, since both copies hold it between accesses. It stands in for a proof of
-the clock gating of the pixel ranks and the four-of-eight lattice read. In run 31 it passed with
-1,710,086 cycles and 275,737 pixels out, and on tests/cases/compare_wrong_vertex.patch, a wrong
+the clock gating of the pixel ranks and the four-of-eight lattice read. In run 38 it passed with
+2,076,975 cycles and 306,625 pixels out, and on tests/cases/compare_wrong_vertex.patch, a wrong
 path decode, it failed 9 of 19 runs. It runs in `make signoff` and in `make ci`.
 
 ## Closed and open
 
-Closed in release 1.3:
+Closed in release 1.4:
 
-- Power on the workload at typical is 40.03 mW against the goal of 49.0 mW and release 1.2's
-  57.46 mW: four of eight lattice SRAMs read a pixel, twelve rank clock gates and a tree of smaller
-  buffers, each measure's saving expected from a breakdown of release 1.2 before it was built
-  (runs/power.rst).
-- The SRAM lead stage balances the register branches of the routed tree in two rounds, in an order
-  set by names so that a clean run repeats it, before it sets the SRAM clock leads. It took the
-  routed tree's skew from 0.777 to 0.436 ns before the ECO (run 31).
-- check_clock_tree judges skew, insertion, lead, fanout and slew apart, and a pending row excuses
-  only the result that it names. It sets antenna diodes aside, as sign-off's electrical check does.
-- The record came from a development build of the release flow (run 30), and one clean
-  `make signoff` of the record commit reproduced it (run 31, runs/release-1.3.rst).
-- The metal-only ECO shares its routing procedures with the routed ECO, checks its spares with
-  check_spare_cells, and stops on an antenna violation. Its stops were provoked on bad inputs
-  (runs/metal-eco-trial.rst), and `make trial-mutant` fails the trial's bench on a mutant of the
-  trial's change.
-- The kit's DRC deck with its extra rules passes on the release GDS, 862 rules and no marker
-  (runs/release-1.3.rst).
+- The four frame-end faults (design review R36 to R39), each with a bench sequence that fails on
+  the RTL before the repair, and the four-state reset check's window (R40).
+- The plan's clock tree goals: skew 0.270 ns against 0.3 ns, latest register 2.395 ns against
+  2.5 ns, and all ten SRAM clocks in the lead window, on the final layout (check_clock_tree).
+- Run 37's hold miss at L6's `A_DIN[3]`: the routed ECO now gives each endpoint under the hold
+  target on its start extraction a delay stage at the pin, and the relay's net no longer shares a
+  name with its instance, which had made the extraction drop that net's nodes.
 
-Open, in signoff/pending with its figure (run 30, which run 31 repeats):
+Open:
 
-- check_clock_tree_skew: 0.478 ns against 0.3 ns (release 1.2: 0.277 ns). The middle 98% of the
-  registers lie within 0.26 ns. The ends are one S3 register of the compositor on a
-  `sg13g2_buf_16` leaf (2.073 ns), the S2 rank (up to 2.476 ns), whose gate drives its tree's root
-  with a 0.62 ns slew, and six S1 data flops beside the pixel ports that the ECO gave clock buffers
-  of their own for slew (up to 2.550 ns). Moving each rank gate beside its tree's root at the tree
-  stage put the S2 rank in the middle and cut the routed skew before any balance from 0.777 to
-  0.577 ns on run 24's placement (run 29, runs/power.rst); it is not in the flow.
-- check_clock_tree_insertion: latest register 2.550 ns against 2.5 ns, those six S1 flops.
-- check_clock_tree_lead: nine SRAM clocks lead by 0.305 to 0.450 ns, lattice L4 by 0.003 ns,
-  against 0.3 to 0.5 ns. The stage moved L4 from -0.216 ns to a tap predicted at -0.037 ns, and no
-  tap within 400 um brought it nearer without raising the predicted skew.
+- The record of run 38 has not been reproduced by a clean `make signoff` of the record commit
+  with an empty build folder (design review T5); run 38 restarted its stages where the flow
+  changed, in one build folder.
+- The extra DRC rules (signoff/renderer_drc.toml) were not run on release 1.4's GDS.
 
 The RTL was reopened after the freeze for the port cones, the register module and the rebuild's
-copy edge (doc/plan.rst, section RTL freeze), and again for the power recovery, which
-`make check-compare` holds to release 1.2 at every port.
+copy edge, again for the power recovery, and a third time for the frame-end repairs
+(doc/plan.rst, section RTL freeze).
 
 The fast SRAM Liberty is at -55 C against the cells' -40 C, and the extraction rules are nominal,
 scaled by 1.12 and 0.88 for the slow and fast corners, so figures at those corners are estimates.
 
 Weak points that the checks do not show:
 
-- Hold at fast has 0.059 ns to spare, at glyph G1's data input from the register bridge. The
-  views check's hold difference at `scan_out[4]` reads 0.108 ns against its 0.12 ns tolerance,
-  because the model's clock-to-output tables are the late arrival; with the early copies of the
-  current flow, release 1.3's views read 0.036 ns against 0.05 ns.
-- Lattice L0's address and enable paths kept +0.032 ns of setup at slow after the SRAM lead stage
-  moved its clock earlier, before the ECO repaired them (runs/release-1.3.rst).
-- The ECO's own setup figure has equalled sign-off's in runs 20, 21, 27 and 30 (+0.106 ns at slow in
-  run 30). Its hold figure read +0.059 ns at fast in run 30, as sign-off did.
+- Hold at fast has 0.039 ns to spare, at lattice L5's data input from the node datapath, and setup
+  at slow 0.067 ns, in the node datapath. The views check's largest differences are 0.024 ns at
+  slow and 0.018 ns at fast, against its 0.05 ns tolerance.
+- Lattice L4's address and enable paths kept +0.129 ns of setup at slow after the SRAM lead stage,
+  the least of the ten macros, before the ECO.
+- The ECO's own figures have equalled sign-off's in runs 20, 21, 27, 30 and 38 (run 38: +0.067 ns
+  of setup at slow and +0.039 ns of hold at fast on eco_2.odb's own extraction, as sign-off read).
 - A spare flop is clocked from a leaf net of the tree, so the skew that it sees is that leaf's.
   The metal-only stage stops where hold cannot be met, because the approved list has no delay
   cell and a buffer chain would need more spares than a cluster holds.
@@ -217,19 +217,19 @@ Weak points that the checks do not show:
   review F7).
 - The FIFO comparison and the release comparison are simulations, not proofs. The release
   comparison holds `scan_en` and `test_mode` low.
-- A second routed ECO round that has to repair can stop with RSZ-0074, as a round started from
-  release 1.2's eco_1.odb did in its first setup repair (runs/eco.rst). Run 27's second round
-  repaired without it, and run 30 met both targets after one round.
-- Sign-off's `rtl` check proves 5,702 of 6,017 registers' next states against the RTL in run 31;
-  the rest rest on 64 random runs of 20,000 cycles with no difference. Synthesis merges 22 RTL
-  flops into flops with the same next state (mirrored vertex selects, digit-0 Booth signs, one
-  product bit shared by the three channels, the lowest colour bits) and removes 15 constant
-  product bits. Release 1.2's netlist had the same merges, but release 1.3's check leaves these 37
-  registers without a partner, so the 223 registers that read them are compared on random cycles
-  only. The other 92 are proof time-outs on the compositor's blend sums (89) and the node datapath
-  (3), whose logic is that of release 1.2. The current flow keeps the selects and colour bits
-  apart, and the check on its synthesized netlist proves 5,815 of 6,031 registers; the Booth signs,
-  the shared product bit, the constants and the time-outs stay.
+- A routed ECO round after the first does not rebuffer, because rebuffering stopped with RSZ-0074
+  on nets that an earlier round had routed (runs/eco.rst, run 38's third round). Such a round
+  repairs by sizes and pin swaps only, and each round's estimates promised 0.05 to 0.08 ns more
+  setup than its routed result gave.
+- Sign-off's `rtl` check proves 5,869 of 6,086 registers' next states against the RTL in run 38
+  (release 1.3: 5,702 of 6,017); the rest rest on 64 random runs of 20,000 cycles with no
+  difference. Synthesis keeps the mirrored vertex selects and lowest colour bits apart, merges the
+  digit-0 Booth signs and one product bit shared by the three channels into flops with the same
+  next state, and removes 15 constant product bits, all listed under `[[retimed]]`. Which of the
+  other 217 registers are proof time-outs and which read the merged flops was not read for run
+  38; in release 1.3 the time-outs lay on the compositor's blend sums and the node datapath.
+- The `frame_end` sequence of frames of 4,097 lines and lines of 4,097 pixels was added after run
+  38, so run 38's sign-off ran the bench without it.
 - The metal-only stage has no antenna repair. OpenROAD inserted no jumper on the routed database,
   so the stage stops on a changed net over the ratio (runs/metal-eco-trial.rst).
 
