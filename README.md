@@ -15,15 +15,16 @@ integration needs is in doc/integration.rst.
 
 ![Spare clusters of release 1.4, marked in red](runs/spares.png)
 
-**Release 1.4 is commit 6c7c95f with the layout of run 38, the development build of the
-flow at commit 1a16901: its whole `signoff run` gives SIGNOFF PASS (30 checks, the record written) on the kit's cell Liberty, revision 0.1.4, at
-40.54 mW on the workload against the goal of 49.0 mW, and every project check passes with no
-listed miss** (runs/release-1.4.rst). It repairs four faults of the frame-end logic and meets the
-plan's clock tree goals: skew 0.270 ns, latest register 2.395 ns and all ten SRAM clocks 0.322 to
-0.497 ns ahead of the registers. A clean `make signoff` of the record commit with an empty build
-folder has not been run yet, so the record has not been reproduced. Release 1.3 is commit 37024f4
-(run 31, 40.03 mW), release 1.2 commit 3a1bf7f (run 21), release 1.1 commit 781980e (run 19) and
-release 1.0 commit 15760bd (run 15).
+**Release 1.4 is commit 6c7c95f with the layout of run 38, the development build of the flow at
+commit 1a16901: `signoff run --release` on commit 6c7c95f gives SIGNOFF PASS (31 checks, the record
+included) on the kit's cell Liberty, revision 0.1.4, at 40.54 mW on the workload against the goal
+of 49.0 mW, and every project check passes with no listed miss** (runs/release-1.4.rst). It
+repairs four faults of the frame-end logic and meets the plan's clock tree goals: skew 0.270 ns,
+latest register 2.395 ns and all ten SRAM clocks 0.322 to 0.497 ns ahead of the registers. The
+release run read run 38's database, which restarted its stages in one build folder as the flow
+changed; a clean `make signoff` of the record commit with an empty build folder has not been run
+yet. Release 1.3 is commit 37024f4 (run 31, 40.03 mW), release 1.2 commit 3a1bf7f (run 21),
+release 1.1 commit 781980e (run 19) and release 1.0 commit 15760bd (run 15).
 
 The sign-off verdict is the `signoff` command's. The plan also sets goals for the clock tree that
 the command does not judge, and scripts/check_clock_tree measures them; all three are met, and
@@ -151,10 +152,10 @@ the row says otherwise. Release 1.3's figure (run 31) follows in brackets where 
 
 Power on the workload is 40.54 mW at the typical corner against the goal of 49.0 mW (`goals`
 passes; release 1.3: 40.03 mW, release 1.2: 57.46 mW). Coverage is 99.5% of lines and 99.1% of
-branches. The mutant check caught 30 of 30 and 19 of 20 in run 38. The survivor held the pixel
-input's `frame_tall_before` at 0, which only a frame of more than 4,096 lines can show; `frame_end`
-now has such frames, and lines of 4,097 pixels, and fails on that mutant and on `line_wide_before`
-held at 0 (patched copies, bench only; the mutant check was not run again). Gate-level simulation of the synthesized and routed netlists, equivalence of the routed
+branches. The mutant check catches 30 of 30 and 20 of 20 in the release run. In run 38's own
+sign-off it caught 19 of 20: the survivor held the pixel input's `frame_tall_before` at 0, which
+only a frame of more than 4,096 lines can show, and `frame_end` now has such frames and lines of
+4,097 pixels. Gate-level simulation of the synthesized and routed netlists, equivalence of the routed
 netlist, the RTL check, the crossing check and the frozen check of the ECO against the routed
 database pass. The scan shift through all nine chains, the hand-off views check, the equivalence
 of the register file with the frozen RTL and of the pixel input with the frozen RTL given the same
@@ -228,8 +229,8 @@ Weak points that the checks do not show:
   next state, and removes 15 constant product bits, all listed under `[[retimed]]`. Which of the
   other 217 registers are proof time-outs and which read the merged flops was not read for run
   38; in release 1.3 the time-outs lay on the compositor's blend sums and the node datapath.
-- The `frame_end` sequence of frames of 4,097 lines and lines of 4,097 pixels was added after run
-  38, so run 38's sign-off ran the bench without it.
+- The `frame_end` sequences of frames of 4,097 lines, lines of 4,097 pixels and lines of 4, 1 and
+  1 pixels came after run 38's own sign-off, so only the release run's bench has them.
 - The metal-only stage has no antenna repair. OpenROAD inserted no jumper on the routed database,
   so the stage stops on a changed net over the ratio (runs/metal-eco-trial.rst).
 
