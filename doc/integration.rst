@@ -498,8 +498,9 @@ the late path for ``clk`` at slow in run 21.
 
 Run 38's sign-off run inside ``make signoff`` passed (SIGNOFF PASS, 30 checks). The checks
 rebuilt, levels, faults and record did not apply to it, and ``--record`` wrote its figures to the
-record without comparing them. No ``signoff run --release`` was read for release 1.4. The sign-off
-figures here come from the run inside ``make signoff``. The largest clock-pin slew is 78 ps at
+record without comparing them. ``signoff run --release`` on commit 6c7c95f then read the same
+database and passed with 31 checks, the record included. The sign-off figures here come from the
+run inside ``make signoff``. The largest clock-pin slew is 78 ps at
 typical.
 
 The own clock tree check passes with no listed miss and meets the plan's goals at slow. The
